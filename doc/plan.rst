@@ -1,0 +1,575 @@
+========================
+Echidna-ME specification
+========================
+
+Echidna-ME is the motion estimator of our 4K 240 Hz frame-rate converter. For every 8x8 block of
+a picture it finds one whole-pixel motion vector at an instant between two input frames, by
+three-dimensional recursive search (3DRS). Each block tests ten candidate vectors taken from its
+neighbours in this field and in the previous field, plus four pseudo-random updates and the zero
+vector, and keeps the one with the lowest SAD plus penalty. The method, and the way the two frames
+are displaced around the interpolated instant, follow "A 27 mW 1.1 mm2 Motion Estimator for
+Picture-Rate Up-converter", section 2. The datapath is our own: a fixed pipeline that starts one
+candidate every two cycles.
+
+The block is flat, has one clock (``clk``, 1.0 GHz) and one reset, and is implemented in ASAP7 as
+the single level ``echidna_me``. It contains 16 window SRAMs (``fakeram_256x128``) behind two
+crossbars, four vector SRAMs (``fakeram_256x64``) and about 47,000 standard cells in an L-shaped
+outline. Ports, packet formats and every outcome seen at the ports are given in the Echidna-ME
+interface specification.
+
+Throughput
+==========
+
+A 4K picture (3840 x 2160) has 480 x 270 = 129,600 blocks. The converter makes three pictures
+between each pair of 60 Hz input pictures (phases 1/4, 1/2 and 3/4) and runs two passes for each,
+so the estimator must search 3 x 2 x 60 x 129,600 = 46.7 M blocks/s. At one block every 20 cycles
+the block delivers 50 M blocks/s.
+
+Per picture and pass the search takes 129,600 x 20 = 2,592,000 cycles, in a slot of 1/360 s, which
+is 2,777,778 cycles. The remaining 185,778 cycles (6.7% of the slot) cover stalls and the gap
+between pictures. The gap is a few hundred cycles, because a new picture waits for the last output
+beat of the previous one and then for its first seven window strips.
+
+The sizing parameter ``MATCH_PIXELS`` (pixels matched per cycle) is 32, so each candidate takes two
+cycles and a block takes 20. At 16 a block would take 40 cycles and the product would become 4K
+120 Hz. Only 32 is built and verified.
+
+The throughput figure is measured on the sustained run with a 512x128 picture (64 x 16 blocks,
+512 output beats), all streams always valid and always ready:
+
+``cycles_per_block = (cycle of last vout beat - cycle of first vout beat) / (2 x (beats - 1))``
+
+The cycle of a beat is the clock edge at which it transfers. Beats carry two blocks, so an ideal
+design gives 40 x 511 / (2 x 511) = 20.00 exactly, and any stall gives more. Row changes and the
+previous-field rows must never stall this run.
+
+Search
+======
+
+Blocks and vectors
+------------------
+
+A picture is W x H blocks, with W even from 2 to 512 and H from 1 to 512. Block (x, y) covers
+pixel rows 8y to 8y+7 and columns 8x to 8x+7. Blocks are searched in raster order (y outer, x
+inner) and block index i = yW + x. Pixels are 8-bit unsigned luma. A vector (vx, vy) is whole-pixel,
+vx 8-bit and vy 7-bit two's complement. Every candidate is clamped to the search range, vx to
+[-64, +64] and vy to [-32, +32], by saturation.
+
+Candidates
+----------
+
+The ten candidates of block (x, y) issue in this order. A candidate whose source lies outside the
+picture is replaced by the zero vector but keeps the class and penalty of its slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 42
+
+   * - Slot
+     - Candidate
+     - Class
+     - Present when
+   * - 0
+     - zero vector
+     - 0 zero
+     - always
+   * - 1
+     - previous field at (x, y)
+     - 1 temporal
+     - always
+   * - 2
+     - previous field at (x+2, y+1)
+     - 1 temporal
+     - x+2 < W and y+1 < H
+   * - 3
+     - previous field at (x-2, y+1)
+     - 1 temporal
+     - x >= 2 and y+1 < H
+   * - 4
+     - left: this picture's winner at (x-1, y)
+     - 2 spatial
+     - x >= 1
+   * - 5
+     - upper: this picture's winner at (x+1, y-1)
+     - 2 spatial
+     - y >= 1 and x+1 < W
+   * - 6
+     - slot-4 vector + U[a]
+     - 3 update
+     - always (on the zero vector when slot 4 is missing)
+   * - 7
+     - slot-4 vector + U[b]
+     - 3 update
+     - always
+   * - 8
+     - slot-5 vector + U[c]
+     - 3 update
+     - always
+   * - 9
+     - slot-5 vector + U[d]
+     - 3 update
+     - always
+
+Slots 0 to 3 do not depend on the previous block's result, so they fill the ten cycles that the
+previous winner takes to come round the loop. Note that the left candidate at x = 0 is missing,
+not the last block of the row above.
+
+A previous-field vector is used as stored, which in pass 1 means after the input negation, and is
+then clamped. It can lie outside the range (for example vx = -128), so the clamp matters. An update
+adds U to the slot-4 or slot-5 vector before that vector is clamped, in 9-bit and 8-bit arithmetic,
+and the sum is clamped. Both spatial vectors are earlier winners and already in range, so for
+example (+64, 0) + (+3, 0) gives (+67, 0), clamped to (+64, 0).
+
+The update table U, indexed 0 to 7, holds (dx, dy) = (+1, 0), (-1, 0), (0, +1), (0, -1), (+3, 0),
+(-3, 0), (0, +2), (0, -2). The indices come from a 16-bit Galois LFSR that shifts right and XORs
+0xB400 into the state whenever the bit shifted out is 1. The state is loaded with the configured
+seed at the start of each picture and steps once per block, so block i uses the state after i
+steps. The indices are a = s[2:0], b = s[5:3], c = s[8:6] and d = s[11:9]. With seed 0xACE1, block
+0 uses a, b, c, d = 1, 4, 3, 6 and block 1 uses state 0xE270 (0, 6, 1, 1). A seed of zero would
+lock the LFSR and is rejected.
+
+Phase split and fetch positions
+-------------------------------
+
+At phase k/4 (k = 1, 2 or 3) the previous frame is displaced back by about k/4 of the candidate
+vector D and the next frame forward by the rest. Per component, with t = k x d, the previous-frame
+share is ``r = sign(t) * ((abs(t) + 2) >> 2)``, which is round(k x d / 4) with halves rounded away from
+zero. The two displacements always add up to D. For block (x, y):
+
+* the previous-frame block has its top-left pixel at column 8x - rx, row 8y - ry;
+* the next-frame block has its top-left pixel at column 8x + dx - rx, row 8y + dy - ry.
+
+Each position is then clamped on its own, the column to [0, 8W-8] and the row to [0, 8H-8], so
+both fetched blocks lie inside the picture. The vector itself is kept as it was.
+
+.. list-table:: Examples of r and d - r
+   :header-rows: 1
+
+   * - d
+     - k = 1
+     - k = 2
+     - k = 3
+   * - +64
+     - 16, 48
+     - 32, 32
+     - 48, 16
+   * - +7
+     - 2, 5
+     - 4, 3
+     - 5, 2
+   * - -6
+     - -2, -4
+     - -3, -3
+     - -5, -1
+   * - -2
+     - -1, -1
+     - -1, -1
+     - -2, 0
+   * - -1
+     - 0, -1
+     - -1, 0
+     - -1, 0
+
+The largest share is 48 columns and 24 rows, so every fetch lies within 48 columns and 24 rows of
+its block. That bounds the window store below.
+
+Match and winner
+----------------
+
+The SAD is the sum over the 64 pixel pairs of the absolute difference between the previous-frame
+block and the next-frame block (at most 16,320). The candidate's total is SAD plus the penalty of
+its class, saturated at 16,383 (14 bits). Each class has its own 10-bit penalty from the
+configuration. The winner is the candidate with the smallest total, and on a tie the earlier slot
+wins. Its result word holds the vector, the total as match error, its class, and a flag that is set
+when SAD plus penalty exceeded 16,383.
+
+Passes
+------
+
+Pass 0 scans the picture top to bottom and left to right. Pass 1 scans the picture rotated by 180
+degrees. The DMA delivers the pixels and the previous field in reverse order, and the block negates
+every received previous-field vector and every output vector, so the datapath is the same in both
+passes. Input negation wraps in the vector's own width (-(-128) = -128), and the clamp then brings
+the value into range. Output vectors are always in range and never wrap.
+
+Window store
+============
+
+Layout
+------
+
+Each frame has a window of 72 rows by 224 columns in eight banks (``fakeram_256x128``, 256 words
+of 128 bits). The idea of caching the whole search area so that no candidate can miss follows "A
+27 mW 1.1 mm2 Motion Estimator for Picture-Rate Up-converter", section 3.1. A bank word holds 16
+pixels, a column group of eight and its right neighbour, with pixel j in bits [8j+7:8j]. Any
+8-pixel row span starting in the group is therefore one read.
+
+The pixel streams deliver the picture as a sequence of strips, one for each block and its column
+group. Strip s = yW + n (block row y, group n) holds picture rows 8y-32 to 8y+39 and columns 8n to
+8n+15, so window row r is picture row 8y-32+r. Rows and columns outside the picture are padding and
+are never used, because every fetch is clamped inside the picture.
+
+.. list-table:: Window addressing
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - slot of strip s
+     - s mod 28 (a ring of 28 column groups, 224 columns)
+   * - bank of window row r
+     - r mod 8
+   * - bank address of row r
+     - (r div 8) x 28 + slot, 0 to 251 (words 252 to 255 are unused)
+   * - refill beat k of a strip (0 to 17)
+     - rows 4k to 4k+3 into banks 4 x (k mod 2) + i (i = 0 to 3), address (k div 2) x 28 + slot
+
+Every bank has one fixed refill lane, so the refill path needs no rotation. The slot is computed
+from the strip number on both the write and the read side, so no table is kept.
+
+Fetch addressing
+----------------
+
+A fetch is the top-left pixel (col, row) of one clamped block in one frame, during block row y. It
+reads group g = col div 8, which always lies within x-6 to x+6, in strip s = yW + g. The top row
+lies in window row w0 = row - 8y + 32, which is between 8 and 56, and the pixel offset is
+o = col mod 8. Half 0 of the candidate reads rows w0 to w0+3 and half 1 reads rows w0+4 to w0+7.
+Row w0+4h+i comes from bank (w0+4h+i) mod 8 at address ((w0+4h+i) div 8) x 28 + slot, and its
+eight pixels are word pixels o to o+7. Every candidate thus reads each bank of its frame exactly
+once over its two cycles. Window rows 0 to 7 and 64 to 71 are written but never read.
+
+For example, block (10, 5) of a 64-block-wide picture at phase 2 with candidate (+7, -3) has its
+previous-frame block at column 76, row 42. That is group 9, strip 329, slot 21, w0 = 34 and offset
+4. Half 0 reads banks 2, 3, 4 and 5 at address 133, and half 1 reads banks 6 and 7 at address 133
+and banks 0 and 1 at address 161.
+
+Refill and hazards
+------------------
+
+Reads always win. A refill write waits in a two-entry staging buffer per bank until a cycle in
+which its bank is not read. While the search runs, each bank is read once in every two cycles, so
+it has ten free cycles per block for the nine writes of a strip (18 beats of 4 rows over 8 banks).
+Refill can run at 10/9 of the rate at which the search consumes strips, and the staging sustains
+one beat per cycle against the 0.9 beats per cycle needed.
+
+Two rules keep reads and writes apart.
+
+* Block (x, y) issues only when, in both frames, every strip up to yW + min(x+6, W-1) has been
+  completely written into the banks.
+* Strip s is written only when s is below the lowest strip still reachable by a block whose reads
+  are not complete, plus 28. Block (x, y) reaches strips from yW + max(x-6, 0). Until then the
+  refill stops and the stream's ``tready`` falls.
+
+The second rule means a slot is overwritten only after every block that can read its old strip has
+finished reading. Neither rule can deadlock, because the strips a waiting block needs always lie
+below the write limit.
+
+Row change and ring size
+------------------------
+
+At a row change the first block of the next row needs seven new strips at once, yW+W to yW+W+6,
+while the last block of the row needs none. Refill fetches them ahead during the last blocks of the
+row. While block (W-7, y) runs, the lowest reachable strip is yW+W-13, and the last strip that
+block (0, y+1) needs is yW+W+6. These 20 strips fit the 28-slot ring with 8 to spare, so the
+write limit never holds back the prefetch, and rows do not stall. In steady state refill runs up to
+15 strips ahead of the search.
+
+At the largest picture (512 x 512 blocks) the strip numbers run to 262,143, but strip counts reach
+262,144 and the write limit 262,171, so the counters and limits that hold them need 19 bits.
+
+Vector store
+============
+
+The vector store holds 32-bit words (the result-word layout, two per 64-bit word) in four
+``fakeram_256x64`` macros. Word j of a row holds blocks 2j and 2j+1, so a row of up to 512 blocks
+takes 256 words, and a 4K row of 480 blocks takes 240.
+
+Three macros hold previous-field rows in rotation. While row y is searched, two of them hold rows y
+and y+1, and the third takes row y+2 from ``vin``. The macro that held row y-1 becomes free when row
+y begins, because no block of row y or later reads it. A row is written only into a free macro,
+and ``vin_tready`` stays low until one is free. A block issues only when previous-field rows
+y and y+1 (if y+1 < H) have been completely written, either from their packets or as zero fill.
+
+The fourth macro holds this picture's row above. Block (x, y) reads the winner of (x+1, y-1) from
+it, and row y's winners are written in pairs behind the reads. Word j is written with blocks 2j
+and 2j+1 of row y once block 2j+1 has its winner, after the last read of the same word for row y.
+When W = 2, the upper candidate of block (0, y) is the winner of the block searched just before it,
+and the store must deliver that winner in time for slot 5. The left candidate comes from a
+register, not from the store.
+
+Fetch pipeline and candidate loop
+=================================
+
+Cycles count the clock edges at which registers load. T is the edge at which a candidate's fetch
+address register loads, which is also its issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Register
+     - Unit
+   * - T
+     - candidate fetch address per frame (slot, w0, offset), with vector, class, penalty, first and
+       last flags
+     - ``me_candidate``
+   * - T+1
+     - per-bank address, ce, we and write-data repeat registers (half 0 reads, or staged writes)
+     - ``me_window``
+   * - T+2
+     - SRAM captures the address (data about 218 ps later, 240 ps with the 10% derate of a
+       typical-only view)
+     - macro
+   * - T+3
+     - bank select, 4 x 128 bits per frame in row order
+     - ``me_crossbar``
+   * - T+4
+     - row shift, 4 x 64 bits per frame (match-unit input)
+     - ``me_crossbar``
+   * - T+5
+     - absolute differences and row sums, half 0
+     - ``me_match``
+   * - T+6
+     - half-0 sum, half-1 row sums
+     - ``me_match``
+   * - T+7
+     - SAD plus penalty, saturated
+     - ``me_match``
+   * - T+8
+     - compare and winner register
+     - ``me_match``
+   * - T+9
+     - next block's left and update-on-left vectors, range clamp
+     - ``me_candidate``
+   * - T+10
+     - their fetch address register (phase split, fetch clamp, slot, w0, offset)
+     - ``me_candidate``
+
+The address register holds a candidate for two cycles, with its half bit 0 and then 1, so half 1
+runs one edge behind half 0 through every stage. Slots issue at cycles 0, 2, ... 18 of a block's
+20-cycle period, and the next block's slot 0 follows at 20. When the previous block's slot 9 issues
+at T, its winner loads at T+8 and the next block's slot 4 issues at T+10. Every candidate vector
+passes through the same two registers (T+9 and T+10), whether it depends on the winner or not.
+
+.. list-table:: Latency targets
+   :header-rows: 1
+
+   * - Path
+     - Target
+     - Definition
+   * - window fetch
+     - 4 cycles
+     - address register (T) to match-unit input (T+4), from every bank, without contention
+   * - candidate loop
+     - 10 cycles
+     - last candidate's issue (T) to the next block's slot-4 address register (T+10), fetch included
+
+The fetch has three register stages between the address register and the match input, and the
+loop is exactly as long as the four slots that do not need the previous winner. T+5 (32 absolute
+differences and row sums, fed from about 90 um away) is the longest logic stage.
+
+Reset and picture restart
+=========================
+
+``rst_n`` is active low and synchronous, and comes from the chip's reset synchronizer. One register
+at the pin samples it every cycle and drives every internal reset. Only control registers are
+reset, because the datapath is always written before it is used. No SRAM word is read before it
+has been written since reset.
+
+A registered reset would leave each input ``tready`` high for one cycle of the internal reset, and
+a beat would transfer into logic that is in reset. To avoid this, the three input ``tready``
+registers also take the ``rst_n`` pin directly, in parallel with the pin register, and fall at the
+first edge that samples ``rst_n`` low. This is the one exception to the single reset source. The
+beat that transfers at that edge is lost, and no beat transfers at any later edge of the reset.
+
+After a reset every input stream is discarded up to its next picture start, marked by ``tuser``.
+Discarding alone cannot realign the streams, because a reset that falls after ``vin`` has taken a
+configuration header but before the pixel streams have delivered their first beat of that picture
+would restart ``vin`` one picture later than the pixels. Each picture therefore carries an 8-bit
+picture number in its configuration header and in the first beat of each pixel stream. When a
+configuration is accepted, a pixel stream whose number is behind discards whole pictures until it
+catches up, and a configuration whose number is behind a pixel stream is dropped. The picture
+starts only when all three numbers agree. The same rule runs at every picture, so it also skips a
+picture whose configuration was rejected. The exact comparison and the edges of the reset are given
+in the Echidna-ME interface specification, sections Picture numbers and Reset.
+
+Scan and clock gating
+=====================
+
+The design has full scan in 16 chains of balanced length (about 480 flops each), stitched by
+location after the first global placement and shifted at 100 MHz (``shift`` mode, 10 ns period).
+``scan_in`` and ``scan_out`` are 16 bits wide and ``scan_out`` is tied low in the RTL until
+stitching. The ASAP7 scan flops have no asynchronous reset, which is why the reset is synchronous.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``me_clock_gate``) gate the refill staging, the crossbar
+and match stages, the candidate lists and the vector store registers. Their test enable comes from
+``scan_en``, so every flop shifts in ``shift`` mode.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a 360 x 240 um bounding box (3:2) with a 144 x 150 um notch at the northeast
+that holds the interpolator. The notch is 21,600 um2, a quarter of the 86,400 um2 box, and the L is
+64,800 um2. The notch is a hard blockage on every layer. The outline is fixed at RTL freeze from the
+measured netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - west arm, north row
+     - 216 x 84 um
+     - previous-frame banks, eight standing macros
+   * - west arm, middle band
+     - 216 x 72 um (about 70 um inside the halos)
+     - address repeat registers and refill staging at the channel mouths, both crossbars, the
+       match unit at the east end
+   * - west arm, south row
+     - 216 x 84 um
+     - next-frame banks, the same row mirrored
+   * - southeast arm
+     - 144 x 90 um
+     - candidate unit and sequencer at the inner corner, vector store macros along the south edge
+       under ``vin``, output logic at the inner corner under ``vout``
+
+The band height follows from the macros. Each ``fakeram_256x128`` is 16.72 x 84 um, so two rows of
+standing macros take 168 of the 240 um and leave 72 um.
+
+West arm width
+--------------
+
+A bank row needs the west arm's 216 um. Every macro has all its pins on one long edge, so the
+macros stand in pairs with their pin edges facing across a channel. A channel needs at least 14 um,
+because a row shorter than that beside a macro gets no tap cell, and cells must lie within 30 um of
+one. The pixel pins need a tapped strip of at least 16 um at the west edge for their input
+registers. From west to east the row is the pin strip and four pairs:
+
+16 + 8 x 16.72 + 4 x 14 = 16 + 133.8 + 56 = 205.8 um
+
+The arm is 216 um, and the floorplan spreads the 10 um left over across the four channels, which
+become about 16.5 um wide. A channel that ends up narrower than 14 um is a hard placement blockage
+and carries routes only.
+
+Macro orientation
+-----------------
+
+In its R0 orientation a ``fakeram_256x128`` has its pins on the west edge, read data in the lower
+37 um, write data above it, and address, ``ce_in``, ``we_in`` and ``clk`` in the top 6 um (78.4 to
+83.6 um). Every bank has this control end toward the middle band, where its repeat registers and
+clock tap sit. The south row therefore uses R0 with MY partners, and the north row MX with R180
+partners. The MY and R180 macros are the west members of their pairs, so their pins face east into
+the channel. With the read data toward the band instead, the clock pins would lie 85 um from the
+band, with about 110 ps of clock slew against the 60 ps limit and 25 to 38 ps of unbalanced skew.
+Read data now runs up to 84 um along the channel on M5 to M7, which the T+2 stage absorbs (about
+560 to 610 ps of the 1,000 ps from the farthest bank).
+
+The four ``fakeram_256x64`` macros (16.72 x 42 um) stand along the south edge of the southeast arm
+under the ``vin`` pins.
+
+Pins
+----
+
+``pix_prev_*`` enter at the west edge beside the north row and ``pix_next_*`` beside the south row,
+516 pins each within about 84 um, on M4 and M6. Split over the two layers that is one pin every
+326 nm on each, several tracks apart. ``vin_*`` sit on the south edge of the southeast arm,
+``vout_*`` on the inner edges of the notch, and ``clk``, ``rst_n`` and ``scan_*`` on the south edge
+of the west arm. Refill runs east along each bank row, and read data runs into the band toward the
+match unit and the inner corner. Signals cross the macros on M5 to M7, because the macros block M1
+to M4.
+
+Area and utilization
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 16 x ``fakeram_256x128`` (16.72 x 84 um, 1,404 um2 each)
+     - 22,472
+   * - 4 x ``fakeram_256x64`` (16.72 x 42 um, 702 um2 each)
+     - 2,809
+   * - macros
+     - 25,281
+   * - standard cells, about 47,000 (estimate)
+     - 6,500
+   * - L outline
+     - 64,800
+
+Utilization counts macros and cells over the L core, the outline less the core margin. With the
+estimates above it is (25,281 + 6,500) / 64,800 = 49%, at the 50% starting point. It is recomputed
+from the placed design.
+
+Clock
+=====
+
+One clock tree is built from ``clk`` at the south edge of the west arm, so the root is close to the
+banks, crossbars and match unit, which hold most of the sinks. There is no second domain and no
+asynchronous clock. Uncertainty is 30 ps for setup and 10 ps for hold.
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree, and are clocked about
+60 ps ahead of the registers that drive them. The macros need 50 ps of hold on every input at every
+corner. Without the early clock that would take about five delay buffers on each of their 2,504
+inputs (16 x 138 and 4 x 74), some 12,500 cells. With it, a launch at the registers' edge arrives
+after the SRAM's earlier edge plus 50 ps from clock-to-output alone. The cost is 60 ps of setup on
+the repeat-register-to-SRAM path, which is short because the registers sit at the channel mouths.
+The reads lose nothing, since the SRAM launches its data 60 ps earlier.
+
+Clock gates are placed on the tree like registers and balanced with the rest.
+
+Power grid and IR drop
+======================
+
+The grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh. The M5 straps over the
+macros also reach the macros' M4 supply pins. Signals stay on M1 to M7.
+
+The chip's flip-chip bumps lie over the block, each rail on a 50 um pitch, fed through the M9
+straps under each 16 um pad. The L holds about 64,800 / 2,500 = 26 bumps per rail. IR drop is
+analysed with 3.0 mW per ``fakeram_256x128`` and 1.5 mW per ``fakeram_256x64``, 54 mW in all, and
+about 85 mW for the whole block (an estimate until the power report from the sustained run exists).
+That is about 120 mA at 0.7 V, under 5 mA per bump, and the plan's estimate of the static drop is
+about 1.6%. The limit is 2% per rail. The block is flat, so the whole 2% is its own share.
+
+Threshold voltages
+==================
+
+Cells are RVT and LVT. SLVT is used on critical paths only and must stay at or below 35% of the
+cells. The T+5 stage takes about 1.0 ns in RVT and needs LVT.
+
+Cell budget
+===========
+
+.. list-table:: Planned cell count (estimate, before synthesis)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - flops
+     - 7,700
+   * - crossbar multiplexers
+     - 6,100
+   * - refill staging
+     - 2,000
+   * - match unit
+     - 1,800
+   * - control
+     - 6,000
+   * - synthesized, with the logic the groups leave out
+     - about 25,000
+   * - after placement, with repair, clock tree and hold buffers and taps
+     - about 47,000
+
+``MATCH_PIXELS`` = 16 would remove only about 5,000 cells for half the throughput, so it stays at 32
+unless synthesis shows otherwise. These counts are the plan's estimate. Once synthesis has run, the
+measured count replaces them here, and the planned size is corrected to it rather than padded.
+
+Status
+======
+
+RTL freeze has not been declared. The outline, which joins the sign-off limits at RTL freeze, is
+the planned one above.
