@@ -1,0 +1,30 @@
+include = "signoff/echidna_me.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/echidna_me.v"
+def = "build/echidna_me/final.def"
+gds = "build/echidna_me/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after the first global placement; the RTL ties the scan outputs low"
