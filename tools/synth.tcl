@@ -1,0 +1,109 @@
+# Synthesis of echidna_me at the slow corner (gatesyn script, run from tools.mk)
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+set_thread_count $::env(SYNTH_THREADS)
+
+# Libraries
+# A standard-cell library goes first because the first one read sets the time unit (ps); the macros' are in ns.
+read_liberty {*}$::env(SYNTH_LIBS)
+read_liberty {*}$::env(SYNTH_MACRO_LIBS)
+read_lef -tech $::env(SYNTH_TECH_LEF)
+read_lef -library {*}$::env(SYNTH_CELL_LEFS)
+
+# Cells the flow must avoid
+# Flip-flops and latches without a scan twin would stop the scan swap, scan and clock-gate cells are placed
+# by later steps or by hand, and the weak xp/x1p cells are the platform's own dont-use set.
+set_dont_use $::env(SYNTH_DONT_USE)
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# Sources
+read_rtl -top $top -ignore_assertions $::env(SYNTH_RTL)
+
+# Registers stay as written
+# Sign-off compares the netlist with the RTL register by register, so registers keep their names and
+# polarity and equal or constant ones are not merged.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units stay apart for the cell count by unit, while logic is still optimised across their borders
+set_keep_hierarchy -all -across
+
+# Constraints
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Clock gates
+# The RTL instantiates every clock gate; some are enabled by a constant in shift and would otherwise be
+# removed or merged.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+puts "clock gates instantiated: [llength $gates]"
+if {[llength $gates] > 0} {
+  set_dont_touch $gates
+}
+
+synthesize -stages $out/stages
+
+# Netlist and reports
+write_netlist -flat -paths $out/$top.v
+write_register_record $out/registers.tsv
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 -group_path_count 5 > $out/timing.txt
+report_self_check > $out/self_check.txt
+
+# Cell count by unit
+# Cells of the flat netlist are named after their unit instance (u_match.xxx); the rest stand in the top.
+set units {}
+set flops {}
+set area {}
+set vt {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set type [get_property $cell ref_name]
+  set unit "(top)"
+  if {[regexp {^\\?([A-Za-z0-9_]+(\[[0-9]+\])?)[./]} $name -> head]} {
+    set unit $head
+  }
+  dict incr units $unit
+  if {![dict exists $flops $unit]} {
+    dict set flops $unit 0
+    dict set area $unit 0.0
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL)} $type]} {
+    dict incr flops $unit
+  }
+  if {![get_property $cell is_macro]} {
+    dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+  }
+  regexp {_ASAP7_75t_([A-Z]+)$} $type -> flavour
+  if {[info exists flavour]} {
+    dict incr vt $flavour
+    unset flavour
+  }
+}
+
+set total 0
+set total_flops 0
+set total_area 0.0
+set report [open $out/cell_counts.txt w]
+puts $report [format "%-24s %8s %8s %12s" unit cells flops area_um2]
+foreach unit [lsort [dict keys $units]] {
+  puts $report [format "%-24s %8d %8d %12.1f" $unit [dict get $units $unit] [dict get $flops $unit] [dict get $area $unit]]
+  incr total [dict get $units $unit]
+  incr total_flops [dict get $flops $unit]
+  set total_area [expr {$total_area + [dict get $area $unit]}]
+}
+puts $report [format "%-24s %8d %8d %12.1f" total $total $total_flops $total_area]
+puts $report ""
+set standard 0
+dict for {flavour count} $vt {
+  incr standard $count
+}
+foreach flavour [lsort [dict keys $vt]] {
+  set count [dict get $vt $flavour]
+  puts $report [format "Vt %-4s %8d cells %6.2f%%" $flavour $count [expr {100.0 * $count / max($standard, 1)}]]
+}
+close $report

@@ -1,0 +1,92 @@
+# Synthesis, equivalence and their settings, for the top Makefile's include
+
+BUILD ?= build
+TOP ?= echidna_me
+TOOL_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/func.sdc
+
+# Slow-corner libraries
+# LVT and RVT only; SLVT joins the list only if the slow corner can't be met without it.
+SYNTH_VT ?= R L
+slow_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+SLOW_LIBS ?= $(foreach vt,$(SYNTH_VT),$(call slow_libs,$(vt)))
+MACRO_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS ?= $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Cells that synthesis must not use
+# DFFHQx4, DFFLQx4, DFFASRHQNx1 and the latches have no scan twin; SDF* and ICG* are placed by the scan
+# step or instantiated in the RTL; *xp* and *x1p* are the platform's own dont-use set.
+SYNTH_DONT_USE ?= DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+# Synthesis
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Timing of the synthesized netlist with the sign-off SDC (ideal clock, no wires)
+$(SYNTH_DIR)/timing_func.txt: $(SYNTH_NETLIST) scripts/synth_timing.tcl $(FUNC_SDC)
+	TIMING_LEFS="$(TECH_LEF) $(CELL_LEFS)" TIMING_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	TIMING_NETLIST=$(SYNTH_NETLIST) TIMING_TOP=$(TOP) TIMING_SDC=$(FUNC_SDC) \
+	laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/synth_timing.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+.PHONY: synth-timing
+synth-timing: $(SYNTH_DIR)/timing_func.txt
+
+# Equivalence with the RTL
+# eqcheck refuses a path through a link and inputs in its working folder, so each job runs in the real
+# build folder with its inputs in in/. Scan is held off and the scan outputs leave both designs, so the
+# same job serves the synthesized netlist and the netlists after scan insertion.
+comma := ,
+space := $(subst x, ,x)
+EQCHECK_LIBS = $(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
+PLACED_NETLIST ?= $(BUILD)/$(TOP)/placed.v
+
+define eqcheck_job
+	rm -rf $(BUILD)/eqcheck/$(1)
+	mkdir -p $(BUILD)/eqcheck/$(1)/in
+	cd $(BUILD)/eqcheck/$(1) && job=$$(pwd -P) && cd $(CURDIR) && \
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+		--ignore-assertions --findings $$job/in/ref.findings -o $$job/in/ref.v $(RTL_FILES) \
+		> $$job/ref.log 2>&1 || { tail -20 $$job/ref.log; exit 1; } && \
+	python3 tools/drop_output.py --top $(TOP) --port scan_out $(2) $$job/in/net.v && \
+	cp -r $(SYNTH_DIR)/stages $$job/in/stages && \
+	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+		tools/eqcheck.yaml > $$job/job.yaml && \
+	cd $$job && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	tail -5 $$job/eqcheck.log; exit $$status
+endef
+
+.PHONY: eqcheck-synth eqcheck-placed
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call eqcheck_job,synth,$(SYNTH_NETLIST))
+
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call eqcheck_job,placed,$(PLACED_NETLIST))
