@@ -2,6 +2,10 @@ include = "signoff/echidna_me.limits.toml"
 design = "design.json"
 patience = 2
 
+# Supply sources
+# The bumps feed the M9 straps, so the sources come from the routed grid: scripts/bump_sources.py writes
+# signoff/echidna_me.sources.toml from the final DEF, which then joins the include list above.
+
 [files]
 synth = "build/synth/echidna_me.v"
 def = "build/echidna_me/final.def"
