@@ -1,0 +1,574 @@
+#!/usr/bin/env python3
+"""Writes the testbench case folders under tests/cases from synthetic pictures and the reference model."""
+
+import random
+import shutil
+import sys
+from collections import Counter
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import echidna_me_model as model  # noqa: E402
+from echidna_me_model import Beat, Config  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+MARGIN = 96
+
+
+# Picture content
+
+def smooth_noise(rng, rows, cols, size):
+    raw = np.frombuffer(rng.randbytes((rows + size - 1) * (cols + size - 1)), dtype=np.uint8)
+    raw = raw.reshape(rows + size - 1, cols + size - 1).astype(np.int64)
+    summed = np.pad(raw.cumsum(0).cumsum(1), ((1, 0), (1, 0)))
+    box = summed[size:, size:] - summed[:-size, size:] - summed[size:, :-size] + summed[:-size, :-size]
+    return box // (size * size) - 128
+
+
+def texture(rng, rows, cols):
+    row = np.arange(rows)[:, None]
+    col = np.arange(cols)[None, :]
+    base = rng.randint(70, 180) + rng.randint(-60, 60) * row // rows + rng.randint(-60, 60) * col // cols
+    detail = (3 * smooth_noise(rng, rows, cols, 16) + 2 * smooth_noise(rng, rows, cols, 6)
+              + smooth_noise(rng, rows, cols, 2) // 2)
+    return np.clip(base + detail, 0, 255)
+
+
+def paste(frame, patch, top, left):
+    rows, cols = frame.shape
+    top_clip, left_clip = max(top, 0), max(left, 0)
+    bottom, right = min(top + patch.shape[0], rows), min(left + patch.shape[1], cols)
+    if bottom > top_clip and right > left_clip:
+        frame[top_clip:bottom, left_clip:right] = patch[top_clip - top:bottom - top, left_clip - left:right - left]
+
+
+@dataclass
+class Mover:
+    top: int
+    left: int
+    rows: int
+    cols: int
+    motion: tuple
+
+
+def make_scene(rng, width, height, pan, movers=(), flash=None):
+    """Previous and next frames (next = previous moved) and the true motion of each block."""
+    rows, cols = 8 * height, 8 * width
+    world = texture(rng, rows + 2 * MARGIN, cols + 2 * MARGIN)
+    dx, dy = pan
+    prev_frame = world[MARGIN:MARGIN + rows, MARGIN:MARGIN + cols].copy()
+    next_frame = world[MARGIN - dy:MARGIN - dy + rows, MARGIN - dx:MARGIN - dx + cols].copy()
+    truth = [[pan for _ in range(width)] for _ in range(height)]
+
+    for mover in movers:
+        patch = texture(rng, mover.rows, mover.cols)
+        mx, my = mover.motion
+        paste(prev_frame, patch, mover.top, mover.left)
+        paste(next_frame, patch, mover.top + my, mover.left + mx)
+        for y in range(height):
+            for x in range(width):
+                if (mover.top <= 8 * y + 4 < mover.top + mover.rows
+                        and mover.left <= 8 * x + 4 < mover.left + mover.cols):
+                    truth[y][x] = mover.motion
+
+    for frame in (prev_frame, next_frame):
+        grain = np.frombuffer(rng.randbytes(rows * cols), dtype=np.uint8).reshape(rows, cols) % 5
+        frame += grain.astype(np.int64) - 2
+    prev_frame = np.clip(prev_frame, 0, 255).astype(np.uint8)
+    next_frame = np.clip(next_frame, 0, 255).astype(np.uint8)
+
+    # A flash clips the sensor, so every pixel of the region goes from black to white.
+    if flash:
+        left, top, right, bottom = flash
+        prev_frame[8 * top:8 * bottom, 8 * left:8 * right] = 0
+        next_frame[8 * top:8 * bottom, 8 * left:8 * right] = 255
+        for y in range(top, bottom):
+            for x in range(left, right):
+                truth[y][x] = (0, 0)
+    return prev_frame, next_frame, truth
+
+
+def previous_field(rng, truth, exact=0.6, near=0.25, extremes=()):
+    """A plausible earlier estimate: mostly the true motion, some near misses, some outliers."""
+    vectors = []
+    for truth_row in truth:
+        row = []
+        for vx, vy in truth_row:
+            draw = rng.random()
+            if draw < exact:
+                vector = (vx, vy)
+            elif draw < exact + near:
+                vector = (vx + rng.randint(-3, 3), vy + rng.randint(-2, 2))
+            else:
+                vector = (rng.randint(-64, 64), rng.randint(-32, 32))
+            row.append((model.clamp(vector[0], -128, 127), model.clamp(vector[1], -64, 63)))
+        vectors.append(row)
+    for x, y, vector in extremes:
+        vectors[y][x] = vector
+    return vectors
+
+
+def field_words(rng, vectors):
+    return [[model.pack_result(vx, vy, rng.randint(0, 6000), rng.randint(0, 3)) for vx, vy in row]
+            for row in vectors]
+
+
+@dataclass
+class Picture:
+    config: Config
+    prev_frame: np.ndarray
+    next_frame: np.ndarray
+    words: list
+
+
+def make_picture(rng, number, width, height, phase, pass_number, penalties, pan=(0, 0), movers=(),
+                 flash=None, extremes=(), swap_from=None, words=None):
+    config = Config(number, width, height, rng.randint(1, 0xFFFF), phase, pass_number, tuple(penalties))
+    if swap_from is not None:
+        prev_frame, next_frame = swap_from.next_frame, swap_from.prev_frame
+    else:
+        prev_frame, next_frame, truth = make_scene(rng, width, height, pan, movers, flash)
+        if pass_number:
+            truth = [[(-vx, -vy) for vx, vy in row] for row in truth]
+        words = field_words(rng, previous_field(rng, truth, extremes=extremes))
+    if extremes and swap_from is not None:
+        words = [list(row) for row in words]
+        for x, y, (vx, vy) in extremes:
+            words[y][x] = model.pack_result(vx, vy, rng.randint(0, 6000), rng.randint(0, 3))
+    return Picture(config, prev_frame, next_frame, words)
+
+
+def random_movers(rng, width, height, count, speed_x, speed_y):
+    movers = []
+    for _ in range(count):
+        rows = rng.randint(12, max(13, min(8 * height, 64)))
+        cols = rng.randint(16, max(17, min(8 * width, 96)))
+        top = rng.randint(-rows // 2, 8 * height - rows // 2)
+        left = rng.randint(-cols // 2, 8 * width - cols // 2)
+        motion = (rng.randint(-speed_x, speed_x), rng.randint(-speed_y, speed_y))
+        movers.append(Mover(top, left, rows, cols, motion))
+    return movers
+
+
+# Streams
+
+class Streams:
+    def __init__(self, rng):
+        self.rng = rng
+        self.prev = []
+        self.next = []
+        self.vin = []
+
+    def pixel_beats(self, picture, frame_name, number=None):
+        frame = picture.prev_frame if frame_name == "prev" else picture.next_frame
+        if number is None:
+            number = picture.config.number
+        return model.pixel_stream(number, frame, self.rng.randbytes)
+
+    def pixels(self, picture, frames=("prev", "next")):
+        for frame_name in frames:
+            getattr(self, frame_name).extend(self.pixel_beats(picture, frame_name))
+
+    def config(self, picture, **changes):
+        config = picture.config
+        fields = dict(number=config.number, width=config.width, height=config.height, seed=config.seed,
+                      phase=config.phase, pass_number=config.pass_number)
+        fields.update(changes)
+        kind = fields.pop("kind", model.TYPE_CONFIG)
+        header = model.config_header(kind=kind, **fields)
+        return [Beat(1, 0, header), Beat(0, 1, model.penalty_word(config.penalties))]
+
+    def rows(self, picture):
+        return [model.row_packet(row) for row in picture.words]
+
+    def vectors(self, picture):
+        self.vin.extend(self.config(picture))
+        for packet in self.rows(picture):
+            self.vin.extend(packet)
+
+    def picture(self, picture):
+        self.vectors(picture)
+        self.pixels(picture)
+
+    def noise_beats(self, count, bits):
+        return [Beat(0, int(index == count - 1), self.rng.getrandbits(bits)) for index in range(count)]
+
+
+# Runs
+
+def workload_case(rng):
+    movers = [
+        Mover(8, 24, 40, 72, (7, 2)),
+        Mover(40, 150, 56, 96, (-12, -3)),
+        Mover(20, 300, 48, 64, (20, 5)),
+        Mover(64, 380, 48, 80, (-5, 6)),
+        Mover(4, 420, 24, 80, (0, 0)),
+        Mover(96, 8, 24, 120, (0, 0)),
+    ]
+    streams = Streams(rng)
+    streams.picture(make_picture(rng, 0x01, 64, 16, 2, 0, (20, 24, 16, 40), pan=(3, 1), movers=movers))
+    return streams
+
+
+RANGE_EXTREMES = [
+    (0, 0, (-128, -64)), (11, 0, (127, 63)), (0, 5, (64, 32)), (11, 5, (-64, -32)),
+    (3, 0, (65, -33)), (5, 5, (-65, 33)), (6, 2, (100, -50)), (2, 3, (-90, 40)),
+    (9, 1, (64, 0)), (4, 4, (0, -32)), (7, 3, (-128, 0)), (10, 4, (0, 63)), (1, 2, (-64, 32)),
+]
+
+
+def phases_case(rng):
+    streams = Streams(rng)
+    scenes = [
+        dict(pan=(-5, 3), movers=[Mover(4, 8, 24, 40, (40, -20)), Mover(24, 56, 20, 32, (-60, 12))]),
+        dict(pan=(2, -1), movers=[Mover(16, 40, 28, 48, (-14, 9))], flash=(0, 0, 6, 4)),
+        dict(pan=(-9, -4), movers=[Mover(0, 0, 32, 48, (28, 30)), Mover(20, 60, 28, 36, (-33, -17))]),
+    ]
+    penalty_sets = [(10, 20, 8, 30), (600, 650, 620, 700), (0, 12, 24, 36)]
+    for phase, scene, penalties in zip((1, 2, 3), scenes, penalty_sets):
+        picture = make_picture(rng, 0x0F + phase, 12, 6, phase, 0, penalties, extremes=RANGE_EXTREMES, **scene)
+        streams.picture(picture)
+    return streams
+
+
+def passes_case(rng):
+    streams = Streams(rng)
+    movers = random_movers(rng, 16, 8, 4, 24, 12)
+    forward = make_picture(rng, 0x20, 16, 8, 1, 0, (16, 4, 8, 20), pan=(-4, 2), movers=movers)
+    forward_words = run_pictures([forward]).pictures[0].words
+    forward_rows = [forward_words[y * 16:(y + 1) * 16] for y in range(8)]
+    extremes = [(0, 0, (-128, -64)), (15, 0, (127, 63)), (5, 3, (-128, 0)), (9, 6, (0, -64)),
+                (15, 7, (64, 32)), (0, 7, (-64, -32)), (7, 1, (65, 33))]
+    backward = make_picture(rng, 0x21, 16, 8, 3, 1, (0, 14, 6, 9), swap_from=forward, words=forward_rows,
+                            extremes=extremes)
+    streams.picture(forward)
+    streams.picture(backward)
+    return streams
+
+
+def stalls_case(rng):
+    streams = Streams(rng)
+    streams.picture(make_picture(rng, 0x30, 16, 8, 2, 0, (8, 12, 4, 24), pan=(6, -2),
+                                 movers=random_movers(rng, 16, 8, 3, 30, 12)))
+    streams.picture(make_picture(rng, 0x31, 10, 4, 1, 1, (20, 4, 10, 16), pan=(-3, 0),
+                                 movers=random_movers(rng, 10, 4, 2, 20, 8)))
+    return streams
+
+
+def reset_mid_case(rng):
+    streams = Streams(rng)
+    settings = [(0x40, 2, 0, (12, 16, 8, 30), (4, 1)), (0x41, 1, 1, (6, 10, 14, 20), (-2, 3)),
+                (0x42, 3, 0, (18, 6, 12, 26), (7, -2))]
+    for number, phase, pass_number, penalties, pan in settings:
+        streams.picture(make_picture(rng, number, 32, 16, phase, pass_number, penalties, pan=pan,
+                                     movers=random_movers(rng, 32, 16, 5, 40, 20)))
+    return streams
+
+
+def reset_edge_case(rng):
+    streams = Streams(rng)
+    settings = [(0x50, 3, 0, (10, 20, 8, 24), (-6, 2)), (0x51, 2, 1, (4, 12, 16, 28), (5, -3)),
+                (0x52, 1, 0, (14, 8, 10, 22), (1, 4))]
+    for number, phase, pass_number, penalties, pan in settings:
+        streams.picture(make_picture(rng, number, 12, 6, phase, pass_number, penalties, pan=pan,
+                                     movers=random_movers(rng, 12, 6, 2, 24, 12)))
+    return streams
+
+
+def smallest_case(rng):
+    streams = Streams(rng)
+    settings = [(0x70, 1, 0, (10, 16, 6, 24), (3, -2)), (0x71, 2, 1, (4, 2, 8, 12), (-5, 4)),
+                (0x72, 3, 0, (30, 5, 12, 20), (6, 3))]
+    for number, phase, pass_number, penalties, pan in settings:
+        picture = make_picture(rng, number, 2, 1, phase, pass_number, penalties, pan=pan,
+                               extremes=[(1, 0, (-70, 40))])
+        streams.picture(picture)
+    return streams
+
+
+def malformed_case(rng):
+    streams = Streams(rng)
+    numbers = iter(range(0xFD, 0xFD + 64))
+    penalties = [(12, 16, 8, 28), (0, 10, 20, 30), (24, 6, 12, 18), (8, 8, 4, 40)]
+
+    def small(width=8, height=4):
+        number = next(numbers) & 0xFF
+        return make_picture(rng, number, width, height, rng.randint(1, 3), rng.randint(0, 1),
+                            penalties[number % 4], pan=(rng.randint(-6, 6), rng.randint(-3, 3)),
+                            movers=random_movers(rng, width, height, 2, 20, 10))
+
+    # Tails of earlier traffic before the first tuser
+    streams.vin.extend(streams.noise_beats(3, 64))
+    streams.prev.extend(streams.noise_beats(5, 512))
+    streams.next.extend(streams.noise_beats(2, 512))
+    streams.picture(small())
+
+    # Previous-frame stream ahead of vin, then next-frame stream behind
+    skipped, started = small(), small()
+    streams.vectors(skipped)
+    streams.vectors(started)
+    streams.pixels(skipped, ("next",))
+    streams.pixels(started)
+
+    # Both pixel streams carry a picture that vin never configures
+    missing, following = small(), small()
+    streams.pixels(missing)
+    streams.picture(following)
+
+    # Row packet too short (a) and too long (b)
+    for change in ("short", "long"):
+        picture = small()
+        streams.vin.extend(streams.config(picture))
+        for y, packet in enumerate(streams.rows(picture)):
+            if y == 1 and change == "short":
+                packet = packet[:3]
+                packet[-1] = packet[-1]._replace(tlast=1)
+            elif y == 2 and change == "long":
+                packet = packet[:-1] + [packet[-1]._replace(tlast=0)] + streams.noise_beats(2, 64)
+            streams.vin.extend(packet)
+        streams.pixels(picture)
+        streams.picture(small())
+
+    # Headers of other types among the rows (c)
+    picture = small()
+    streams.vin.extend(streams.config(picture))
+    for y, packet in enumerate(streams.rows(picture)):
+        if y == 1:
+            streams.vin.append(Beat(0, 0, model.TYPE_CONFIG << 60 | rng.getrandbits(60)))
+            streams.vin.extend(streams.noise_beats(1, 64))
+        if y == 3:
+            streams.vin.append(Beat(0, 1, 0x3 << 60))
+            streams.vin.append(Beat(0, 0, 0xF << 60))
+            streams.vin.extend(streams.noise_beats(4, 64))
+        streams.vin.extend(packet)
+    streams.pixels(picture)
+    streams.picture(small())
+
+    # tuser inside a row packet, then at a packet boundary (d)
+    for cut_inside in (True, False):
+        picture = small()
+        streams.vin.extend(streams.config(picture))
+        packets = streams.rows(picture)
+        if cut_inside:
+            kept = packets[:2] + [packets[2][:3]]
+        else:
+            kept = packets[:3]
+        for packet in kept:
+            streams.vin.extend(packet)
+        streams.pixels(picture)
+        streams.picture(small())
+
+    # Row packets beyond the picture height (e)
+    picture = small()
+    streams.vectors(picture)
+    streams.vin.extend(model.row_packet([rng.getrandbits(32) for _ in range(8)]))
+    streams.vin.extend(model.row_packet([rng.getrandbits(32) for _ in range(2)]))
+    streams.pixels(picture)
+    streams.picture(small())
+
+    # Rejected configurations, each with pixels and rows that must be skipped
+    bad_fields = [dict(kind=0x3), dict(kind=model.TYPE_ROW), dict(width=7), dict(width=0), dict(width=514),
+                  dict(height=0), dict(height=513), dict(phase=0), dict(seed=0), "short", "long"]
+    for bad in bad_fields:
+        picture = small()
+        if bad == "short":
+            config = streams.config(picture)
+            config = [config[0]._replace(tlast=1), config[1]]
+        elif bad == "long":
+            config = streams.config(picture)
+            config = [config[0], config[1]._replace(tlast=0), Beat(0, 1, rng.getrandbits(64))]
+        else:
+            config = streams.config(picture, **bad)
+        streams.vin.extend(config)
+        for packet in streams.rows(picture):
+            streams.vin.extend(packet)
+        streams.pixels(picture)
+        streams.picture(small())
+
+    # Early tuser on each pixel stream (zero fill)
+    for frame_name in ("prev", "next"):
+        picture = small()
+        streams.vectors(picture)
+        other = "next" if frame_name == "prev" else "prev"
+        streams.pixels(picture, (other,))
+        beats = streams.pixel_beats(picture, frame_name)
+        getattr(streams, frame_name).extend(beats[:len(beats) * 2 // 5 + 7])
+        streams.picture(small())
+
+    # Beats after the last beat of a picture
+    picture = small()
+    streams.picture(picture)
+    streams.prev.extend(streams.noise_beats(20, 512))
+    streams.next.extend(streams.noise_beats(3, 512))
+    streams.picture(small(10, 2))
+    return streams
+
+
+CASE_BUILDERS = [
+    ("workload", workload_case, 101),
+    ("phases", phases_case, 202),
+    ("passes", passes_case, 303),
+    ("stalls", stalls_case, 404),
+    ("reset_mid", reset_mid_case, 505),
+    ("reset_edge", reset_edge_case, 606),
+    ("malformed", malformed_case, 707),
+    ("smallest", smallest_case, 808),
+]
+
+
+def run_pictures(pictures):
+    streams = Streams(random.Random(0))
+    for picture in pictures:
+        streams.picture(picture)
+    return model.run(streams.prev, streams.next, streams.vin)
+
+
+# Checks on what each run exercises
+
+def winner_classes(result):
+    classes = Counter()
+    saturated = 0
+    for picture in result.pictures:
+        for word in picture.words:
+            classes[model.CLASS_NAMES[model.result_flags(word) & 3]] += 1
+            saturated += model.result_flags(word) >> 2
+    return classes, saturated
+
+
+def describe(result):
+    classes, saturated = winner_classes(result)
+    shown = ", ".join("%s %d" % (name, classes[name]) for name in model.CLASS_NAMES)
+    return "%d pictures, %d vout beats, winners %s, saturated %d" % (
+        len(result.pictures), len(result.vout), shown, saturated)
+
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit("make_cases: " + message)
+
+
+def check_run(name, result, streams):
+    require(result.complete, "%s: streams end inside a picture" % name)
+    classes, saturated = winner_classes(result)
+    if name != "smallest":
+        require(all(classes[kind] for kind in model.CLASS_NAMES), "%s: a class never wins: %s" % (name, classes))
+    numbers = [picture.config.number for picture in result.pictures]
+    require(len(set(numbers)) == len(numbers), "%s: picture numbers repeat" % name)
+    kinds = Counter(entry[0] for entry in result.log)
+
+    if name == "phases":
+        require([p.config.phase for p in result.pictures] == [1, 2, 3], "phases: phase order")
+        require(saturated > 0, "phases: no saturated winner")
+    if name == "passes":
+        require([p.config.pass_number for p in result.pictures] == [0, 1], "passes: pass order")
+    if name in ("reset_mid", "reset_edge"):
+        require(len(result.pictures) >= 3, "%s: fewer than three pictures" % name)
+    if name == "malformed":
+        reasons = {entry[2] for entry in result.log if entry[0] == "reject"}
+        expected = {"type 3", "type 2", "width 7", "width 0", "width 514", "height 0", "height 513",
+                    "phase 0", "seed 0", "length 1", "length 3"}
+        require(expected <= reasons, "malformed: rejections missing: %s" % (expected - reasons))
+        for kind in ("short row", "long row", "foreign packet", "cut", "extra row", "ahead", "behind",
+                     "trailing beats", "leading beats"):
+            require(kinds[kind], "malformed: no %s" % kind)
+        early = {entry[1] for entry in result.log if entry[0] == "early tuser"}
+        require(early == {"prev", "next"}, "malformed: early tuser on %s" % early)
+    return kinds
+
+
+README_HEAD = """\
+Generated by model/make_cases.py: do not edit. Regenerate with ``python3 model/make_cases.py``.
+
+Bench cases
+===========
+
+Each folder holds one testbench run, named by the run's ``+test=`` value. The input streams are
+complete DMA traffic (padding included, picture numbers in the first pixel beat of each picture,
+malformed packets where a run tests them). The expected output comes from the reference model in
+``model/echidna_me_model.py``, which consumes the same streams as the block does.
+
+========================  ============================================================================
+file                      contents
+========================  ============================================================================
+``pix_prev.hex``          previous-frame pixel beats, 130 hex digits: {6'b0, tuser, tlast, tdata[511:0]}
+``pix_next.hex``          next-frame pixel beats, same layout
+``vin.hex``               vector input beats, 17 hex digits: {2'b0, tuser, tlast, tdata[63:0]}
+``vout.hex``              expected output beats, same layout as ``vin.hex``
+``counts.hex``            beats in ``pix_prev``, ``pix_next``, ``vin``, ``vout`` (8 hex digits each)
+``pictures.hex``          one line per output picture: {picture number[7:0], first vout beat[23:0]}
+========================  ============================================================================
+
+The generator is deterministic: running it again rewrites identical files. It then reads every
+folder back and checks it against the model (``python3 model/echidna_me_model.py tests/cases/NAME``
+does the same for one folder). The model's self-test is ``python3 -m pytest -q model/test_model.py``.
+
+Runs
+----
+"""
+
+SUMMARIES = {
+    "workload": "One 64x16-block picture (512x128 pixels), pass 0, phase 2: a panning textured background, "
+                "four moving objects and two static overlays. The sustained throughput run.",
+    "phases": "Three 12x6-block pictures back to back at phases 1, 2 and 3, with objects moving up to "
+              "60 pixels so that fetches clamp at every picture edge. The previous fields hold vectors "
+              "at the range ends, beyond them and at the 8-bit and 7-bit extremes (-128, 127, -64, 63). "
+              "The second picture has a flash (black to white) in its top-left corner and high "
+              "penalties, so its winners there saturate.",
+    "passes": "Two 16x8-block pictures back to back: pass 0 at phase 1, then pass 1 at phase 3 with "
+              "the frames swapped, different penalties, and the first picture's output as its previous "
+              "field with extreme vectors added (-128 and -64 check the input negation).",
+    "stalls": "Two pictures (16x8 blocks pass 0, then 10x4 blocks pass 1); the testbench adds random "
+              "valid and ready stalls on all four streams.",
+    "reset_mid": "Three 32x16-block pictures (0x40 to 0x42) for a reset in mid-picture while the sources "
+                 "keep streaming.",
+    "reset_edge": "Three 12x6-block pictures (0x50 to 0x52) for a reset between the acceptance of a "
+                  "configuration header and the pixel streams' tuser beats.",
+    "malformed": "A stream of 8x4-block pictures whose numbers wrap from 0xfd through 0x00, with traffic "
+                 "before the first tuser beat on every stream, a previous-frame stream ahead of vin and "
+                 "a next-frame stream behind it, a picture that vin never configures, a short row packet, "
+                 "a long row packet, headers of other types among the rows, a tuser beat inside a row "
+                 "packet and one at a packet boundary, row packets beyond the picture height, and "
+                 "rejected configurations for a tuser beat of type 3 and of type 2, width 7, 0 and 514, "
+                 "height 0 and 513, phase 0, seed 0, a one-beat and a three-beat packet. It also has an "
+                 "early tuser beat on each pixel stream (zero fill) and extra beats after a picture's "
+                 "last beat. A valid picture follows every one of these.",
+    "smallest": "Three pictures of the smallest size (2x1 blocks) at phases 1, 2 and 3, the second in pass 1.",
+}
+
+
+def write_case(name, streams):
+    result = model.run(streams.prev, streams.next, streams.vin)
+    kinds = check_run(name, result, streams)
+    folder = CASES / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    model.write_beats(folder / "pix_prev.hex", streams.prev, 512)
+    model.write_beats(folder / "pix_next.hex", streams.next, 512)
+    model.write_beats(folder / "vin.hex", streams.vin, 64)
+    model.write_beats(folder / "vout.hex", result.vout, 64)
+    counts = [len(streams.prev), len(streams.next), len(streams.vin), len(result.vout)]
+    (folder / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
+    (folder / "pictures.hex").write_text("".join(line + "\n" for line in model.picture_lines(result)))
+
+    _, problems = model.check_case(folder)
+    require(not problems, "%s: read-back differs: %s" % (name, problems))
+    return result, kinds
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    sections = []
+    for name, builder, seed in CASE_BUILDERS:
+        result, kinds = write_case(name, builder(random.Random(seed)))
+        line = describe(result)
+        print("%-10s %s" % (name, line))
+        sections.append("``%s``\n    %s\n\n    Model: %s.\n" % (name, SUMMARIES[name], line))
+    (CASES / "README.rst").write_text(README_HEAD + "\n" + "\n".join(sections))
+
+
+if __name__ == "__main__":
+    main()
