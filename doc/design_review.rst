@@ -1,0 +1,126 @@
+========================
+Echidna-ME design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported the faults they could show. A second reading
+of the reset behaviour added two cases. The table keeps each failing case, its fix in the plan and
+the test or run that covers it. The runs are the testbench runs (``workload``, ``phases``,
+``passes``, ``stalls``, ``reset_mid``, ``reset_edge``, ``malformed``, ``smallest``), each checked
+against the reference model, and the flow's floorplan rule script, placed and routed timing reports
+and sign-off checks. Their results are kept with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A new configuration took effect while the previous picture's last block was still in the
+       pipeline. With a pass-1 configuration waiting on ``vin``, it was taken once block 1023 of a
+       512x128 picture had issued, so the last candidates used the new penalties and the last
+       ``vout`` beat of every picture left with negated vectors.
+     - serious
+     - A configuration header is accepted only after the previous picture's last ``vout`` beat
+       has transferred.
+     - ``passes`` (pass 0 then pass 1, different phase and penalties, back to back), ``stalls``
+   * - 2
+     - Using ``rst_n`` directly as a synchronous reset could not gate ``tready`` in time (500 ps
+       in, 500 ps out and 30 ps of uncertainty exceed the cycle), and a beat accepted at the edge
+       where the reset was first sampled entered logic that the same edge cleared.
+     - serious
+     - ``rst_n`` is registered once at its pin and that register drives every internal reset.
+       Every ``tready`` is a register output. The one beat lost at the first low sample is
+       specified.
+     - ``reset_mid`` (reset in mid-traffic, then a transfer offered in the first cycle after
+       it), routed timing of the reset and ``tready`` paths
+   * - 3
+     - After a reset in mid-picture the block could not find a picture start again. The pixel
+       streams marked only block rows, so a beat from the middle of a strip was taken as beat 0,
+       and a ``vin`` beat from the middle of a packet was parsed as a header.
+     - serious
+     - ``tuser`` marks the first beat of each picture on both pixel streams and the configuration
+       header on ``vin``. After a reset each input stream is discarded up to its next ``tuser``
+       beat. ``vout_tuser`` marks the first output beat of each picture.
+     - ``reset_mid`` (reset at about block 300 of a 32x16 picture while the sources keep
+       streaming)
+   * - 4
+     - Odd widths broke the paired vector storage and output. At 45 blocks, block 44 of a row was
+       never written to the row-above store and was later read as stale data, and the last
+       vector of a row waited for a partner.
+     - minor
+     - W is even, 2 to 512. A configuration with an odd or out-of-range field is rejected and its
+       picture skipped.
+     - ``malformed`` (rejected configuration, then a valid picture), ``smallest`` (W = 2, H = 1)
+   * - 5
+     - The kit's SRAM simulation models OR a write into the old word, so every reused window slot
+       and vector row read back a mix of old and new data in simulation, while sign-off used a
+       correct model.
+     - minor
+     - Our own overwrite model of each macro is used in every simulation and named as the macro's
+       model for sign-off. No SRAM word is read before it has been written since reset.
+     - every testbench run, started from random memory contents, on RTL and on the netlist in
+       sign-off
+   * - 6
+     - The throughput figure as first defined read 19.98 for an ideal design (two blocks a beat,
+       1,023 intervals) and still read below 20 with a stall at every row change.
+     - minor
+     - ``cycles_per_block`` = (last ``vout`` beat - first ``vout`` beat) / (2 x (beats - 1)),
+       exactly 20.00 with no stall.
+     - ``workload`` (``FIGURE cycles_per_block``) against the sign-off goal
+       ``bench_cycles_per_block``
+   * - 7
+     - The north bank row had no legal cell site near its SRAM pins. In a 180 um arm the eight
+       macros left channels under 12 um, which get no taps, and with read data toward the band the
+       SRAM clock pins lay 85 um from it, giving about 110 ps of clock slew against 60 ps and 25
+       to 38 ps of unbalanced skew.
+     - serious
+     - The west arm is about 216 um wide (notch about 144 x 150 um), with tapped channels of at
+       least 14 um and a 16 um pin strip. Every bank's control end faces the middle band (south
+       row R0 with MY partners, north row MX with R180 partners). A narrower channel is a hard
+       placement blockage.
+     - the floorplan rule script (orientation, channels, keep-outs, tap distance), sign-off
+       placement and clock checks
+   * - 8
+     - Hold on the SRAM inputs (50 ps at every corner on 2,504 inputs) would take about 12,500
+       delay buffers, a third of the planned cells, beyond the default limit of hold repair.
+     - minor
+     - The SRAM clock pins are clocked about 60 ps ahead of the registers that drive them. The
+       cell budget counts repair and hold buffers apart from the synthesized cells.
+     - placed and routed hold reports at the fast corner, the runs table's cell counts by kind
+   * - 9
+     - A reset after ``vin`` had taken the configuration header of picture n, but before either
+       pixel stream had delivered its first beat of n, restarted ``vin`` at n+1 and both pixel
+       streams at n. Every later picture was then searched with the phase, pass and previous
+       field of the next one, with well-formed output. If only one pixel stream had delivered its
+       beat, the two frames also separated. A reset in mid-picture did not show it.
+     - serious
+     - Every picture carries an 8-bit picture number in its configuration header and in
+       ``tdata[7:0]`` of the first beat of each pixel stream, whose window rows lie above the
+       picture. A pixel stream that is behind the configuration discards whole pictures, and a
+       configuration that is behind a pixel stream is dropped, until all three agree. The rule
+       runs at every picture.
+     - ``reset_edge``, and ``malformed`` (pixel streams ahead and behind)
+   * - 10
+     - With ``tready`` cleared only by the registered reset, ``tready`` stayed high for the first
+       cycle of the internal reset, and a second beat transferred into logic in reset. A lost
+       ``tuser`` beat would also skip a whole picture on that stream.
+     - serious
+     - The three input ``tready`` registers are also cleared from the ``rst_n`` pin, in parallel
+       with the reset register, so they fall at the first edge that samples ``rst_n`` low. The
+       exception to the single reset source is specified.
+     - ``reset_mid`` (no transfer at any edge of the reset), routed timing of the path from
+       ``rst_n`` to the ``tready`` registers
+
+The review also checked points that hold. Bank addresses stay below 252. The phase split keeps
+every fetch within 48 columns and 24 rows of its block, inside the window. A row change needs at
+most 20 of the 28 ring slots, and refill can run at 10/9 of the rate the search consumes strips,
+so rows do not stall. Two-entry staging sustains one beat per cycle against the 0.9 needed. A 4K
+row of 480 blocks fits the 512-block vector macros. The T+2 stage from the farthest bank takes
+about 560 to 610 ps of the 1,000 ps. The estimated 85 mW (54 mW in SRAMs) gives about 1.6% static
+drop with the bump plan, and the stall margin is 6.7%. The T+5 stage takes about 1.0 ns in RVT,
+so it needs LVT.
