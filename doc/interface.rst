@@ -443,9 +443,9 @@ configuration, and skip it. After a reset, the rule brings all three streams to 
 Malformed input
 ===============
 
-``vin``. A beat with ``tuser`` = 1 is a configuration header in every state of the stream except
-two: beat 1 of a configuration packet (its ``tuser`` is ignored) and any beat before the ``tlast``
-of a rejected configuration packet.
+``vin``. A beat with ``tuser`` = 1 is always a configuration header, in every state of the stream,
+and a packet in progress ends just before it. A configuration header followed directly by another
+``tuser`` beat is therefore a one-beat packet and is rejected.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +454,8 @@ of a rejected configuration packet.
      - Outcome
    * - configuration with any field out of range, a type other than 1 on a ``tuser`` beat, or a
        length other than 2 beats
-     - rejected. The packet is discarded up to its ``tlast`` (the header itself if it carries
-       ``tlast``), then every beat up to the next ``tuser`` beat. No picture starts and nothing is
-       output for it.
+     - rejected. The rest of its packet and every later beat up to the next ``tuser`` beat are
+       discarded. No picture starts and nothing is output for it.
    * - row packet with ``tlast`` before W/2 data beats (including a header with ``tlast``)
      - the missing words of the row are written as 32'h0, and the next beat is a new header
    * - row packet longer than W/2 data beats
@@ -467,8 +466,7 @@ of a rejected configuration packet.
      - the packet in progress ends at that beat, every missing word of the picture's rows is
        written as 32'h0, and the ``tuser`` beat is handled as a new configuration header
    * - row packets after H rows and before the next ``tuser`` beat
-     - discarded up to their ``tlast``. A ``tuser`` beat inside such a packet ends it and is the
-       next configuration header.
+     - discarded up to their ``tlast``
    * - beats without ``tuser`` while no picture is configured (after a reset, a rejected or a
        dropped configuration)
      - discarded
@@ -504,8 +502,8 @@ through timing, and they are listed so that a model needs no timing at all.
      - Outcome
    * - a window bank read and a refill write in the same cycle
      - the read wins and the write waits in the bank's two-entry staging buffer. Every candidate
-       reads each bank once in two cycles, so a write waits at most one cycle while the search
-       runs. When staging is full, the pixel stream's ``tready`` falls.
+       reads each bank once in two cycles, so each bank has a free cycle in every two while the
+       search runs. When staging is full, the pixel stream's ``tready`` falls.
    * - a refill write to a slot that a block can still read
      - strip s is written only when s < (lowest strip reachable by a block whose reads are not
        complete) + 28, where block (x, y) reaches strips from yW + max(x-6, 0). Until then the

@@ -8,7 +8,7 @@ three-dimensional recursive search (3DRS). Each block tests ten candidate vector
 neighbours in this field and in the previous field, plus four pseudo-random updates and the zero
 vector, and keeps the one with the lowest SAD plus penalty. The method, and the way the two frames
 are displaced around the interpolated instant, follow "A 27 mW 1.1 mm2 Motion Estimator for
-Picture-Rate Up-converter", section 2. The datapath is our own: a fixed pipeline that starts one
+Picture-Rate Up-converter", section 2. The datapath is our own, a fixed pipeline that starts one
 candidate every two cycles.
 
 The block is flat, has one clock (``clk``, 1.0 GHz) and one reset, and is implemented in ASAP7 as
@@ -515,8 +515,9 @@ asynchronous clock. Uncertainty is 30 ps for setup and 10 ps for hold.
 The SRAM clock pins hang on the register tree, not on a separate macro tree, and are clocked about
 60 ps ahead of the registers that drive them. The macros need 50 ps of hold on every input at every
 corner. Without the early clock that would take about five delay buffers on each of their 2,504
-inputs (16 x 138 and 4 x 74), some 12,500 cells. With it, a launch at the registers' edge arrives
-after the SRAM's earlier edge plus 50 ps from clock-to-output alone. The cost is 60 ps of setup on
+inputs (16 x 138 and 4 x 74), some 12,500 cells. With it, data launched at the registers' edge
+reaches the SRAM at least 60 ps after the SRAM's own edge, which covers the 50 ps of hold without
+a buffer. The cost is 60 ps of setup on
 the repeat-register-to-SRAM path, which is short because the registers sit at the channel mouths.
 The reads lose nothing, since the SRAM launches its data 60 ps earlier.
 
