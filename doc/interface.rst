@@ -252,7 +252,7 @@ A configuration packet is exactly two beats. Its header has ``tuser`` = 1 and be
    * - W
      - even, 2 to 512
    * - H
-     - 1 to 512
+     - 1 to 511
    * - k
      - 1, 2 or 3
    * - seed
@@ -421,16 +421,16 @@ d = (n - m) mod 256:
    * - 0
      - in step
      - waits for the other stream
-   * - 1 to 127
+   * - 1 to 128
      - behind
      - the stream discards that picture, its held beat and every beat up to its next ``tuser``
        beat, and the new held beat is compared with n again
-   * - 128 to 255
+   * - 129 to 255
      - ahead
      - the configuration is dropped like a rejected one (``vin`` discards up to its next ``tuser``
        beat) and the next accepted configuration is compared
 
-A difference of exactly 128 counts as ahead. When both pixel streams are in step, the picture
+A difference of exactly 128 counts as behind, as the sign of the 8-bit difference m - n gives it. When both pixel streams are in step, the picture
 starts. Both held beats are accepted as beat 0 and the three streams run. The order in which the
 block takes the discard and drop steps is free, because the picture that finally starts is the
 same.

@@ -49,7 +49,7 @@ Search
 Blocks and vectors
 ------------------
 
-A picture is W x H blocks, with W even from 2 to 512 and H from 1 to 512. Block (x, y) covers
+A picture is W x H blocks, with W even from 2 to 512 and H from 1 to 511. Block (x, y) covers
 pixel rows 8y to 8y+7 and columns 8x to 8x+7. Blocks are searched in raster order (y outer, x
 inner) and block index i = yW + x. Pixels are 8-bit unsigned luma. A vector (vx, vy) is whole-pixel,
 vx 8-bit and vy 7-bit two's complement. Every candidate is clamped to the search range, vx to
@@ -273,8 +273,8 @@ block (0, y+1) needs is yW+W+6. These 20 strips fit the 28-slot ring with 8 to s
 write limit never holds back the prefetch, and rows do not stall. In steady state refill runs up to
 15 strips ahead of the search.
 
-At the largest picture (512 x 512 blocks) the strip numbers run to 262,143, but strip counts reach
-262,144 and the write limit 262,171, so the counters and limits that hold them need 19 bits.
+Height is limited to 511 blocks so that strip counts and the write limit fit 18 bits: at
+512 x 511 blocks the count reaches 261,632 and the limit 261,659, below 262,144.
 
 Vector store
 ============
