@@ -329,8 +329,8 @@ module echidna_me_tb;
 
   // Restart after a reset
   // Each stream is discarded up to its next tuser beat. The configuration and the two held picture
-  // numbers are then compared: a pixel stream behind the configuration skips a picture, and a pixel
-  // stream ahead of it drops the configuration.
+  // numbers are then compared: a pixel stream behind the configuration (by 1 to 127) skips a picture,
+  // and a pixel stream ahead of it (128 included) drops the configuration.
   task automatic plan_restart();
     int         position [STREAMS];
     logic [7:0] number;
@@ -355,8 +355,6 @@ module echidna_me_tb;
         if (position[stream] < 0)
           break;
         held = picture_number(stream, position[stream]);
-        if (8'(held - number) == 8'd128)
-          report_error($sformatf("picture numbers %0d and %0d lie 128 apart, which the restart rule leaves open", held, number));
         if (held != number)
           ahead = 1'b1;
       end
@@ -627,6 +625,10 @@ module echidna_me_tb;
           source_valid[stream] = source_random[stream] % 100 < source_percent[stream];
         end
       end
+
+      if (reset_starts > 1 && rst_history[1:0] == 2'b01)
+        $display("first cycle after the reset: beats offered on pix_prev %b, pix_next %b, vin %b",
+                 source_valid[PREV], source_valid[NEXT], source_valid[VIN]);
 
       beat = prev_beats[source_index[PREV] < PIXEL_DEPTH ? source_index[PREV] : 0];
       pix_prev_tvalid <= source_valid[PREV];
