@@ -361,6 +361,8 @@ class PictureResult:
     first_beat: int
     words: List[int]
     slots: List[int]
+    totals: List[List[int]]
+    field_vectors: list
     log: list = field(default_factory=list)
 
 
@@ -371,26 +373,27 @@ def search(config, prev_window, next_window, field_vectors):
     winners = [[(0, 0)] * width for _ in range(height)]
     words = []
     slots = []
+    totals = []
     state = config.seed
 
     for y in range(height):
         for x in range(width):
-            best = None
-            for slot, (vector, kind) in enumerate(
-                    candidates(x, y, width, height, field_vectors, winners, state)):
+            scored = []
+            for vector, kind in candidates(x, y, width, height, field_vectors, winners, state):
                 previous, following = fetch_origins(x, y, vector, phase, width, height)
                 difference = (window_block(prev_window, x, y, width, previous)
                               - window_block(next_window, x, y, width, following))
                 raw = int(np.abs(difference).sum()) + config.penalties[kind]
-                total = min(raw, ERROR_MAX)
-                if best is None or total < best[0]:
-                    best = (total, slot, vector, kind, raw > ERROR_MAX)
-            total, slot, vector, kind, saturated = best
+                scored.append((min(raw, ERROR_MAX), vector, kind, raw > ERROR_MAX))
+            # min keeps the first of equal totals, so a tie goes to the earlier slot
+            slot = min(range(len(scored)), key=lambda index: scored[index][0])
+            total, vector, kind, saturated = scored[slot]
             winners[y][x] = vector
             words.append(pack_result(vector[0], vector[1], total, kind | saturated << 2))
             slots.append(slot)
+            totals.append([entry[0] for entry in scored])
             state = lfsr_step(state)
-    return words, slots
+    return words, slots, totals
 
 
 def output_beats(config, words):
@@ -457,8 +460,8 @@ def run(prev_beats, next_beats, vin_beats):
             complete = False
             break
 
-        words, slots = search(config, prev_window, next_window, field_vectors)
-        pictures.append(PictureResult(config, len(vout), words, slots, log[mark:]))
+        words, slots, totals = search(config, prev_window, next_window, field_vectors)
+        pictures.append(PictureResult(config, len(vout), words, slots, totals, field_vectors, log[mark:]))
         vout.extend(output_beats(config, words))
 
     return ModelResult(vout, pictures, log, complete)
@@ -514,7 +517,10 @@ def format_beat(beat, data_bits):
 
 
 def parse_beat(line, data_bits):
+    digits = PIXEL_DIGITS if data_bits == 512 else VECTOR_DIGITS
     value = int(line, 16)
+    if len(line) != digits or value >> (data_bits + 2):
+        raise ValueError("malformed beat line %r" % line)
     return Beat(value >> (data_bits + 1) & 1, value >> data_bits & 1, value & ((1 << data_bits) - 1))
 
 
@@ -540,7 +546,7 @@ def check_case(folder):
     result = run(prev_beats, next_beats, vin_beats)
     counts = ["%08x" % len(beats) for beats in (prev_beats, next_beats, vin_beats, result.vout)]
     problems = []
-    if read_beats(folder / "vout.hex", 64) != result.vout:
+    if (folder / "vout.hex").read_text().split() != [format_beat(beat, 64) for beat in result.vout]:
         problems.append("vout.hex")
     if (folder / "counts.hex").read_text().split() != counts:
         problems.append("counts.hex")
@@ -557,6 +563,10 @@ def main():
     arguments = parser.parse_args()
     failed = 0
     for folder in arguments.folders:
+        if not folder.is_dir():
+            print("%s: not a case folder" % folder)
+            failed += 1
+            continue
         result, problems = check_case(folder)
         state = "MISMATCH " + ", ".join(problems) if problems else "match"
         print("%s: %d pictures, %d vout beats, %s" % (folder, len(result.pictures), len(result.vout), state))

@@ -4,6 +4,7 @@
 import random
 import shutil
 import sys
+import textwrap
 from collections import Counter
 from dataclasses import dataclass
 from pathlib import Path
@@ -54,7 +55,7 @@ class Mover:
     motion: tuple
 
 
-def make_scene(rng, width, height, pan, movers=(), flash=None):
+def make_scene(rng, width, height, pan, movers=(), flash=None, letterbox=0, boxes=()):
     """Previous and next frames (next = previous moved) and the true motion of each block."""
     rows, cols = 8 * height, 8 * width
     world = texture(rng, rows + 2 * MARGIN, cols + 2 * MARGIN)
@@ -79,6 +80,21 @@ def make_scene(rng, width, height, pan, movers=(), flash=None):
         frame += grain.astype(np.int64) - 2
     prev_frame = np.clip(prev_frame, 0, 255).astype(np.uint8)
     next_frame = np.clip(next_frame, 0, 255).astype(np.uint8)
+
+    # Letterbox bars are digital black without grain, so candidates inside them tie at SAD 0.
+    if letterbox:
+        for frame in (prev_frame, next_frame):
+            frame[:letterbox] = 16
+            frame[rows - letterbox:] = 16
+
+    # Flat static boxes (a caption background, say) give many candidates the same SAD of 0
+    for top, left, box_rows, box_cols, value in boxes:
+        for frame in (prev_frame, next_frame):
+            frame[top:top + box_rows, left:left + box_cols] = value
+        for y in range(height):
+            for x in range(width):
+                if top <= 8 * y + 4 < top + box_rows and left <= 8 * x + 4 < left + box_cols:
+                    truth[y][x] = (0, 0)
 
     # A flash clips the sensor, so every pixel of the region goes from black to white.
     if flash:
@@ -125,12 +141,12 @@ class Picture:
 
 
 def make_picture(rng, number, width, height, phase, pass_number, penalties, pan=(0, 0), movers=(),
-                 flash=None, extremes=(), swap_from=None, words=None):
+                 flash=None, letterbox=0, boxes=(), extremes=(), swap_from=None, words=None):
     config = Config(number, width, height, rng.randint(1, 0xFFFF), phase, pass_number, tuple(penalties))
     if swap_from is not None:
         prev_frame, next_frame = swap_from.next_frame, swap_from.prev_frame
     else:
-        prev_frame, next_frame, truth = make_scene(rng, width, height, pan, movers, flash)
+        prev_frame, next_frame, truth = make_scene(rng, width, height, pan, movers, flash, letterbox, boxes)
         if pass_number:
             truth = [[(-vx, -vy) for vx, vy in row] for row in truth]
         words = field_words(rng, previous_field(rng, truth, extremes=extremes))
@@ -155,6 +171,10 @@ def random_movers(rng, width, height, count, speed_x, speed_y):
 
 # Streams
 
+# Fields that the block ignores carry random bits, to check that it does
+IGNORED_HEADER_BITS = 0xFFC0 | 0xE
+IGNORED_PENALTY_BITS = sum(0xFC00 << shift for shift in (0, 16, 32, 48))
+
 class Streams:
     def __init__(self, rng):
         self.rng = rng
@@ -178,11 +198,17 @@ class Streams:
                       phase=config.phase, pass_number=config.pass_number)
         fields.update(changes)
         kind = fields.pop("kind", model.TYPE_CONFIG)
-        header = model.config_header(kind=kind, **fields)
-        return [Beat(1, 0, header), Beat(0, 1, model.penalty_word(config.penalties))]
+        header = model.config_header(kind=kind, **fields) | self.rng.getrandbits(64) & IGNORED_HEADER_BITS
+        penalties = model.penalty_word(config.penalties) | self.rng.getrandbits(64) & IGNORED_PENALTY_BITS
+        return [Beat(1, 0, header), Beat(0, 1, penalties)]
 
     def rows(self, picture):
-        return [model.row_packet(row) for row in picture.words]
+        packets = []
+        for row in picture.words:
+            packet = model.row_packet(row)
+            packet[0] = packet[0]._replace(data=packet[0].data | self.rng.getrandbits(60))
+            packets.append(packet)
+        return packets
 
     def vectors(self, picture):
         self.vin.extend(self.config(picture))
@@ -209,7 +235,8 @@ def workload_case(rng):
         Mover(96, 8, 24, 120, (0, 0)),
     ]
     streams = Streams(rng)
-    streams.picture(make_picture(rng, 0x01, 64, 16, 2, 0, (20, 24, 16, 40), pan=(3, 1), movers=movers))
+    streams.picture(make_picture(rng, 0x01, 64, 16, 2, 0, (20, 24, 16, 40), pan=(3, 1), movers=movers,
+                                 letterbox=8, boxes=[(92, 160, 28, 192, 40)]))
     return streams
 
 
@@ -237,7 +264,8 @@ def phases_case(rng):
 def passes_case(rng):
     streams = Streams(rng)
     movers = random_movers(rng, 16, 8, 4, 24, 12)
-    forward = make_picture(rng, 0x20, 16, 8, 1, 0, (16, 4, 8, 20), pan=(-4, 2), movers=movers)
+    forward = make_picture(rng, 0x20, 16, 8, 1, 0, (16, 4, 8, 20), pan=(-4, 2), movers=movers,
+                           letterbox=8, boxes=[(24, 40, 24, 48, 200)])
     forward_words = run_pictures([forward]).pictures[0].words
     forward_rows = [forward_words[y * 16:(y + 1) * 16] for y in range(8)]
     extremes = [(0, 0, (-128, -64)), (15, 0, (127, 63)), (5, 3, (-128, 0)), (9, 6, (0, -64)),
@@ -251,7 +279,8 @@ def passes_case(rng):
 
 def stalls_case(rng):
     streams = Streams(rng)
-    streams.picture(make_picture(rng, 0x30, 16, 8, 2, 0, (8, 12, 4, 24), pan=(6, -2),
+    streams.picture(make_picture(rng, 0x30, 16, 8, 2, 0, (4, 12, 8, 24), pan=(6, -2), letterbox=8,
+                                 boxes=[(30, 70, 26, 40, 120)],
                                  movers=random_movers(rng, 16, 8, 3, 30, 12)))
     streams.picture(make_picture(rng, 0x31, 10, 4, 1, 1, (20, 4, 10, 16), pan=(-3, 0),
                                  movers=random_movers(rng, 10, 4, 2, 20, 8)))
@@ -263,7 +292,7 @@ def reset_mid_case(rng):
     settings = [(0x40, 2, 0, (12, 16, 8, 30), (4, 1)), (0x41, 1, 1, (6, 10, 14, 20), (-2, 3)),
                 (0x42, 3, 0, (18, 6, 12, 26), (7, -2))]
     for number, phase, pass_number, penalties, pan in settings:
-        streams.picture(make_picture(rng, number, 32, 16, phase, pass_number, penalties, pan=pan,
+        streams.picture(make_picture(rng, number, 32, 16, phase, pass_number, penalties, pan=pan, letterbox=8,
                                      movers=random_movers(rng, 32, 16, 5, 40, 20)))
     return streams
 
@@ -273,7 +302,8 @@ def reset_edge_case(rng):
     settings = [(0x50, 3, 0, (10, 20, 8, 24), (-6, 2)), (0x51, 2, 1, (4, 12, 16, 28), (5, -3)),
                 (0x52, 1, 0, (14, 8, 10, 22), (1, 4))]
     for number, phase, pass_number, penalties, pan in settings:
-        streams.picture(make_picture(rng, number, 12, 6, phase, pass_number, penalties, pan=pan,
+        streams.picture(make_picture(rng, number, 12, 6, phase, pass_number, penalties, pan=pan, letterbox=8,
+                                     boxes=[(16, 24, 24, 40, 90)],
                                      movers=random_movers(rng, 12, 6, 2, 24, 12)))
     return streams
 
@@ -298,6 +328,7 @@ def malformed_case(rng):
         number = next(numbers) & 0xFF
         return make_picture(rng, number, width, height, rng.randint(1, 3), rng.randint(0, 1),
                             penalties[number % 4], pan=(rng.randint(-6, 6), rng.randint(-3, 3)),
+                            letterbox=8 * (number % 2),
                             movers=random_movers(rng, width, height, 2, 20, 10))
 
     # Tails of earlier traffic before the first tuser
@@ -438,11 +469,56 @@ def winner_classes(result):
     return classes, saturated
 
 
-def describe(result):
+def fetch_coverage(picture):
+    """Edge rules that the candidates of one picture reach."""
+    config = picture.config
+    width, height = config.width, config.height
+    winners = [[model.result_vector(picture.words[y * width + x]) for x in range(width)] for y in range(height)]
+    hits = Counter()
+    state = config.seed
+    for y in range(height):
+        for x in range(width):
+            block = y * width + x
+            left = winners[y][x - 1] if x >= 1 else (0, 0)
+            upper = winners[y - 1][x + 1] if y >= 1 and x + 1 < width else (0, 0)
+            for vector in (left, upper):
+                for dx, dy in model.UPDATES:
+                    if model.clamp_vector((vector[0] + dx, vector[1] + dy)) != (vector[0] + dx, vector[1] + dy):
+                        hits["update clamped"] += 1
+            if model.clamp_vector(picture.field_vectors[y][x]) != picture.field_vectors[y][x]:
+                hits["temporal clamped"] += 1
+
+            candidates = model.candidates(x, y, width, height, picture.field_vectors, winners, state)
+            for vector, kind in candidates:
+                dx, dy = vector
+                rx, ry = model.phase_split(dx, config.phase), model.phase_split(dy, config.phase)
+                origins = model.fetch_origins(x, y, vector, config.phase, width, height)
+                unclamped = ((8 * x - rx, 8 * y - ry), (8 * x + dx - rx, 8 * y + dy - ry))
+                for frame, raw, origin in zip(("prev", "next"), unclamped, origins):
+                    hits[frame + " clamp left"] += raw[0] < 0
+                    hits[frame + " clamp right"] += raw[0] > 8 * width - 8
+                    hits[frame + " clamp top"] += raw[1] < 0
+                    hits[frame + " clamp bottom"] += raw[1] > 8 * height - 8
+                    hits["group x-6"] += origin[0] // 8 == x - 6
+                    hits["group x+6"] += origin[0] // 8 == x + 6
+                    hits["window row 8"] += origin[1] - 8 * y + 32 == 8
+                    hits["window row 56"] += origin[1] - 8 * y + 32 == 56
+            winner = picture.words[block]
+            if abs(model.result_vector(winner)[0]) == 64 or abs(model.result_vector(winner)[1]) == 32:
+                hits["winner at range end"] += 1
+            totals = picture.totals[block]
+            tied = {candidate for candidate, total in zip(candidates, totals) if total == min(totals)}
+            hits["tie"] += len(tied) > 1
+            state = model.lfsr_step(state)
+    return hits
+
+
+def describe(result, hits):
     classes, saturated = winner_classes(result)
     shown = ", ".join("%s %d" % (name, classes[name]) for name in model.CLASS_NAMES)
-    return "%d pictures, %d vout beats, winners %s, saturated %d" % (
-        len(result.pictures), len(result.vout), shown, saturated)
+    pictures = len(result.pictures)
+    return "%d picture%s, %d vout beats; winners %s; %d saturated; %d ties between different candidates" % (
+        pictures, "s" if pictures > 1 else "", len(result.vout), shown, saturated, hits["tie"])
 
 
 def require(condition, message):
@@ -459,9 +535,17 @@ def check_run(name, result, streams):
     require(len(set(numbers)) == len(numbers), "%s: picture numbers repeat" % name)
     kinds = Counter(entry[0] for entry in result.log)
 
+    hits = Counter()
+    for picture in result.pictures:
+        hits.update(fetch_coverage(picture))
+    if name not in ("smallest", "malformed"):
+        require(hits["tie"] > 0, "%s: no tie between candidates" % name)
+
     if name == "phases":
         require([p.config.phase for p in result.pictures] == [1, 2, 3], "phases: phase order")
         require(saturated > 0, "phases: no saturated winner")
+        missing = [rule for rule in EDGE_RULES if not hits[rule]]
+        require(not missing, "phases: edge rules not reached: %s" % missing)
     if name == "passes":
         require([p.config.pass_number for p in result.pictures] == [0, 1], "passes: pass order")
     if name in ("reset_mid", "reset_edge"):
@@ -476,7 +560,13 @@ def check_run(name, result, streams):
             require(kinds[kind], "malformed: no %s" % kind)
         early = {entry[1] for entry in result.log if entry[0] == "early tuser"}
         require(early == {"prev", "next"}, "malformed: early tuser on %s" % early)
-    return kinds
+    return hits
+
+
+EDGE_RULES = ["%s clamp %s" % (frame, side) for frame in ("prev", "next")
+              for side in ("left", "right", "top", "bottom")]
+EDGE_RULES += ["group x-6", "group x+6", "window row 8", "window row 56", "update clamped",
+               "temporal clamped", "winner at range end"]
 
 
 README_HEAD = """\
@@ -510,38 +600,46 @@ Runs
 """
 
 SUMMARIES = {
-    "workload": "One 64x16-block picture (512x128 pixels), pass 0, phase 2: a panning textured background, "
-                "four moving objects and two static overlays. The sustained throughput run.",
+    "workload": "One 64x16-block picture (512x128 pixels), pass 0, phase 2: a panning textured background "
+                "with grain, four moving objects, two static textured overlays, a flat caption box and "
+                "letterbox bars. It is the sustained throughput run.",
     "phases": "Three 12x6-block pictures back to back at phases 1, 2 and 3, with objects moving up to "
-              "60 pixels so that fetches clamp at every picture edge. The previous fields hold vectors "
-              "at the range ends, beyond them and at the 8-bit and 7-bit extremes (-128, 127, -64, 63). "
-              "The second picture has a flash (black to white) in its top-left corner and high "
-              "penalties, so its winners there saturate.",
-    "passes": "Two 16x8-block pictures back to back: pass 0 at phase 1, then pass 1 at phase 3 with "
-              "the frames swapped, different penalties, and the first picture's output as its previous "
-              "field with extreme vectors added (-128 and -64 check the input negation).",
-    "stalls": "Two pictures (16x8 blocks pass 0, then 10x4 blocks pass 1); the testbench adds random "
+              "60 pixels, so fetches clamp at every picture edge in both frames and reach groups x-6 and "
+              "x+6 and window rows 8 and 56. The previous fields hold vectors at the range ends, beyond "
+              "them and at the field extremes (-128, 127, -64, 63). The second picture has a flash (black "
+              "to white) in its top-left corner and penalties of 600 to 700, so winners there saturate.",
+    "passes": "Two 16x8-block pictures back to back: pass 0 at phase 1, then pass 1 at phase 3 with the "
+              "frames swapped and other penalties. The second picture's previous field is the first "
+              "picture's output with extreme vectors added (-128 and -64 check the input negation).",
+    "stalls": "Two pictures (16x8 blocks in pass 0, then 10x4 blocks in pass 1). The testbench adds random "
               "valid and ready stalls on all four streams.",
-    "reset_mid": "Three 32x16-block pictures (0x40 to 0x42) for a reset in mid-picture while the sources "
-                 "keep streaming.",
-    "reset_edge": "Three 12x6-block pictures (0x50 to 0x52) for a reset between the acceptance of a "
+    "reset_mid": "Three 32x16-block pictures (numbers 0x40 to 0x42) for a reset in mid-picture while the "
+                 "sources keep streaming.",
+    "reset_edge": "Three 12x6-block pictures (numbers 0x50 to 0x52) for a reset between the acceptance of a "
                   "configuration header and the pixel streams' tuser beats.",
-    "malformed": "A stream of 8x4-block pictures whose numbers wrap from 0xfd through 0x00, with traffic "
-                 "before the first tuser beat on every stream, a previous-frame stream ahead of vin and "
-                 "a next-frame stream behind it, a picture that vin never configures, a short row packet, "
-                 "a long row packet, headers of other types among the rows, a tuser beat inside a row "
-                 "packet and one at a packet boundary, row packets beyond the picture height, and "
-                 "rejected configurations for a tuser beat of type 3 and of type 2, width 7, 0 and 514, "
-                 "height 0 and 513, phase 0, seed 0, a one-beat and a three-beat packet. It also has an "
-                 "early tuser beat on each pixel stream (zero fill) and extra beats after a picture's "
-                 "last beat. A valid picture follows every one of these.",
+    "malformed": "A stream of 8x4-block pictures whose numbers wrap from 0xfd through 0x00. Every stream "
+                 "starts with beats before its first tuser beat. Then come a previous-frame stream ahead "
+                 "of vin and a next-frame stream behind it, a picture that vin never configures, a short "
+                 "and a long row packet, headers of other types among the rows, a tuser beat inside a row "
+                 "packet and one at a packet boundary, and row packets beyond the picture height. "
+                 "Configurations are rejected for a tuser beat of type 3 and of type 2, width 7, 0 and "
+                 "514, height 0 and 513, phase 0, seed 0, and a one-beat and a three-beat packet; their "
+                 "pixels and rows are skipped. Each pixel stream has an early tuser beat (zero fill), and "
+                 "both have extra beats after a picture's last beat. A valid picture follows every one "
+                 "of these, and the last picture is 10x2 blocks.",
     "smallest": "Three pictures of the smallest size (2x1 blocks) at phases 1, 2 and 3, the second in pass 1.",
 }
+
+COMMON_NOTE = """\
+In every run the fields that the block ignores carry random bits: the spare bits of configuration
+headers and penalty beats, the rest of each row header, the match error and flags of the
+previous-field words, and the pixel padding outside the picture.
+"""
 
 
 def write_case(name, streams):
     result = model.run(streams.prev, streams.next, streams.vin)
-    kinds = check_run(name, result, streams)
+    hits = check_run(name, result, streams)
     folder = CASES / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -556,18 +654,20 @@ def write_case(name, streams):
 
     _, problems = model.check_case(folder)
     require(not problems, "%s: read-back differs: %s" % (name, problems))
-    return result, kinds
+    return result, hits
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     sections = []
     for name, builder, seed in CASE_BUILDERS:
-        result, kinds = write_case(name, builder(random.Random(seed)))
-        line = describe(result)
+        result, hits = write_case(name, builder(random.Random(seed)))
+        line = describe(result, hits)
         print("%-10s %s" % (name, line))
-        sections.append("``%s``\n    %s\n\n    Model: %s.\n" % (name, SUMMARIES[name], line))
-    (CASES / "README.rst").write_text(README_HEAD + "\n" + "\n".join(sections))
+        text = textwrap.fill(SUMMARIES[name], 100, break_on_hyphens=False, initial_indent="    ", subsequent_indent="    ")
+        model_line = textwrap.fill("Model: %s." % line, 100, initial_indent="    ", subsequent_indent="    ")
+        sections.append("``%s``\n%s\n\n%s\n" % (name, text, model_line))
+    (CASES / "README.rst").write_text(README_HEAD + "\n" + COMMON_NOTE + "\n" + "\n".join(sections))
 
 
 if __name__ == "__main__":

@@ -272,6 +272,14 @@ def test_config_header_layout():
     assert config == Config(0xAB, 64, 16, 0xACE1, 2, 1, (3, 0x200, 1, 0x3FF))
 
 
+def test_ignored_bits():
+    header = model.config_header(0x12, 8, 4, 0x0F0F, 3, 0)
+    plain = model.decode_config([Beat(1, 0, header), Beat(0, 1, model.penalty_word((1, 2, 3, 4)))])
+    noisy = model.decode_config([Beat(1, 0, header | 0xFFCE),
+                                 Beat(0, 1, model.penalty_word((1, 2, 3, 4)) | 0xFC00FC00FC00FC00)])
+    assert plain == noisy and plain[1] is None
+
+
 def test_hex_line_formats():
     assert model.format_beat(Beat(1, 1, 0xAB), 64) == "300000000000000ab"
     assert model.format_beat(Beat(1, 0, 0), 64) == "20000000000000000"
@@ -463,3 +471,26 @@ def test_output_framing():
     assert [beat.tlast for beat in result.vout] == [0, 0, 1, 0, 0, 1]
     words = result.pictures[0].words
     assert result.vout[4].data == words[8] | words[9] << 32
+
+
+# Case folder check
+
+def test_case_check_fails_on_a_changed_result(tmp_path):
+    width, height = 4, 2
+    config = Config(0x33, width, height, 0x2468, 2, 1, (3, 5, 7, 9))
+    prev_frame = textured(8 * height, 8 * width, 71)
+    streams = streams_for(config, prev_frame, shifted(prev_frame, 3, 1, 72), zero_field(width, height))
+    result = model.run(*streams)
+    model.write_beats(tmp_path / "pix_prev.hex", streams[0], 512)
+    model.write_beats(tmp_path / "pix_next.hex", streams[1], 512)
+    model.write_beats(tmp_path / "vin.hex", streams[2], 64)
+    model.write_beats(tmp_path / "vout.hex", result.vout, 64)
+    counts = [len(streams[0]), len(streams[1]), len(streams[2]), len(result.vout)]
+    (tmp_path / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
+    (tmp_path / "pictures.hex").write_text("33000000\n")
+    assert model.check_case(tmp_path)[1] == []
+
+    lines = (tmp_path / "vout.hex").read_text().split()
+    lines[1] = lines[1][:-1] + "%x" % (int(lines[1][-1], 16) ^ 1)
+    (tmp_path / "vout.hex").write_text("\n".join(lines) + "\n")
+    assert model.check_case(tmp_path)[1] == ["vout.hex"]
