@@ -195,7 +195,7 @@ module echidna_me_tb;
     height = int'(header[41:32]);
     phase  = int'(header[5:4]);
     return header[63:60] == 4'h1 && !header[64] && width % 2 == 0 && width >= 2 && width <= 512
-           && height >= 1 && height <= 512 && phase >= 1 && phase <= 3 && header[31:16] != 16'h0
+           && height >= 1 && height <= 511 && phase >= 1 && phase <= 3 && header[31:16] != 16'h0
            && second[64] && !second[65];
   endfunction
 
@@ -329,8 +329,8 @@ module echidna_me_tb;
 
   // Restart after a reset
   // Each stream is discarded up to its next tuser beat. The configuration and the two held picture
-  // numbers are then compared: a pixel stream behind the configuration (by 1 to 127) skips a picture,
-  // and a pixel stream ahead of it (128 included) drops the configuration.
+  // numbers are then compared: a pixel stream behind the configuration (by 1 to 128) skips a picture,
+  // and a pixel stream ahead of it drops the configuration.
   task automatic plan_restart();
     int         position [STREAMS];
     logic [7:0] number;
@@ -350,7 +350,7 @@ module echidna_me_tb;
       number = picture_number(VIN, position[VIN]);
       ahead = 1'b0;
       for (int stream = PREV; stream <= NEXT; stream++) begin
-        while (position[stream] >= 0 && 8'(number - picture_number(stream, position[stream])) inside {[8'd1 : 8'd127]})
+        while (position[stream] >= 0 && 8'(number - picture_number(stream, position[stream])) inside {[8'd1 : 8'd128]})
           position[stream] = next_user(stream, position[stream] + 1);
         if (position[stream] < 0)
           break;
