@@ -19,7 +19,8 @@ RANGE_X = 64
 RANGE_Y = 32
 ERROR_MAX = 16383
 LFSR_TAPS = 0xB400
-MAX_BLOCKS = 512
+MAX_WIDTH = 512
+MAX_HEIGHT = 511
 
 UPDATES = ((1, 0), (-1, 0), (0, 1), (0, -1), (3, 0), (-3, 0), (0, 2), (0, -2))
 
@@ -141,9 +142,9 @@ def decode_config(packet):
         reason = "type %x" % kind
     elif len(packet) != 2 or not packet[1].tlast:
         reason = "length %d" % len(packet)
-    elif width % 2 or not 2 <= width <= MAX_BLOCKS:
+    elif width % 2 or not 2 <= width <= MAX_WIDTH:
         reason = "width %d" % width
-    elif not 1 <= height <= MAX_BLOCKS:
+    elif not 1 <= height <= MAX_HEIGHT:
         reason = "height %d" % height
     elif not 1 <= phase <= 3:
         reason = "phase %d" % phase
@@ -155,14 +156,11 @@ def decode_config(packet):
 
 
 def picture_relation(config_number, held_number):
-    difference = (config_number - held_number) % 256
+    """Where a pixel stream's held picture stands against the configured one (128 apart is behind)."""
+    difference = (held_number - config_number) % 256
     if difference == 0:
         return "step"
-    if difference < 128:
-        return "behind"
-    if difference > 128:
-        return "ahead"
-    raise ValueError("picture numbers %d and %d are 128 apart" % (config_number, held_number))
+    return "behind" if difference >= 128 else "ahead"
 
 
 # Pixel stream

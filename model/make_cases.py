@@ -316,6 +316,13 @@ def smallest_case(rng):
         picture = make_picture(rng, number, 2, 1, phase, pass_number, penalties, pan=pan,
                                extremes=[(1, 0, (-70, 40))])
         streams.picture(picture)
+
+    # Two blocks wide, the upper candidate of block (0, y) is the block searched just before it.
+    # A zero previous field in column 0 leaves that candidate to carry the motion.
+    for number, height, phase, pass_number, pan in ((0x73, 8, 2, 0, (1, 5)), (0x74, 3, 3, 1, (-2, -4))):
+        picture = make_picture(rng, number, 2, height, phase, pass_number, (20, 24, 4, 12), pan=pan,
+                               extremes=[(0, y, (0, 0)) for y in range(height)])
+        streams.picture(picture)
     return streams
 
 
@@ -402,7 +409,7 @@ def malformed_case(rng):
 
     # Rejected configurations, each with pixels and rows that must be skipped
     bad_fields = [dict(kind=0x3), dict(kind=model.TYPE_ROW), dict(width=7), dict(width=0), dict(width=514),
-                  dict(height=0), dict(height=513), dict(phase=0), dict(seed=0), "short", "long"]
+                  dict(height=0), dict(height=512), dict(height=513), dict(phase=0), dict(seed=0), "short", "long"]
     for bad in bad_fields:
         picture = small()
         if bad == "short":
@@ -548,11 +555,17 @@ def check_run(name, result, streams):
         require(not missing, "phases: edge rules not reached: %s" % missing)
     if name == "passes":
         require([p.config.pass_number for p in result.pictures] == [0, 1], "passes: pass order")
+    if name == "smallest":
+        sizes = {(p.config.width, p.config.height) for p in result.pictures}
+        require((2, 1) in sizes and any(w == 2 and h >= 3 for w, h in sizes), "smallest: sizes %s" % sizes)
+        upper_wins = sum(slot in (5, 8, 9) for p in result.pictures for index, slot in enumerate(p.slots)
+                         if p.config.width == 2 and index >= 2 and index % 2 == 0)
+        require(upper_wins > 0, "smallest: the upper candidate never wins in column 0")
     if name in ("reset_mid", "reset_edge"):
         require(len(result.pictures) >= 3, "%s: fewer than three pictures" % name)
     if name == "malformed":
         reasons = {entry[2] for entry in result.log if entry[0] == "reject"}
-        expected = {"type 3", "type 2", "width 7", "width 0", "width 514", "height 0", "height 513",
+        expected = {"type 3", "type 2", "width 7", "width 0", "width 514", "height 0", "height 512", "height 513",
                     "phase 0", "seed 0", "length 1", "length 3"}
         require(expected <= reasons, "malformed: rejections missing: %s" % (expected - reasons))
         for kind in ("short row", "long row", "foreign packet", "cut", "extra row", "ahead", "behind",
@@ -623,11 +636,14 @@ SUMMARIES = {
                  "and a long row packet, headers of other types among the rows, a tuser beat inside a row "
                  "packet and one at a packet boundary, and row packets beyond the picture height. "
                  "Configurations are rejected for a tuser beat of type 3 and of type 2, width 7, 0 and "
-                 "514, height 0 and 513, phase 0, seed 0, and a one-beat and a three-beat packet; their "
+                 "514, height 0, 512 and 513, phase 0, seed 0, and a one-beat and a three-beat packet; their "
                  "pixels and rows are skipped. Each pixel stream has an early tuser beat (zero fill), and "
                  "both have extra beats after a picture's last beat. A valid picture follows every one "
                  "of these, and the last picture is 10x2 blocks.",
-    "smallest": "Three pictures of the smallest size (2x1 blocks) at phases 1, 2 and 3, the second in pass 1.",
+    "smallest": "Three pictures of the smallest size (2x1 blocks) at phases 1, 2 and 3, the second in pass 1, "
+                "then two pictures two blocks wide (2x8 and 2x3 blocks). In those, the upper candidate of "
+                "block (0, y) is the winner of the block searched just before it, and the previous field "
+                "is zero in column 0, so that candidate and its updates must carry the motion there.",
 }
 
 COMMON_NOTE = """\

@@ -360,7 +360,8 @@ def test_rows_beyond_height_are_discarded():
 
 @pytest.mark.parametrize("change, reason", [
     (dict(kind=0x3), "type 3"), (dict(width=5), "width 5"), (dict(width=0), "width 0"),
-    (dict(width=514), "width 514"), (dict(height=0), "height 0"), (dict(height=513), "height 513"),
+    (dict(width=514), "width 514"), (dict(height=0), "height 0"), (dict(height=512), "height 512"),
+    (dict(height=513), "height 513"), (dict(width=512, height=511), None), (dict(width=2, height=1), None),
     (dict(phase=0), "phase 0"), (dict(seed=0), "seed 0"),
 ])
 def test_rejected_configuration(change, reason):
@@ -405,8 +406,10 @@ def test_relation_is_modular():
     assert model.picture_relation(0x10, 0x10) == "step"
     assert model.picture_relation(0x80, 0x01) == "behind"
     assert model.picture_relation(0x01, 0x80) == "ahead"
-    with pytest.raises(ValueError):
-        model.picture_relation(0x00, 0x80)
+    assert model.picture_relation(0x00, 0x80) == "behind"
+    assert model.picture_relation(0x80, 0x00) == "behind"
+    assert model.picture_relation(0x00, 0x7F) == "ahead"
+    assert model.picture_relation(0x00, 0x81) == "behind"
 
 
 def test_picture_number_skip():
