@@ -141,16 +141,17 @@ class Picture:
 
 
 def make_picture(rng, number, width, height, phase, pass_number, penalties, pan=(0, 0), movers=(),
-                 flash=None, letterbox=0, boxes=(), extremes=(), swap_from=None, words=None):
+                 flash=None, letterbox=0, boxes=(), extremes=(), rotate_from=None, words=None):
     config = Config(number, width, height, rng.randint(1, 0xFFFF), phase, pass_number, tuple(penalties))
-    if swap_from is not None:
-        prev_frame, next_frame = swap_from.next_frame, swap_from.prev_frame
+    if rotate_from is not None:
+        prev_frame = np.rot90(rotate_from.prev_frame, 2).copy()
+        next_frame = np.rot90(rotate_from.next_frame, 2).copy()
     else:
         prev_frame, next_frame, truth = make_scene(rng, width, height, pan, movers, flash, letterbox, boxes)
         if pass_number:
             truth = [[(-vx, -vy) for vx, vy in row] for row in truth]
         words = field_words(rng, previous_field(rng, truth, extremes=extremes))
-    if extremes and swap_from is not None:
+    if extremes and rotate_from is not None:
         words = [list(row) for row in words]
         for x, y, (vx, vy) in extremes:
             words[y][x] = model.pack_result(vx, vy, rng.randint(0, 6000), rng.randint(0, 3))
@@ -266,11 +267,13 @@ def passes_case(rng):
     movers = random_movers(rng, 16, 8, 4, 24, 12)
     forward = make_picture(rng, 0x20, 16, 8, 1, 0, (16, 4, 8, 20), pan=(-4, 2), movers=movers,
                            letterbox=8, boxes=[(24, 40, 24, 48, 200)])
+
+    # Pass 1 gets the same frames turned by 180 degrees and the first pass's output field, turned too
     forward_words = run_pictures([forward]).pictures[0].words
-    forward_rows = [forward_words[y * 16:(y + 1) * 16] for y in range(8)]
+    turned_rows = [forward_words[y * 16:(y + 1) * 16][::-1] for y in reversed(range(8))]
     extremes = [(0, 0, (-128, -64)), (15, 0, (127, 63)), (5, 3, (-128, 0)), (9, 6, (0, -64)),
                 (15, 7, (64, 32)), (0, 7, (-64, -32)), (7, 1, (65, 33))]
-    backward = make_picture(rng, 0x21, 16, 8, 3, 1, (0, 14, 6, 9), swap_from=forward, words=forward_rows,
+    backward = make_picture(rng, 0x21, 16, 8, 3, 1, (0, 14, 6, 9), rotate_from=forward, words=turned_rows,
                             extremes=extremes)
     streams.picture(forward)
     streams.picture(backward)
@@ -621,9 +624,10 @@ SUMMARIES = {
               "x+6 and window rows 8 and 56. The previous fields hold vectors at the range ends, beyond "
               "them and at the field extremes (-128, 127, -64, 63). The second picture has a flash (black "
               "to white) in its top-left corner and penalties of 600 to 700, so winners there saturate.",
-    "passes": "Two 16x8-block pictures back to back: pass 0 at phase 1, then pass 1 at phase 3 with the "
-              "frames swapped and other penalties. The second picture's previous field is the first "
-              "picture's output with extreme vectors added (-128 and -64 check the input negation).",
+    "passes": "Two 16x8-block pictures back to back: pass 0 at phase 1, then pass 1 at phase 3 with "
+              "other penalties. The second picture is the first one turned by 180 degrees, as the DMA "
+              "sends pass 1, and its previous field is the first picture's output, turned the same way, "
+              "with extreme vectors added (-128 and -64 check the input negation).",
     "stalls": "Two pictures (16x8 blocks in pass 0, then 10x4 blocks in pass 1). The testbench adds random "
               "valid and ready stalls on all four streams.",
     "reset_mid": "Three 32x16-block pictures (numbers 0x40 to 0x42) for a reset in mid-picture while the "
