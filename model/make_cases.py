@@ -334,8 +334,9 @@ def malformed_case(rng):
     numbers = iter(range(0xFD, 0xFD + 64))
     penalties = [(12, 16, 8, 28), (0, 10, 20, 30), (24, 6, 12, 18), (8, 8, 4, 40)]
 
-    def small(width=8, height=4):
-        number = next(numbers) & 0xFF
+    def small(width=8, height=4, number=None):
+        if number is None:
+            number = next(numbers) & 0xFF
         return make_picture(rng, number, width, height, rng.randint(1, 3), rng.randint(0, 1),
                             penalties[number % 4], pan=(rng.randint(-6, 6), rng.randint(-3, 3)),
                             letterbox=8 * (number % 2),
@@ -357,6 +358,11 @@ def malformed_case(rng):
     # Both pixel streams carry a picture that vin never configures
     missing, following = small(), small()
     streams.pixels(missing)
+    streams.picture(following)
+
+    # A stale picture exactly 128 numbers away counts as behind
+    following = small()
+    streams.pixels(small(number=following.config.number ^ 0x80))
     streams.picture(following)
 
     # Row packet too short (a) and too long (b)
@@ -574,6 +580,9 @@ def check_run(name, result, streams):
         for kind in ("short row", "long row", "foreign packet", "cut", "extra row", "ahead", "behind",
                      "trailing beats", "leading beats"):
             require(kinds[kind], "malformed: no %s" % kind)
+        stale = [entry for entry in result.log if entry[0] == "behind" and any(
+            (entry[2] - picture.config.number) % 256 == 128 for picture in result.pictures)]
+        require(len(stale) == 2, "malformed: no picture 128 numbers behind on both streams")
         early = {entry[1] for entry in result.log if entry[0] == "early tuser"}
         require(early == {"prev", "next"}, "malformed: early tuser on %s" % early)
     return hits
@@ -636,7 +645,8 @@ SUMMARIES = {
                   "configuration header and the pixel streams' tuser beats.",
     "malformed": "A stream of 8x4-block pictures whose numbers wrap from 0xfd through 0x00. Every stream "
                  "starts with beats before its first tuser beat. Then come a previous-frame stream ahead "
-                 "of vin and a next-frame stream behind it, a picture that vin never configures, a short "
+                 "of vin and a next-frame stream behind it, a picture that vin never configures, a stale picture "
+                 "exactly 128 numbers away on both pixel streams (behind), a short "
                  "and a long row packet, headers of other types among the rows, a tuser beat inside a row "
                  "packet and one at a packet boundary, and row packets beyond the picture height. "
                  "Configurations are rejected for a tuser beat of type 3 and of type 2, width 7, 0 and "

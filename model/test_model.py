@@ -119,6 +119,14 @@ def test_lfsr_first_steps():
     assert states == [0xACE1, 0xE270, 0x7138, 0x389C, 0x1C4E, 0x0E27, 0xB313]
 
 
+def test_lfsr_picks_of_block_zero():
+    # Seed 0xACE1: a, b, c, d = 1, 4, 3, 6, so slot 6 adds (-1, 0) and slot 9 adds (0, +2)
+    winners = [[(10, 4), (0, 0)], [(0, 0), (0, 0)]]
+    cands = model.candidates(0, 1, 2, 2, zero_field(2, 2), winners, 0xACE1)
+    assert cands[5][0] == (0, 0)
+    assert [vector for vector, _ in cands[6:]] == [(-1, 0), (3, 0), (0, -1), (0, 2)]
+
+
 def test_lfsr_picks():
     # Block 1 uses state 0xE270: a = 0, b = 6, c = 1, d = 1
     winners = [[(10, 4), (0, 0)]]
