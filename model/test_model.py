@@ -326,6 +326,16 @@ def test_short_row_is_zero_filled():
     assert ("short row", 1, 1) in log
 
 
+def test_header_only_row_counts_as_a_zero_row():
+    config, packets = vin_picture(1)
+    packets[0] = [packets[0][0]._replace(tlast=1)]
+    beats = model.configuration_packet(config) + sum(packets, [])
+    vectors, _, log = read_vin(beats, config)
+    assert vectors[0] == [(0, 0)] * WIDTH
+    assert vectors[1] == [(1, 2), (2, 2), (3, 2), (4, 2)]
+    assert ("short row", 1, 0) in log
+
+
 def test_long_row_is_cut():
     config, packets = vin_picture(1)
     packets[0] = packets[0][:-1] + [packets[0][-1]._replace(tlast=0), Beat(0, 1, 0x7F7F_7F7F)]
