@@ -166,12 +166,16 @@ module echidna_me_tb;
     return stream == VIN ? beat[59:52] : beat[7:0];
   endfunction
 
-  function automatic string ready_name(int stream);
+  function automatic string stream_name(int stream);
     case (stream)
-      PREV: return "pix_prev_tready";
-      NEXT: return "pix_next_tready";
-      default: return "vin_tready";
+      PREV: return "pix_prev";
+      NEXT: return "pix_next";
+      default: return "vin";
     endcase
+  endfunction
+
+  function automatic string ready_name(int stream);
+    return {stream_name(stream), "_tready"};
   endfunction
 
   function automatic int next_user(int stream, int from);
@@ -237,8 +241,22 @@ module echidna_me_tb;
         end
       end
     end
+
+    // Every picture's last block needs the whole of its streams, so at the end only a held tuser
+    // beat, on the port or in the input register, may stop a stream.
+    if (reason == "" && expected_index >= expected_count)
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        int index;
+        index = source_index[stream];
+        if (index < beat_count[stream] && !beat_user(stream, index) && !(index > 0 && beat_user(stream, index - 1))) begin
+          $display("ERROR: %s stopped at beat %0d of %0d, which is not held behind a tuser beat", stream_name(stream), index,
+                   beat_count[stream]);
+          pass = 1'b0;
+        end
+      end
     if (mismatches != 0 || errors != 0)
       pass = 1'b0;
+    running = 1'b0;
     if (pass)
       $display("BENCH PASS");
     else
@@ -463,17 +481,19 @@ module echidna_me_tb;
     sink_percent = random_stalls ? 30 + sink_random % 66 : 100;
 
     load_case(problem);
-    if (problem != "")
+    if (problem != "") begin
       finish_run(problem);
-    cycle_limit = 4 * (longint'(beat_count[PREV] > beat_count[NEXT] ? beat_count[PREV] : beat_count[NEXT])
-                       + beat_count[VIN] + 40 * expected_count) + 20000;
-    if (random_stalls)
-      cycle_limit = 4 * cycle_limit;
-    $display("run %s: %0d pix_prev, %0d pix_next, %0d vin beats, %0d vout beats in %0d pictures; period %0.3f ns; %s",
-             test_name, beat_count[PREV], beat_count[NEXT], beat_count[VIN], expected_count, picture_count, period_ns,
-             random_stalls ? $sformatf("seed %0d, valid %0d/%0d/%0d%%, ready %0d%%", seed, source_percent[PREV],
-                                       source_percent[NEXT], source_percent[VIN], sink_percent) : "always valid and ready");
-    running = 1'b1;
+    end else begin
+      cycle_limit = 4 * (longint'(beat_count[PREV] > beat_count[NEXT] ? beat_count[PREV] : beat_count[NEXT])
+                         + beat_count[VIN] + 40 * expected_count) + 20000;
+      if (random_stalls)
+        cycle_limit = 4 * cycle_limit;
+      $display("run %s: %0d pix_prev, %0d pix_next, %0d vin beats, %0d vout beats in %0d pictures; period %0.3f ns; %s",
+               test_name, beat_count[PREV], beat_count[NEXT], beat_count[VIN], expected_count, picture_count, period_ns,
+               random_stalls ? $sformatf("seed %0d, valid %0d/%0d/%0d%%, ready %0d%%", seed, source_percent[PREV],
+                                         source_percent[NEXT], source_percent[VIN], sink_percent) : "always valid and ready");
+      running = 1'b1;
+    end
   end
 
   // Edge: sample the ports, check them, count transfers
