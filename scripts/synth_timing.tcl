@@ -21,6 +21,13 @@ if {[info commands repair_design] ne ""} {
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# Paths by interface
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
+report_checks -from [all_inputs -no_clocks] -digits 1
+report_checks -to [all_outputs] -digits 1
+report_checks -to [lsearch -all -inline -not [lmap pin $sram_pins { expr {[get_property $pin direction] eq "input" ? $pin : ""} }] ""] -digits 1
+report_checks -from [lsearch -all -inline -not [lmap pin $sram_pins { expr {[get_property $pin direction] eq "output" ? $pin : ""} }] ""] -digits 1
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
