@@ -260,6 +260,7 @@ module echidna_me #(
     .pair_address        (pair_address),
     .pair_data           (pair_data),
     .gather_start        (gather_start),
+    .block_start         (block_cycle[0]),
     .gather_x            (gather_x),
     .gather_row_macro    (gather_row_macro),
     .gather_left_reach   (gather_left_reach),

@@ -1,9 +1,10 @@
 // Candidate unit: builds the ten candidates of each block and their fetch addresses.
-// Gathered vectors fill the next list while the previous block is searched, and move to the
-// current list at cycle 0 of the block. Each candidate passes the vector register (source select,
-// phase split) and then the fetch address register (fetch clamp, slot, window row, offset), which
-// holds it for both halves. The left candidate comes straight from the winner register, so the
-// loop from the last candidate of one block to slot 4 of the next is ten cycles.
+// Gathered vectors fill the next list while the previous block is searched and move to the current
+// list at cycle 0 of the block; the upper vector is read during the block itself. Each candidate
+// passes the vector register (source select, phase split) and then the fetch address register
+// (fetch clamp, slot, window row, offset), which holds it for both halves. The left candidate comes
+// straight from the winner register, so the loop from the last candidate of one block to slot 4 of
+// the next is ten cycles.
 module me_candidate (
   input  logic        clk,
   input  logic        rst,
@@ -159,12 +160,10 @@ module me_candidate (
   logic [14:0] next_here;
   logic [14:0] next_below_right;
   logic [14:0] next_below_left;
-  logic [14:0] next_upper;
   logic [11:0] next_picks;
   logic [4:0]  next_slot;
 
-  assign next_enable = gather_start || here_valid || below_right_valid || below_left_valid
-                    || upper_valid;
+  assign next_enable = gather_start || here_valid || below_right_valid || below_left_valid;
 
   me_clock_gate u_next_gate (
     .clk       (clk),
@@ -178,7 +177,6 @@ module me_candidate (
       next_here        <= 15'd0;
       next_below_right <= 15'd0;
       next_below_left  <= 15'd0;
-      next_upper       <= 15'd0;
       next_picks       <= lfsr[11:0];
       next_slot        <= gather_slot;
     end else begin
@@ -188,8 +186,6 @@ module me_candidate (
         next_below_right <= clamp_vector(below_right_vector[7:0], below_right_vector[14:8]);
       if (below_left_valid)
         next_below_left <= clamp_vector(below_left_vector[7:0], below_left_vector[14:8]);
-      if (upper_valid)
-        next_upper <= upper_vector;
     end
   end
 
@@ -226,7 +222,6 @@ module me_candidate (
     current_here         <= next_here;
     current_below_right  <= next_below_right;
     current_below_left   <= next_below_left;
-    current_upper        <= next_upper;
     current_picks        <= next_picks;
     current_left_exists  <= (gather_left_reach != 3'd0);
     current_upper_bypass <= gather_upper_bypass;
@@ -240,6 +235,19 @@ module me_candidate (
     current_row_low      <= -{1'b0, gather_up_reach, 3'd0};
     current_row_high     <= {1'b0, gather_down_reach, 3'd0};
   end
+
+  // Upper vector, zero unless read
+  logic upper_clock;
+
+  me_clock_gate u_upper_gate (
+    .clk       (clk),
+    .enable    (block_cycle[0] || upper_valid),
+    .scan_en   (scan_en),
+    .gated_clk (upper_clock)
+  );
+
+  always_ff @(posedge upper_clock)
+    current_upper <= upper_valid ? upper_vector : 15'd0;
 
   // Last winner, the left candidate once the next block has been held back
   logic        left_clock;

@@ -241,7 +241,7 @@ module me_sequencer (
       gather_right_reach  <= reach(commit_x_left, 3'd7);
       gather_up_reach     <= reach(commit_y, 3'd4);
       gather_down_reach   <= reach(commit_y_left, 3'd4);
-      gather_upper_bypass <= (pic_width == 10'd2) && (commit_y != 9'd0);
+      gather_upper_bypass <= (pic_width == 10'd2) && (commit_y != 9'd0) && (commit_x == 9'd0);
       next_need           <= commit_strip + {15'd0, reach(commit_x_left, 3'd6)};
       next_lowest         <= commit_strip - {15'd0, reach(commit_x, 3'd6)};
     end

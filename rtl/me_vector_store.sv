@@ -1,7 +1,9 @@
 // Vector store: three previous-field rows in rotation and this picture's row above.
 // Row r of the previous field lives in macro r mod 3. A gather reads the block's own position in
-// row y and positions x+2 and x-2 in row y+1 (one after the other, same macro), and position
-// x+1 of the row above. Row-above pairs wait in a one-entry buffer for a cycle without a read.
+// row y and positions x+2 and x-2 in row y+1 (one after the other, same macro). Position x+1 of
+// the row above is read later, at cycle 0 of the block's search: at W = 4 its pair is completed by
+// the block two places earlier, whose winner is not yet known at the gather. Row-above pairs wait
+// in a one-entry buffer for a cycle without a read.
 module me_vector_store (
   input  logic        clk,
   input  logic        rst,
@@ -18,8 +20,9 @@ module me_vector_store (
   input  logic [7:0]  pair_address,
   input  logic [63:0] pair_data,
 
-  // gather
+  // gather, and the row-above read at cycle 0 of the block
   input  logic        gather_start,
+  input  logic        block_start,
   input  logic [8:0]  gather_x,
   input  logic [1:0]  gather_row_macro,
   input  logic [2:0]  gather_left_reach,
@@ -69,7 +72,7 @@ module me_vector_store (
   logic        pending_clock;
   logic        pair_issue;
 
-  assign pair_issue = pair_pending && !(gather_start && read_upper);
+  assign pair_issue = pair_pending && !(block_start && read_upper);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -118,10 +121,10 @@ module me_vector_store (
       end
     end
 
-    request_ce[AboveMacro]      = (gather_start && read_upper) || pair_issue;
-    request_we[AboveMacro]      = !(gather_start && read_upper) && pair_issue;
-    request_address[AboveMacro] = (gather_start && read_upper) ? here_word + {7'd0, gather_x[0]}
-                                                               : pending_address;
+    request_ce[AboveMacro]      = (block_start && read_upper) || pair_issue;
+    request_we[AboveMacro]      = !(block_start && read_upper) && pair_issue;
+    request_address[AboveMacro] = (block_start && read_upper) ? here_word + {7'd0, gather_x[0]}
+                                                              : pending_address;
     request_data = row_data;
   end
 
@@ -173,6 +176,7 @@ module me_vector_store (
   logic [1:0] below_left_delay;
   logic [1:0] upper_delay;
   logic       odd_position;
+  logic       upper_odd_position;
   logic [1:0] here_macro_q;
   logic [1:0] below_macro_q;
 
@@ -186,7 +190,7 @@ module me_vector_store (
       here_delay        <= {here_delay[0], gather_start};
       below_right_delay <= {below_right_delay[0], gather_start && read_below_right};
       below_left_delay  <= {below_left_delay[0], gather_second && read_below_left};
-      upper_delay       <= {upper_delay[0], gather_start && read_upper};
+      upper_delay       <= {upper_delay[0], block_start && read_upper};
     end
   end
 
@@ -196,6 +200,8 @@ module me_vector_store (
       here_macro_q  <= gather_row_macro;
       below_macro_q <= below_macro;
     end
+    if (block_start)
+      upper_odd_position <= gather_x[0];
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -211,7 +217,7 @@ module me_vector_store (
   assign here_vector        = half(macro_rdata[here_macro_q], odd_position);
   assign below_right_vector = half(macro_rdata[below_macro_q], odd_position);
   assign below_left_vector  = half(macro_rdata[below_macro_q], odd_position);
-  assign upper_vector       = half(macro_rdata[AboveMacro], !odd_position);
+  assign upper_vector       = half(macro_rdata[AboveMacro], !upper_odd_position);
 
   // A previous-field write never meets a read of the same macro
   always_ff @(posedge clk)
