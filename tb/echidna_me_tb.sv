@@ -29,6 +29,7 @@ module echidna_me_tb;
   int          reset_delay;
   int          reset_length;
   bit          running;
+  bit          streams_stop_early;
 
   // Case data
   logic [519:0] prev_beats [PIXEL_DEPTH];
@@ -103,8 +104,10 @@ module echidna_me_tb;
   bit          source_transfer [STREAMS];
   int unsigned source_random [STREAMS];
   int unsigned source_percent [STREAMS];
+  int          source_pause [STREAMS];
   int unsigned sink_random;
   int unsigned sink_percent;
+  int          sink_pause;
 
   // Reset bookkeeping
   longint      edge_count;
@@ -244,7 +247,7 @@ module echidna_me_tb;
 
     // Every picture's last block needs the whole of its streams, so at the end only a held tuser
     // beat, on the port or in the input register, may stop a stream.
-    if (reason == "" && expected_index >= expected_count)
+    if (reason == "" && expected_index >= expected_count && !streams_stop_early)
       for (int stream = 0; stream < STREAMS; stream++) begin
         int index;
         index = source_index[stream];
@@ -388,6 +391,7 @@ module echidna_me_tb;
              edge_count, source_index[PREV], source_index[NEXT], source_index[VIN], received);
     if (!found) begin
       $display("no picture restarts, so no more vout beats are expected");
+      streams_stop_early = 1'b1;
       expected_count = expected_index;
       return;
     end
@@ -412,6 +416,7 @@ module echidna_me_tb;
   initial begin
     string problem;
     running = 1'b0;
+    streams_stop_early = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     vout_tready = 1'b0;
@@ -449,7 +454,9 @@ module echidna_me_tb;
       source_index[stream] = 0;
       source_valid[stream] = 1'b0;
       source_transfer[stream] = 1'b0;
+      source_pause[stream] = 0;
     end
+    sink_pause = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -471,7 +478,8 @@ module echidna_me_tb;
     if (!$value$plusargs("reset_length=%d", reset_length))
       reset_length = 4;
 
-    // Stall patterns are drawn per stream from the seed; without one every stream is always on.
+    // Stall patterns are drawn per stream from the seed: a random share of cycles, and now and then a
+    // pause of 20 to 400 cycles. Without a seed every stream is always on.
     for (int stream = 0; stream < STREAMS; stream++) begin
       source_random[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (stream + 1);
       source_random[stream] = next_random(source_random[stream] | 1);
@@ -642,7 +650,12 @@ module echidna_me_tb;
         enabled = reset_starts >= (reset_after_header && stream != VIN ? 2 : 1);
         if (!source_valid[stream] && enabled && source_index[stream] < beat_count[stream]) begin
           source_random[stream] = next_random(source_random[stream]);
-          source_valid[stream] = source_random[stream] % 100 < source_percent[stream];
+          if (random_stalls && source_pause[stream] == 0 && source_random[stream] % 1000 == 0)
+            source_pause[stream] = 20 + (source_random[stream] >> 10) % 380;
+          if (source_pause[stream] > 0)
+            source_pause[stream]--;
+          else
+            source_valid[stream] = (source_random[stream] >> 20) % 100 < source_percent[stream];
         end
       end
 
@@ -667,7 +680,11 @@ module echidna_me_tb;
       vin_tuser <= beat[65];
 
       sink_random = next_random(sink_random);
-      vout_tready <= edge_count >= 2 && sink_random % 100 < sink_percent;
+      if (random_stalls && sink_pause == 0 && sink_random % 1000 == 0)
+        sink_pause = 20 + (sink_random >> 10) % 380;
+      if (sink_pause > 0)
+        sink_pause--;
+      vout_tready <= edge_count >= 2 && sink_pause == 0 && (sink_random >> 20) % 100 < sink_percent;
     end
   end
 
