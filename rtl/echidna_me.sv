@@ -199,7 +199,6 @@ module echidna_me #(
     .clk           (clk),
     .rst           (rst),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .vin_tdata     (vin_tdata),
     .vin_tvalid    (vin_tvalid),
     .vin_tlast     (vin_tlast),

@@ -8,7 +8,6 @@ module me_vector_in (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // stream
   input  logic [63:0] vin_tdata,
@@ -63,7 +62,6 @@ module me_vector_in (
   logic        beat_valid;
   logic        beat_tuser;
   logic        beat_tlast;
-  logic        beat_clock;
   logic        transfer;
 
   assign transfer = vin_tvalid && vin_tready;
@@ -75,17 +73,13 @@ module me_vector_in (
       beat_valid <= transfer;
   end
 
-  me_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (transfer),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clock)
-  );
-
-  always_ff @(posedge beat_clock) begin
-    beat_data  <= vin_tdata;
-    beat_tuser <= vin_tuser;
-    beat_tlast <= vin_tlast;
+  // Plain enable rather than a clock gate: the port's hold check sees no gate delay on this clock
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      beat_data  <= vin_tdata;
+      beat_tuser <= vin_tuser;
+      beat_tlast <= vin_tlast;
+    end
   end
 
   // Row position
