@@ -34,6 +34,11 @@ set_keep_hierarchy -all -across
 # Constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Ideal clock at the registers
+# Sign-off counts port budgets from the registers' mean clock arrival, so synthesis must not add its
+# own clock-tree estimate to the inputs' budget and take it from the outputs'. A given latency does that.
+set_clock_latency 0 [get_clocks clk]
+
 # Clock gates
 # The RTL instantiates every clock gate; some are enabled by a constant in shift and would otherwise be
 # removed or merged.
@@ -56,10 +61,10 @@ report_self_check > $out/self_check.txt
 
 # Cell count by unit
 # Cells of the flat netlist are named after their unit instance (u_match.xxx); the rest stand in the top.
+set columns {cells macros flops gates area}
 set units {}
-set flops {}
-set area {}
-set vt {}
+array set count {}
+array set vt {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set type [get_property $cell ref_name]
@@ -67,43 +72,45 @@ foreach cell [get_cells *] {
   if {[regexp {^\\?([A-Za-z0-9_]+(\[[0-9]+\])?)[./]} $name -> head]} {
     set unit $head
   }
-  dict incr units $unit
-  if {![dict exists $flops $unit]} {
-    dict set flops $unit 0
-    dict set area $unit 0.0
+  if {$unit ni $units} {
+    lappend units $unit
+    foreach column $columns {
+      set count($unit,$column) 0
+    }
   }
+  if {[get_property $cell is_macro]} {
+    incr count($unit,macros)
+    continue
+  }
+  incr count($unit,cells)
   if {[regexp {^(DFF|SDF|DHL|DLL)} $type]} {
-    dict incr flops $unit
+    incr count($unit,flops)
   }
-  if {![get_property $cell is_macro]} {
-    dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+  if {[regexp {^ICG} $type]} {
+    incr count($unit,gates)
   }
-  regexp {_ASAP7_75t_([A-Z]+)$} $type -> flavour
-  if {[info exists flavour]} {
-    dict incr vt $flavour
-    unset flavour
+  set count($unit,area) [expr {$count($unit,area) + [get_property $cell area]}]
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $type -> flavour]} {
+    incr vt($flavour)
   }
 }
 
-set total 0
-set total_flops 0
-set total_area 0.0
+foreach column $columns {
+  set count(total,$column) 0
+}
 set report [open $out/cell_counts.txt w]
-puts $report [format "%-24s %8s %8s %12s" unit cells flops area_um2]
-foreach unit [lsort [dict keys $units]] {
-  puts $report [format "%-24s %8d %8d %12.1f" $unit [dict get $units $unit] [dict get $flops $unit] [dict get $area $unit]]
-  incr total [dict get $units $unit]
-  incr total_flops [dict get $flops $unit]
-  set total_area [expr {$total_area + [dict get $area $unit]}]
+puts $report [format "%-20s %8s %7s %7s %6s %10s" unit cells macros flops gates area_um2]
+foreach unit [concat [lsort $units] total] {
+  if {$unit ne "total"} {
+    foreach column $columns {
+      set count(total,$column) [expr {$count(total,$column) + $count($unit,$column)}]
+    }
+  }
+  puts $report [format "%-20s %8d %7d %7d %6d %10.1f" $unit {*}[lmap column $columns { set count($unit,$column) }]]
 }
-puts $report [format "%-24s %8d %8d %12.1f" total $total $total_flops $total_area]
 puts $report ""
-set standard 0
-dict for {flavour count} $vt {
-  incr standard $count
-}
-foreach flavour [lsort [dict keys $vt]] {
-  set count [dict get $vt $flavour]
-  puts $report [format "Vt %-4s %8d cells %6.2f%%" $flavour $count [expr {100.0 * $count / max($standard, 1)}]]
+puts $report "Standard cells by threshold voltage"
+foreach flavour [lsort [array names vt]] {
+  puts $report [format "%-4s %8d %6.2f%%" $flavour $vt($flavour) [expr {100.0 * $vt($flavour) / $count(total,cells)}]]
 }
 close $report

@@ -30,11 +30,12 @@ CELL_LEFS ?= $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 # step or instantiated in the RTL; *xp* and *x1p* are the platform's own dont-use set.
 SYNTH_DONT_USE ?= DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
+SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 # Synthesis
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+$(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(RTL_FILES) $(FUNC_SDC)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
@@ -42,7 +43,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 	SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 
@@ -80,8 +81,8 @@ define eqcheck_job
 	cp -r $(SYNTH_DIR)/stages $$job/in/stages && \
 	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
 		tools/eqcheck.yaml > $$job/job.yaml && \
-	cd $$job && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	tail -5 $$job/eqcheck.log; exit $$status
+	cd $$job && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
+	tail -5 $$job/eqcheck.log && exit $$status
 endef
 
 .PHONY: eqcheck-synth eqcheck-placed
@@ -90,3 +91,9 @@ eqcheck-synth: $(SYNTH_NETLIST)
 
 eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call eqcheck_job,placed,$(PLACED_NETLIST))
+
+# Place and route
+# Each layout stage is one flow script in a fresh session, at a pinned thread count.
+PNR ?= laypnr
+PNR_THREADS ?= 6
+pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
