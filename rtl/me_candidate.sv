@@ -80,22 +80,26 @@ module me_candidate (
   endfunction
 
   function automatic logic [14:0] update_vector(input logic [14:0] vector, input logic [2:0] pick);
+    logic [16:0]       step;
     logic signed [8:0] dx;
     logic signed [7:0] dy;
     logic signed [8:0] sx;
     logic signed [7:0] sy;
     logic [7:0] cx;
     logic [6:0] cy;
+    // Update table U as {dx, dy}
     case (pick)
-      3'd0:    begin dx = 9'sd1;  dy = 8'sd0;  end
-      3'd1:    begin dx = -9'sd1; dy = 8'sd0;  end
-      3'd2:    begin dx = 9'sd0;  dy = 8'sd1;  end
-      3'd3:    begin dx = 9'sd0;  dy = -8'sd1; end
-      3'd4:    begin dx = 9'sd3;  dy = 8'sd0;  end
-      3'd5:    begin dx = -9'sd3; dy = 8'sd0;  end
-      3'd6:    begin dx = 9'sd0;  dy = 8'sd2;  end
-      default: begin dx = 9'sd0;  dy = -8'sd2; end
+      3'd0:    step = {9'sd1, 8'sd0};
+      3'd1:    step = {-9'sd1, 8'sd0};
+      3'd2:    step = {9'sd0, 8'sd1};
+      3'd3:    step = {9'sd0, -8'sd1};
+      3'd4:    step = {9'sd3, 8'sd0};
+      3'd5:    step = {-9'sd3, 8'sd0};
+      3'd6:    step = {9'sd0, 8'sd2};
+      default: step = {9'sd0, -8'sd2};
     endcase
+    dx = $signed(step[16:8]);
+    dy = $signed(step[7:0]);
     sx = $signed({vector[7], vector[7:0]}) + dx;
     sy = $signed({vector[14], vector[14:8]}) + dy;
     if (sx > 9'sd64)
