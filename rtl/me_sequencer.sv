@@ -131,6 +131,8 @@ module me_sequencer (
     reach = (count > {6'd0, limit}) ? limit : count[2:0];
   endfunction
 
+  // Commits wait three cycles after a start, because rows_done and the windows' strip counts still
+  // hold the previous picture's values until the start pulse has reached vin and the windows.
   assign rows_needed = {1'b0, commit_y} + 10'd2;
   assign rows_ready  = (rows_done >= rows_needed) || (rows_done == pic_height);
   assign commit_now  = (picture_state == PictureRun) && (settle == 2'd0) && !all_committed
