@@ -1,0 +1,107 @@
+# Echidna-ME: synthesis, floorplan, power grid, scan and placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/settings.mk
+
+export FLOW_HOME
+export DESIGN_NAME := $(TOP)
+export RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+export SDC_FILE ?= $(FUNC_SDC)
+LOG_DIR := $(RESULTS_DIR)/logs
+STAMP_DIR := $(RESULTS_DIR)/stamps
+
+$(LOG_DIR) $(STAMP_DIR) $(REPORTS_DIR):
+	mkdir -p $@
+
+.PHONY: FORCE
+FORCE:
+
+# Stages
+# A stage runs again only when the content of its inputs changes: its script,
+# the settings it reads, the netlist or constraints, or the stamp of the stage
+# before it. Each stamp holds a hash and is rewritten only when that differs.
+#   $(1) stage  $(2) script  $(3) stage before  $(4) input files  $(5) settings
+define stage
+$(STAMP_DIR)/$(1).sum: $(if $(3),$(STAMP_DIR)/$(3).sum) $(4) FORCE | $(STAMP_DIR)
+	@scripts/stage_stamp.sh $$@ flow/$(2).tcl flow/common.tcl $(if $(3),$(STAMP_DIR)/$(3).sum) $(4) \
+		$(foreach setting,$(5),'$(setting)=$(strip $($(setting)))')
+
+$(RESULTS_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(if $(3),$(RESULTS_DIR)/$(3).odb) $(LOG_DIR) $(REPORTS_DIR)
+	@echo "$(1)"
+	$$(call pnr_run,flow/$(2).tcl,$(LOG_DIR)/$(1).log)
+endef
+
+# Reports and checks on a stage's database change nothing in it; a marker
+# records that they ran and passed.
+define check
+$(STAMP_DIR)/$(1).sum: $(STAMP_DIR)/$(3).sum $(4) FORCE | $(STAMP_DIR)
+	@scripts/stage_stamp.sh $$@ flow/$(2).tcl flow/common.tcl $(STAMP_DIR)/$(3).sum $(4) \
+		$(foreach setting,$(5),'$(setting)=$(strip $($(setting)))')
+
+$(REPORTS_DIR)/$(1).done: $(STAMP_DIR)/$(1).sum | $(RESULTS_DIR)/$(3).odb $(LOG_DIR) $(REPORTS_DIR)
+	@echo "$(1)"
+	$$(call pnr_run,flow/$(2).tcl,$(LOG_DIR)/$(1).log)
+	touch $$@
+endef
+
+LIBRARY_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES
+GRID_SETTINGS := PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS
+
+$(eval $(call stage,1_floorplan,floorplan,,$(SYNTH_NETLIST_FILES), \
+  $(LIBRARY_SETTINGS) $(GRID_SETTINGS) PLACE_SITE MAKE_TRACKS TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
+$(eval $(call stage,2_pdn,pdn,1_floorplan,, \
+  $(GRID_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
+$(eval $(call stage,3_scan_swap,scan_swap,2_pdn,,))
+$(eval $(call stage,4_place_global,place_global,3_scan_swap,$(SDC_FILE), \
+  PLACE_DENSITY DONT_USE_CELLS SET_RC_TCL))
+$(eval $(call stage,5_scan_stitch,scan_stitch,4_place_global,,))
+$(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
+
+$(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
+$(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
+
+.PHONY: floorplan pdn place
+floorplan: $(RESULTS_DIR)/1_floorplan.odb
+pdn: $(RESULTS_DIR)/2_pdn.odb
+place: $(REPORTS_DIR)/placed_report.done
+
+# Picture
+OPENROAD ?= openroad
+PICTURE_WIDTH ?= 800
+
+.PHONY: picture
+picture: $(RESULTS_DIR)/6_place_detail.odb
+	PICTURE_DEF=$(RESULTS_DIR)/6_place_detail.def PICTURE_PNG=$(CURDIR)/runs/layout_placed.png \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl \
+		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	test -s runs/layout_placed.png
+
+# Floorplan and scan rules
+check_floorplan = python3 scripts/check_floorplan.py --def $(1) --settings flow/settings.mk \
+	--limits signoff/echidna_me.limits.toml $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS_DIR)/6_place_detail.odb
+	$(call check_floorplan,$(RESULTS_DIR)/6_place_detail.def)
+
+# Supply sources for sign-off's drop analysis, from the M9 straps of the grid
+SOURCES_FILE := signoff/echidna_me.sources.toml
+
+.PHONY: power-sources
+power-sources: $(RESULTS_DIR)/2_pdn.odb
+	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(SOURCES_FILE)
+
+# CI: the flow through global placement and scan, with its checks
+.PHONY: ci-flow
+ci-flow: $(REPORTS_DIR)/ci_checks.done
+	$(call check_floorplan,$(RESULTS_DIR)/5_scan_stitch.def) --global
+	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(RESULTS_DIR)/sources.toml
+	diff $(SOURCES_FILE) $(RESULTS_DIR)/sources.toml || { echo "$(SOURCES_FILE) is stale: make power-sources"; exit 1; }

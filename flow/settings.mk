@@ -1,0 +1,45 @@
+# Layout settings by stage, in the flow's variable names
+
+# Platform
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export LIB_FILES = $(foreach vt,RVT LVT SLVT, \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* SDFL*
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Power grid
+# Strap width, spacing, pitch and offset in um. The offset places the centre of
+# the first (VSS) strap from the core's lower left corner. On M7 to M9 it puts
+# VDD on multiples of 12.5 um and VSS halfway between, so that each bump pad of
+# the 50 um plan covers straps of its own net. The floorplan keeps pins clear
+# of these straps.
+export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
+export PDN_M7_STRAPS = 0.544 5.706 12.5 5.17
+export PDN_M8_STRAPS = 1.6 4.65 12.5 5.17
+export PDN_M9_STRAPS = 1.6 4.65 12.5 5.17
+
+# Routing layers, also read by the placer's congestion estimate
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
