@@ -663,17 +663,18 @@ module echidna_me_tb;
         $display("first cycle after the reset: beats offered on pix_prev %b, pix_next %b, vin %b",
                  source_valid[PREV], source_valid[NEXT], source_valid[VIN]);
 
-      beat = prev_beats[source_index[PREV] < PIXEL_DEPTH ? source_index[PREV] : 0];
+      // Payload is unknown while valid is low, so a design that reads it then sees X.
+      beat = source_valid[PREV] ? prev_beats[source_index[PREV]] : 'x;
       pix_prev_tvalid <= source_valid[PREV];
       pix_prev_tdata <= beat[511:0];
       pix_prev_tlast <= beat[512];
       pix_prev_tuser <= beat[513];
-      beat = next_beats[source_index[NEXT] < PIXEL_DEPTH ? source_index[NEXT] : 0];
+      beat = source_valid[NEXT] ? next_beats[source_index[NEXT]] : 'x;
       pix_next_tvalid <= source_valid[NEXT];
       pix_next_tdata <= beat[511:0];
       pix_next_tlast <= beat[512];
       pix_next_tuser <= beat[513];
-      beat = {452'b0, vin_beats[source_index[VIN] < VECTOR_DEPTH ? source_index[VIN] : 0]};
+      beat = source_valid[VIN] ? {452'b0, vin_beats[source_index[VIN]]} : 'x;
       vin_tvalid <= source_valid[VIN];
       vin_tdata <= beat[63:0];
       vin_tlast <= beat[64];
