@@ -47,7 +47,6 @@ module me_vector_in (
   typedef enum logic [2:0] {
     Sync,          // discard up to the next tuser beat, which is a configuration header
     ConfigBeat,    // beat 1 of a configuration packet
-    ConfigDiscard, // rest of a rejected configuration packet, up to its tlast
     WaitStart,     // configuration accepted, picture not started
     RowHeader,     // next beat is a packet header, rows still expected
     RowData,       // data beats of a row packet
@@ -119,18 +118,18 @@ module me_vector_in (
           state_next  = beat_tlast ? Sync : ConfigBeat;
         end
       ConfigBeat:
-        if (beat_valid) begin
+        if (beat_valid && beat_tuser) begin
+          header_load = 1'b1;
+          state_next  = beat_tlast ? Sync : ConfigBeat;
+        end else if (beat_valid) begin
           penalty_load = 1'b1;
           if (beat_tlast && header_ok) begin
             config_accept = 1'b1;
             state_next    = WaitStart;
           end else begin
-            state_next = beat_tlast ? Sync : ConfigDiscard;
+            state_next = Sync;
           end
         end
-      ConfigDiscard:
-        if (beat_valid && beat_tlast)
-          state_next = Sync;
       WaitStart:
         if (config_drop)
           state_next = Sync;
@@ -223,12 +222,8 @@ module me_vector_in (
     take_tuser = 1'b0;
     take_other = 1'b0;
     case (state_next)
-      Sync: begin
+      Sync, ConfigBeat: begin
         take_tuser = handover_ok;
-        take_other = 1'b1;
-      end
-      ConfigBeat, ConfigDiscard: begin
-        take_tuser = 1'b1;
         take_other = 1'b1;
       end
       RowHeader, PacketDiscard:
