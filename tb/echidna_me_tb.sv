@@ -181,6 +181,15 @@ module echidna_me_tb;
     return {stream_name(stream), "_tready"};
   endfunction
 
+  function automatic bit picture_boundary(int index);
+    if (index >= expected_count)
+      return 1'b1;
+    for (int entry = 0; entry < picture_count; entry++)
+      if (int'(pictures[entry][23:0]) == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic int next_user(int stream, int from);
     for (int index = from; index < beat_count[stream]; index++)
       if (beat_user(stream, index))
@@ -553,6 +562,13 @@ module echidna_me_tb;
             report_error($sformatf("%s is high at the first edge after reset, where it must still be low", ready_name(stream)));
         end
         source_transfer[stream] = source_valid[stream] && ready === 1'b1;
+
+        // The beat after a tuser beat can only move once the picture before has left vout
+        // completely, because every picture start and every discard waits for the hand-over.
+        if (source_transfer[stream] && source_index[stream] > 0 && beat_user(stream, source_index[stream] - 1)
+            && !picture_boundary(expected_index))
+          report_error($sformatf("%s beat %0d, the one after a tuser beat, transferred while vout was inside a picture (%0d beats of vout.hex delivered)",
+                                 stream_name(stream), source_index[stream], expected_index));
         if (source_transfer[stream]) begin
           if (stream == VIN && reset_after_header && header_edge == 0 && vin_beats[source_index[VIN]][65])
             header_edge = edge_count;
