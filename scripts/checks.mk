@@ -1,0 +1,95 @@
+# Project checks of the targets that sign-off does not measure
+# Each check writes its result line into $(CHECKS_DIR) and fails on a miss or when it cannot run.
+
+BUILD ?= build
+TOP ?= echidna_me
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_JOBS ?= 3
+VERILATOR ?= verilator
+
+-include tools/checks_sim.mk
+
+CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
+
+# Latency probe on bench cases
+LATENCY_CASES ?= phases workload smallest
+LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_PROBE := $(LATENCY_DIR)/obj/latency_probe
+LATENCY_LOGS := $(foreach case,$(LATENCY_CASES),$(LATENCY_DIR)/$(case).log)
+
+$(LATENCY_PROBE): $(CHECK_RTL) $(CHECK_MODELS) tb/checks/latency_probe.sv
+	mkdir -p $(LATENCY_DIR)
+	$(VERILATOR) --binary --timing -j $(CHECK_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+		--top-module latency_probe -Mdir $(LATENCY_DIR)/obj -o latency_probe \
+		$(CHECK_MODELS) $(CHECK_RTL) tb/checks/latency_probe.sv > $(LATENCY_DIR)/build.log 2>&1 \
+		|| { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+
+$(LATENCY_DIR)/%.log: $(LATENCY_PROBE) tests/cases/%/counts.hex
+	rm -f $@
+	timeout 600 $(LATENCY_PROBE) +case=tests/cases/$* +log=$@ $(PROBE_FLAGS) > $(LATENCY_DIR)/$*.run.log 2>&1 \
+		|| { tail -20 $(LATENCY_DIR)/$*.run.log; exit 1; }
+
+.PHONY: check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x check-scan-shift \
+	check-scan check-targets
+
+check-fetch-latency:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/fetch_latency.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_LOGS) \
+		|| { echo "FAIL fetch_latency the probe did not run" | tee $(CHECKS_DIR)/fetch_latency.txt; exit 1; }
+	python3 scripts/check_fetch_latency.py --expect 4 --result $(CHECKS_DIR)/fetch_latency.txt $(LATENCY_LOGS)
+
+check-loop-latency:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/loop_latency.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_LOGS) \
+		|| { echo "FAIL loop_latency the probe did not run" | tee $(CHECKS_DIR)/loop_latency.txt; exit 1; }
+	python3 scripts/check_loop_latency.py --expect 10 --result $(CHECKS_DIR)/loop_latency.txt $(LATENCY_LOGS)
+
+# Vt mix of the latest netlist
+SLVT_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(TOP)/placed.v) $(BUILD)/synth/$(TOP).v)
+
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_slvt.py --limit 35 --result $(CHECKS_DIR)/slvt_share.txt $(SLVT_NETLIST)
+
+# Utilization of the placed design
+UTILIZATION_DEF ?= $(BUILD)/$(TOP)/6_place_detail.def
+
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_utilization.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--result $(CHECKS_DIR)/utilization.txt $(UTILIZATION_DEF)
+
+# Four-state reset from X
+check-reset-x:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_reset_x.py --work $(CHECKS_DIR)/reset --simulator '$(FOUR_STATE_SIM)' \
+		--result $(CHECKS_DIR)/reset_x.txt $(CHECK_MODELS) $(CHECK_RTL) tb/checks/reset_x_tb.sv
+
+# Scan shift through the stitched chains of the placed netlist
+SCAN_NETLIST ?= $(BUILD)/$(TOP)/placed.v
+SCAN_REPORT ?= $(BUILD)/$(TOP)/reports/scan_chains.txt
+
+check-scan-shift:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_REPORT) \
+		--kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models $(CHECK_MODELS) \
+		--harness tb/checks/scan_shift_tb.sv --work $(CHECKS_DIR)/scan --simulator '$(GATE_SIM)' \
+		--result $(CHECKS_DIR)/scan_shift.txt
+
+check-scan: check-scan-shift
+
+# Every check that needs no placed netlist; all run, and the target fails if any missed
+TARGET_CHECKS := check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x
+
+check-targets:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for check in $(TARGET_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECKS_DIR)/$$check.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$$check.log | tail -1 | grep . || echo "FAIL $$check gave no result line"; \
+	done; \
+	exit $$status

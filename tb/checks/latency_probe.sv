@@ -1,0 +1,281 @@
+// Fetch and candidate loop latencies, measured on a bench case with all streams always valid and ready
+`timescale 1ns/1ps
+
+module latency_probe;
+
+  localparam int PIXEL_DEPTH  = 65536;
+  localparam int VECTOR_DEPTH = 32768;
+  localparam int BLOCK_DEPTH  = 8192;
+  localparam int QUEUE_DEPTH  = 16;
+  localparam int LATE_LIMIT   = 12;
+
+  string        case_folder;
+  string        log_name;
+  int           log_file;
+  longint       cycle_limit;
+
+  logic [519:0] prev_beats [PIXEL_DEPTH];
+  logic [519:0] next_beats [PIXEL_DEPTH];
+  logic [67:0]  vin_beats [VECTOR_DEPTH];
+  logic [31:0]  counts [4];
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  int           prev_index = 0;
+  int           next_index = 0;
+  int           vin_index = 0;
+  int           vout_beats = 0;
+  wire          pix_prev_tready;
+  wire          pix_next_tready;
+  wire          vin_tready;
+  wire  [63:0]  vout_tdata;
+  wire          vout_tvalid;
+  wire          vout_tlast;
+  wire          vout_tuser;
+  wire  [15:0]  scan_out;
+
+  logic         prev_valid;
+  logic         next_valid;
+  logic         vin_valid;
+  logic [519:0] prev_beat;
+  logic [519:0] next_beat;
+  logic [67:0]  vin_beat;
+
+  assign prev_valid = rst_n && (prev_index < int'(counts[0]));
+  assign next_valid = rst_n && (next_index < int'(counts[1]));
+  assign vin_valid  = rst_n && (vin_index < int'(counts[2]));
+  assign prev_beat  = prev_beats[prev_index % PIXEL_DEPTH];
+  assign next_beat  = next_beats[next_index % PIXEL_DEPTH];
+  assign vin_beat   = vin_beats[vin_index % VECTOR_DEPTH];
+
+  echidna_me dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pix_prev_tdata  (prev_beat[511:0]),
+    .pix_prev_tvalid (prev_valid),
+    .pix_prev_tlast  (prev_beat[512]),
+    .pix_prev_tuser  (prev_beat[513]),
+    .pix_prev_tready (pix_prev_tready),
+    .pix_next_tdata  (next_beat[511:0]),
+    .pix_next_tvalid (next_valid),
+    .pix_next_tlast  (next_beat[512]),
+    .pix_next_tuser  (next_beat[513]),
+    .pix_next_tready (pix_next_tready),
+    .vin_tdata       (vin_beat[63:0]),
+    .vin_tvalid      (vin_valid),
+    .vin_tlast       (vin_beat[64]),
+    .vin_tuser       (vin_beat[65]),
+    .vin_tready      (vin_tready),
+    .vout_tdata      (vout_tdata),
+    .vout_tvalid     (vout_tvalid),
+    .vout_tlast      (vout_tlast),
+    .vout_tuser      (vout_tuser),
+    .vout_tready     (1'b1),
+    .scan_en         (1'b0),
+    .scan_in         (16'd0),
+    .scan_out        (scan_out)
+  );
+
+  // Clock and edge count
+  longint edge_count = 0;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // Sources and sink
+  always @(posedge clk) begin
+    if (prev_valid && pix_prev_tready)
+      prev_index <= prev_index + 1;
+    if (next_valid && pix_next_tready)
+      next_index <= next_index + 1;
+    if (vin_valid && vin_tready)
+      vin_index <= vin_index + 1;
+    if (vout_tvalid)
+      vout_beats <= vout_beats + 1;
+  end
+
+  // Candidate loads
+  // Registers are sampled at the falling edge, so a value seen there was loaded at edge edge_count.
+  logic candidate_loaded;
+
+  assign candidate_loaded = dut.u_candidate.fetch_valid && !dut.u_candidate.fetch_half;
+
+  // Fetch latency per frame and bank
+  // At each load, every bank's word for the candidate is taken from its macro model, and the edges at
+  // which the bank's row then appears at the crossbar output of its half are collected. A read whose
+  // row appears at more than one edge (a neighbouring candidate fetched the same pixels) is counted
+  // apart as ambiguous.
+  int fetch_histogram [2][8][LATE_LIMIT + 1];
+  int fetch_ambiguous [2][8];
+  int fetch_ambiguous_with_four [2][8];
+  int fetch_missing [2][8];
+
+  `define FETCH_PROBE(FRAME, WINDOW, CROSSBAR, ROW, SLOT, OFFSET)                                   \
+    for (genvar b = 0; b < 8; b++) begin : g_probe_``WINDOW``                                      \
+      longint      queue_edge [QUEUE_DEPTH];                                                       \
+      logic        queue_half [QUEUE_DEPTH];                                                       \
+      logic [1:0]  queue_row [QUEUE_DEPTH];                                                        \
+      logic [63:0] queue_pixels [QUEUE_DEPTH];                                                     \
+      logic [LATE_LIMIT:0] queue_seen [QUEUE_DEPTH];                                               \
+      int          queue_count = 0;                                                                \
+      always @(negedge clk) begin                                                                  \
+        logic [2:0]   distance;                                                                    \
+        logic [5:0]   row;                                                                         \
+        logic [7:0]   address;                                                                     \
+        logic [127:0] word;                                                                        \
+        longint       latency;                                                                     \
+        for (int e = 0; e < queue_count; e++) begin                                                \
+          latency = edge_count - queue_edge[e] - longint'(queue_half[e]);                          \
+          if (latency >= 0 && latency <= LATE_LIMIT && dut.CROSSBAR.match_valid                    \
+              && dut.CROSSBAR.match_half == queue_half[e]                                          \
+              && dut.CROSSBAR.match_rows[64 * queue_row[e] +: 64] == queue_pixels[e])              \
+            queue_seen[e][latency] = 1'b1;                                                         \
+        end                                                                                        \
+        if (queue_count > 0                                                                        \
+            && edge_count - queue_edge[0] - longint'(queue_half[0]) >= LATE_LIMIT) begin           \
+          if (queue_seen[0] == '0)                                                                 \
+            fetch_missing[FRAME][b]++;                                                             \
+          else if ($onehot(queue_seen[0]))                                                         \
+            fetch_histogram[FRAME][b][$clog2(queue_seen[0])]++;                                    \
+          else begin                                                                               \
+            fetch_ambiguous[FRAME][b]++;                                                           \
+            if (queue_seen[0][4])                                                                  \
+              fetch_ambiguous_with_four[FRAME][b]++;                                               \
+          end                                                                                      \
+          for (int e = 1; e < QUEUE_DEPTH; e++) begin                                              \
+            queue_edge[e - 1] = queue_edge[e];                                                     \
+            queue_half[e - 1] = queue_half[e];                                                     \
+            queue_row[e - 1] = queue_row[e];                                                       \
+            queue_pixels[e - 1] = queue_pixels[e];                                                 \
+            queue_seen[e - 1] = queue_seen[e];                                                     \
+          end                                                                                      \
+          queue_count--;                                                                           \
+        end                                                                                        \
+        if (rst_n && candidate_loaded) begin                                                       \
+          distance = 3'(b) - dut.u_candidate.ROW[2:0];                                             \
+          row = dut.u_candidate.ROW + {3'd0, distance};                                            \
+          address = {5'd0, row[5:3]} * 8'd28 + {3'd0, dut.u_candidate.SLOT};                       \
+          word = dut.WINDOW.g_bank[b].u_bank.u_macro.mem[address];                                 \
+          if (queue_count == QUEUE_DEPTH) begin                                                    \
+            $display("latency_probe: read queue of bank %0d overflows", b);                        \
+            $fatal(1);                                                                             \
+          end                                                                                      \
+          queue_edge[queue_count] = edge_count;                                                    \
+          queue_half[queue_count] = distance[2];                                                   \
+          queue_row[queue_count] = distance[1:0];                                                  \
+          queue_pixels[queue_count] = word[8 * dut.u_candidate.OFFSET +: 64];                      \
+          queue_seen[queue_count] = '0;                                                            \
+          queue_count++;                                                                           \
+        end                                                                                        \
+      end                                                                                          \
+    end
+
+  `FETCH_PROBE(0, u_window_prev, u_crossbar_prev, prev_fetch_row, prev_fetch_slot, prev_fetch_offset)
+  `FETCH_PROBE(1, u_window_next, u_crossbar_next, next_fetch_row, next_fetch_slot, next_fetch_offset)
+
+  // Candidate loop: slot edges and winners per block, in search order
+  int          block_count = 0;
+  int          winner_count = 0;
+  int          slot = 0;
+  int          picture_count = 0;
+  int          picture_first [256];
+  int          picture_width [256];
+  int          slot_errors = 0;
+  longint      slot_edge [BLOCK_DEPTH][10];
+  logic [14:0] slot4_vector [BLOCK_DEPTH];
+  longint      winner_edge [BLOCK_DEPTH];
+  logic [14:0] winner_vector [BLOCK_DEPTH];
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.start_picture) begin
+        picture_first[picture_count] = block_count;
+        picture_width[picture_count] = int'(dut.pic_width);
+        picture_count++;
+      end
+      if (candidate_loaded) begin
+        if (dut.u_candidate.cand_first) begin
+          block_count++;
+          slot = 0;
+        end else begin
+          slot++;
+        end
+        if (slot > 9 || block_count == 0 || (dut.u_candidate.cand_last != (slot == 9))) begin
+          slot_errors++;
+        end else begin
+          slot_edge[block_count - 1][slot] = edge_count;
+          if (slot == 4)
+            slot4_vector[block_count - 1] = {dut.u_candidate.cand_vy, dut.u_candidate.cand_vx};
+        end
+      end
+      if (dut.u_match.win_valid) begin
+        winner_edge[winner_count] = edge_count;
+        winner_vector[winner_count] = dut.u_match.win_word[14:0];
+        winner_count++;
+      end
+    end
+  end
+
+  // Run
+  initial begin
+    if (!$value$plusargs("case=%s", case_folder)) begin
+      $display("latency_probe: +case=FOLDER is required");
+      $fatal(1);
+    end
+    if (!$value$plusargs("log=%s", log_name))
+      log_name = "latency.log";
+    $readmemh({case_folder, "/counts.hex"}, counts);
+    $readmemh({case_folder, "/pix_prev.hex"}, prev_beats);
+    $readmemh({case_folder, "/pix_next.hex"}, next_beats);
+    $readmemh({case_folder, "/vin.hex"}, vin_beats);
+    if (counts[0] > PIXEL_DEPTH || counts[1] > PIXEL_DEPTH || counts[2] > VECTOR_DEPTH) begin
+      $display("latency_probe: case %s is larger than the probe's buffers", case_folder);
+      $fatal(1);
+    end
+    cycle_limit = 200000 + 40 * longint'(counts[0]);
+
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (vout_beats < int'(counts[3]) && edge_count < cycle_limit)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+
+    log_file = $fopen(log_name, "w");
+    if (log_file == 0) begin
+      $display("latency_probe: cannot open %s", log_name);
+      $fatal(1);
+    end
+    $fdisplay(log_file, "case %s", case_folder);
+    $fdisplay(log_file, "run vout %0d of %0d edges %0d", vout_beats, counts[3], edge_count);
+    $fdisplay(log_file, "slot_errors %0d", slot_errors);
+    for (int frame = 0; frame < 2; frame++)
+      for (int b = 0; b < 8; b++) begin
+        for (int latency = 0; latency <= LATE_LIMIT; latency++)
+          if (fetch_histogram[frame][b][latency] != 0)
+            $fdisplay(log_file, "fetch %s %0d latency %0d reads %0d", frame == 0 ? "prev" : "next", b,
+                      latency, fetch_histogram[frame][b][latency]);
+        $fdisplay(log_file, "fetch %s %0d ambiguous %0d with_four %0d missing %0d", frame == 0 ? "prev" : "next",
+                  b, fetch_ambiguous[frame][b], fetch_ambiguous_with_four[frame][b], fetch_missing[frame][b]);
+      end
+    for (int picture = 0; picture < picture_count; picture++)
+      $fdisplay(log_file, "picture %0d first %0d width %0d", picture, picture_first[picture],
+                picture_width[picture]);
+    for (int block = 0; block < block_count && block < BLOCK_DEPTH; block++) begin
+      $fwrite(log_file, "block %0d slots", block);
+      for (int s = 0; s < 10; s++)
+        $fwrite(log_file, " %0d", slot_edge[block][s]);
+      $fdisplay(log_file, " slot4 %h winner %0d %h", slot4_vector[block],
+                block < winner_count ? winner_edge[block] : -1,
+                block < winner_count ? winner_vector[block] : 15'h0);
+    end
+    $fdisplay(log_file, "blocks %0d winners %0d", block_count, winner_count);
+    $fclose(log_file);
+    $display("latency_probe: %0d blocks, log in %s", block_count, log_name);
+    $finish;
+  end
+
+endmodule
