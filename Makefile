@@ -14,6 +14,7 @@ export RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
 export SDC_FILE ?= $(FUNC_SDC)
+export POWER_SOURCES := signoff/echidna_me.sources.toml
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMP_DIR := $(RESULTS_DIR)/stamps
 
@@ -64,7 +65,7 @@ $(eval $(call stage,4_place_global,place_global,3_scan_swap,$(SDC_FILE), \
 $(eval $(call stage,5_scan_stitch,scan_stitch,4_place_global,,))
 $(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
 
-$(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
+$(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE) $(POWER_SOURCES),DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
 
 .PHONY: floorplan pdn place
@@ -93,15 +94,13 @@ check-floorplan: $(RESULTS_DIR)/6_place_detail.odb
 	$(call check_floorplan,$(RESULTS_DIR)/6_place_detail.def)
 
 # Supply sources for sign-off's drop analysis, from the M9 straps of the grid
-SOURCES_FILE := signoff/echidna_me.sources.toml
-
 .PHONY: power-sources
 power-sources: $(RESULTS_DIR)/2_pdn.odb
-	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(SOURCES_FILE)
+	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(POWER_SOURCES)
 
 # CI: the flow through global placement and scan, with its checks
 .PHONY: ci-flow
 ci-flow: $(REPORTS_DIR)/ci_checks.done
 	$(call check_floorplan,$(RESULTS_DIR)/5_scan_stitch.def) --global
 	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(RESULTS_DIR)/sources.toml
-	diff $(SOURCES_FILE) $(RESULTS_DIR)/sources.toml || { echo "$(SOURCES_FILE) is stale: make power-sources"; exit 1; }
+	diff $(POWER_SOURCES) $(RESULTS_DIR)/sources.toml || { echo "$(POWER_SOURCES) is stale: make power-sources"; exit 1; }

@@ -31,3 +31,46 @@ report_design_area > [file join $reports placed_area.rpt]
 
 # Congestion from a global route that is kept out of the database
 global_route -allow_congestion -verbose -congestion_report_file [file join $reports placed_congestion.rpt]
+
+# Static drop estimate
+# The sources are the bump feed points of the sign-off configuration, and the
+# macros draw the specification's power. M8 and M9 carry no resistance in the
+# platform's values, so they get the extraction rules' values here. Cells
+# switch at the default activity, at the slow corner's supply.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set macro_power {fakeram_256x128 3.0e-3 fakeram_256x64 1.5e-3}
+foreach inst $macros {
+  set_pdnsim_inst_power -inst [get_full_name $inst] \
+    -power [dict get $macro_power [get_property [get_lib_cells -of_objects $inst] name]]
+}
+report_power -digits 3 > [file join $reports placed_power.rpt]
+
+set supply 0.63
+set handle [open $::env(POWER_SOURCES)]
+set sources [read $handle]
+close $handle
+set summary [open [file join $reports placed_summary.rpt] a]
+foreach net {VDD VSS} volts [list $supply 0.0] {
+  if {![regexp "sources.$net = \\\[(.*?)\\\]\n" $sources -> points]} {
+    utl::error FLW 50 "no $net sources in $::env(POWER_SOURCES)"
+  }
+  set vsrc [file join $reports $net.vsrc]
+  set handle [open $vsrc w]
+  foreach {layer x y} [regsub -all {[][,"]} $points " "] {
+    puts $handle "$x, $y, 1.6, $volts"
+  }
+  close $handle
+  set voltages [file join $reports placed_ir_$net.csv]
+  analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
+  set handle [open $voltages]
+  gets $handle
+  set worst 0.0
+  while {[gets $handle line] >= 0} {
+    set drop [expr {abs([lindex [split $line ,] end] - $volts)}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $handle
+  puts $summary [format "ir_drop_%s_pct %.2f" $net [expr {100.0 * $worst / $supply}]]
+}
+close $summary

@@ -30,7 +30,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 # VDD on multiples of 12.5 um and VSS halfway between, so that each bump pad of
 # the 50 um plan covers straps of its own net. The floorplan keeps pins clear
 # of these straps.
-export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export PDN_M5_STRAPS = 0.12 0.072 2.7 0.3
 export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
 export PDN_M7_STRAPS = 0.544 5.706 12.5 5.17
 export PDN_M8_STRAPS = 1.6 4.65 12.5 5.17
