@@ -412,6 +412,28 @@ def test_tuser_with_other_type_rejects_and_skips():
     assert ("behind", "prev", 1) in result.log and ("behind", "next", 1) in result.log
 
 
+def test_tuser_cuts_configuration_and_its_discard():
+    frame = textured(8 * HEIGHT, 8 * WIDTH, 43)
+    good, packets = vin_picture(3)
+    cut_header = model.config_header(1, WIDTH, HEIGHT, 5, 1, 0)
+    rejected = model.config_header(2, 7, HEIGHT, 5, 1, 0)
+    vin = [Beat(1, 0, cut_header)]
+    vin += [Beat(1, 0, rejected), Beat(0, 1, 0)] + packets[0] + packets[1][:2]
+    vin += model.configuration_packet(good) + sum(packets, [])
+    prev_beats = sum((model.pixel_stream(number, frame, flat_padding) for number in (1, 2, 3)), [])
+    result = model.run(prev_beats, list(prev_beats), vin)
+    assert [p.config.number for p in result.pictures] == [3]
+    assert ("reject", 1, "length 1") in result.log
+    assert ("reject", 2, "width 7") in result.log
+    assert result.pictures[0].field_vectors == one_picture_field(good, packets)
+
+
+def one_picture_field(config, packets):
+    stream = model.VectorInput(model.configuration_packet(config) + sum(packets, []), [])
+    stream.read_config()
+    return stream.read_rows(config)
+
+
 # Picture numbers and pixel streams
 
 def pixel_picture(number, seed):
