@@ -285,8 +285,16 @@ def stalls_case(rng):
     streams.picture(make_picture(rng, 0x30, 16, 8, 2, 0, (4, 12, 8, 24), pan=(6, -2), letterbox=8,
                                  boxes=[(30, 70, 26, 40, 120)],
                                  movers=random_movers(rng, 16, 8, 3, 30, 12)))
+    # Beats after the first picture's end, a different count on each stream
+    streams.prev.extend(streams.noise_beats(3, 512))
+    streams.next.extend(streams.noise_beats(1, 512))
     streams.picture(make_picture(rng, 0x31, 10, 4, 1, 1, (20, 4, 10, 16), pan=(-3, 0),
                                  movers=random_movers(rng, 10, 4, 2, 20, 8)))
+
+    # Wider than the 28-slot ring. The pan makes most candidates read their lowest reachable strip
+    # (group x-6 in the previous frame) in upper window rows, and the penalties let the late update
+    # slots win, so a strip overwritten too early while the refill waits at its limit changes results.
+    streams.picture(make_picture(rng, 0x32, 32, 8, 3, 0, (300, 300, 300, 0), pan=(58, 24)))
     return streams
 
 
@@ -326,6 +334,14 @@ def smallest_case(rng):
         picture = make_picture(rng, number, 2, height, phase, pass_number, (20, 24, 4, 12), pan=pan,
                                extremes=[(0, y, (0, 0)) for y in range(height)])
         streams.picture(picture)
+
+    # Four blocks wide, the upper candidate of block (1, y) is block (2, y-1), whose pair was
+    # completed two blocks earlier. Column 0 moves apart from the rest and the previous field is
+    # zero in column 1, so only the upper candidate brings the motion of block (1, y).
+    mover = Mover(-16, 8, 80, 40, (-9, 4))
+    picture = make_picture(rng, 0x75, 4, 6, 2, 0, (20, 24, 4, 12), pan=(2, -1), movers=[mover],
+                           extremes=[(1, y, (0, 0)) for y in range(6)])
+    streams.picture(picture)
     return streams
 
 
@@ -365,14 +381,16 @@ def malformed_case(rng):
     streams.pixels(small(number=following.config.number ^ 0x80))
     streams.picture(following)
 
-    # Row packet too short (a) and too long (b)
-    for change in ("short", "long"):
+    # Row packet too short (a), too long (b) and a header with tlast (an empty row)
+    for change in ("short", "long", "empty"):
         picture = small()
         streams.vin.extend(streams.config(picture))
         for y, packet in enumerate(streams.rows(picture)):
             if y == 1 and change == "short":
                 packet = packet[:3]
                 packet[-1] = packet[-1]._replace(tlast=1)
+            elif y == 2 and change == "empty":
+                packet = [packet[0]._replace(tlast=1)]
             elif y == 2 and change == "long":
                 packet = packet[:-1] + [packet[-1]._replace(tlast=0)] + streams.noise_beats(2, 64)
             streams.vin.extend(packet)
@@ -434,6 +452,19 @@ def malformed_case(rng):
             streams.vin.extend(packet)
         streams.pixels(picture)
         streams.picture(small())
+
+    # A tuser beat as beat 1 of a configuration, and one inside the discard of a rejected
+    # configuration, in a row packet. Each ends its packet and is the header of the next picture.
+    picture = small()
+    streams.vin.append(streams.config(picture)[0])
+    streams.pixels(picture)
+    streams.picture(small())
+    picture = small()
+    streams.vin.extend(streams.config(picture, width=7))
+    packets = streams.rows(picture)
+    streams.vin.extend(packets[0] + packets[1][:3])
+    streams.pixels(picture)
+    streams.picture(small())
 
     # Early tuser on each pixel stream (zero fill)
     for frame_name in ("prev", "next"):
@@ -570,6 +601,14 @@ def check_run(name, result, streams):
         upper_wins = sum(slot in (5, 8, 9) for p in result.pictures for index, slot in enumerate(p.slots)
                          if p.config.width == 2 and index >= 2 and index % 2 == 0)
         require(upper_wins > 0, "smallest: the upper candidate never wins in column 0")
+        upper_odd = sum(slot in (5, 8, 9) for p in result.pictures if p.config.width == 4
+                        for index, slot in enumerate(p.slots) if index >= 4 and index % 4 == 1)
+        require(upper_odd > 0, "smallest: the upper candidate never wins at block (1, y) of a four-block row")
+    if name == "stalls":
+        wide = [p for p in result.pictures if p.config.width > 28]
+        require(wide, "stalls: no picture wider than the ring")
+        late = sum(slot >= 6 for p in wide for slot in p.slots)
+        require(late * 4 >= sum(len(p.slots) for p in wide), "stalls: update slots win too rarely (%d)" % late)
     if name in ("reset_mid", "reset_edge"):
         require(len(result.pictures) >= 3, "%s: fewer than three pictures" % name)
     if name == "malformed":
@@ -583,6 +622,10 @@ def check_run(name, result, streams):
         stale = [entry for entry in result.log if entry[0] == "behind" and any(
             (entry[2] - picture.config.number) % 256 == 128 for picture in result.pictures)]
         require(len(stale) == 2, "malformed: no picture 128 numbers behind on both streams")
+        reject_counts = Counter(entry[2] for entry in result.log if entry[0] == "reject")
+        require(reject_counts["length 1"] >= 2 and reject_counts["width 7"] >= 2,
+                "malformed: no tuser beat cuts a configuration or its discard")
+        require(kinds["short row"] >= 2, "malformed: no empty row")
         early = {entry[1] for entry in result.log if entry[0] == "early tuser"}
         require(early == {"prev", "next"}, "malformed: early tuser on %s" % early)
     return hits
@@ -637,8 +680,12 @@ SUMMARIES = {
               "other penalties. The second picture is the first one turned by 180 degrees, as the DMA "
               "sends pass 1, and its previous field is the first picture's output, turned the same way, "
               "with extreme vectors added (-128 and -64 check the input negation).",
-    "stalls": "Two pictures (16x8 blocks in pass 0, then 10x4 blocks in pass 1). The testbench adds random "
-              "valid and ready stalls on all four streams.",
+    "stalls": "Three pictures: 16x8 blocks in pass 0, 10x4 blocks in pass 1, then 32x8 blocks at phase 3 "
+              "with a pan of (+58, +24), so most fetches of the previous frame lie in the lowest strip that "
+              "the block can reach, and with penalties that let the update slots win. Both pixel streams "
+              "carry extra beats (three and one) after the first picture. The testbench adds random valid "
+              "and ready stalls on all four streams and, in this run, long vout_tready pauses during which "
+              "every source stays valid, so the refill runs up to its write limit.",
     "reset_mid": "Three 32x16-block pictures (numbers 0x40 to 0x42) for a reset in mid-picture while the "
                  "sources keep streaming.",
     "reset_edge": "Three 12x6-block pictures (numbers 0x50 to 0x52) for a reset between the acceptance of a "
@@ -648,16 +695,22 @@ SUMMARIES = {
                  "of vin and a next-frame stream behind it, a picture that vin never configures, a stale picture "
                  "exactly 128 numbers away on both pixel streams (behind), a short "
                  "and a long row packet, headers of other types among the rows, a tuser beat inside a row "
-                 "packet and one at a packet boundary, and row packets beyond the picture height. "
+                 "packet and one at a packet boundary, row packets beyond the picture height, and a row header "
+                 "with tlast (an empty row). "
                  "Configurations are rejected for a tuser beat of type 3 and of type 2, width 7, 0 and "
                  "514, height 0, 512 and 513, phase 0, seed 0, and a one-beat and a three-beat packet; their "
-                 "pixels and rows are skipped. Each pixel stream has an early tuser beat (zero fill), and "
+                 "pixels and rows are skipped. A tuser beat also arrives as beat 1 of a configuration and inside "
+                 "a row packet that a rejected configuration (width 7) discards, and is taken as the next "
+                 "header. Each pixel stream has an early tuser beat (zero fill), and "
                  "both have extra beats after a picture's last beat. A valid picture follows every one "
                  "of these, and the last picture is 10x2 blocks.",
     "smallest": "Three pictures of the smallest size (2x1 blocks) at phases 1, 2 and 3, the second in pass 1, "
                 "then two pictures two blocks wide (2x8 and 2x3 blocks). In those, the upper candidate of "
                 "block (0, y) is the winner of the block searched just before it, and the previous field "
-                "is zero in column 0, so that candidate and its updates must carry the motion there.",
+                "is zero in column 0, so that candidate and its updates must carry the motion there. "
+                "The last picture is 4x6 blocks, where the upper candidate of block (1, y) comes from a "
+                "pair completed two blocks earlier. Column 0 moves apart from the rest and the previous "
+                "field is zero in column 1, so the upper candidate carries the motion there.",
 }
 
 COMMON_NOTE = """\

@@ -22,6 +22,7 @@ module echidna_me_tb;
   real         period_ns;
   int          seed;
   bit          random_stalls;
+  bit          flood_pauses;
   bit          measure_throughput;
   bit          reset_in_picture;
   bit          reset_after_header;
@@ -108,6 +109,8 @@ module echidna_me_tb;
   int unsigned sink_random;
   int unsigned sink_percent;
   int          sink_pause;
+  int          flood_left;
+  int          flood_count;
 
   // Reset bookkeeping
   longint      edge_count;
@@ -233,6 +236,8 @@ module echidna_me_tb;
              received, expected_index, expected_count, mismatches, errors, edge_count);
     $display("beats transferred: pix_prev %0d of %0d, pix_next %0d of %0d, vin %0d of %0d",
              source_index[PREV], beat_count[PREV], source_index[NEXT], beat_count[NEXT], source_index[VIN], beat_count[VIN]);
+    if (flood_pauses)
+      $display("floods (long vout_tready pauses with every source valid): %0d", flood_count);
     if (measure_throughput) begin
       longint span;
       longint intervals;
@@ -466,6 +471,8 @@ module echidna_me_tb;
       source_pause[stream] = 0;
     end
     sink_pause = 0;
+    flood_left = 0;
+    flood_count = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -477,6 +484,7 @@ module echidna_me_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     measure_throughput = test_name == "workload" && !random_stalls;
+    flood_pauses = test_name == "stalls" && random_stalls;
     reset_in_picture = test_name == "reset_mid";
     reset_after_header = test_name == "reset_edge";
     reset_pending = reset_in_picture || reset_after_header;
@@ -664,7 +672,9 @@ module echidna_me_tb;
           source_valid[stream] = 1'b0;
         source_transfer[stream] = 1'b0;
         enabled = reset_starts >= (reset_after_header && stream != VIN ? 2 : 1);
-        if (!source_valid[stream] && enabled && source_index[stream] < beat_count[stream]) begin
+        if (!source_valid[stream] && enabled && source_index[stream] < beat_count[stream] && flood_left > 0) begin
+          source_valid[stream] = 1'b1;
+        end else if (!source_valid[stream] && enabled && source_index[stream] < beat_count[stream]) begin
           source_random[stream] = next_random(source_random[stream]);
           if (random_stalls && source_pause[stream] == 0 && source_random[stream] % 1000 == 0)
             source_pause[stream] = 20 + (source_random[stream] >> 10) % 380;
@@ -696,7 +706,17 @@ module echidna_me_tb;
       vin_tlast <= beat[64];
       vin_tuser <= beat[65];
 
+      // Flood: vout_tready stays low for 500 to 800 cycles while every source stays valid, and the
+      // sources stay valid for 800 cycles more. The search stalls with its next block committed and the
+      // refill runs up to its write limit, where it stays once the search resumes.
       sink_random = next_random(sink_random);
+      if (flood_left > 0)
+        flood_left--;
+      if (flood_pauses && sink_pause == 0 && flood_left == 0 && sink_random % 1500 == 7) begin
+        sink_pause = 500 + (sink_random >> 10) % 300;
+        flood_left = sink_pause + 800;
+        flood_count++;
+      end
       if (random_stalls && sink_pause == 0 && sink_random % 1000 == 0)
         sink_pause = 20 + (sink_random >> 10) % 380;
       if (sink_pause > 0)
