@@ -104,3 +104,27 @@ ci-flow: $(REPORTS_DIR)/ci_checks.done
 	$(call check_floorplan,$(RESULTS_DIR)/5_scan_stitch.def) --global
 	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(RESULTS_DIR)/sources.toml
 	diff $(POWER_SOURCES) $(RESULTS_DIR)/sources.toml || { echo "$(POWER_SOURCES) is stale: make power-sources"; exit 1; }
+
+# Project checks of the targets that sign-off does not measure
+include scripts/checks.mk
+
+# Sign-off
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 6
+
+# Constraints and taps on the placed design, before routing
+.PHONY: signoff-early
+signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
+		--out $(BUILD)/signoff/early
+
+# Equivalence of the last netlist of the CI flow with the RTL
+.PHONY: eqcheck-ci
+eqcheck-ci: $(RESULTS_DIR)/5_scan_stitch.odb
+	$(MAKE) eqcheck-placed
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,10 +1,10 @@
-include = "signoff/echidna_me.limits.toml"
+include = ["signoff/echidna_me.limits.toml", "signoff/echidna_me.sources.toml"]
 design = "design.json"
 patience = 2
 
 # Supply sources
-# The bumps feed the M9 straps, so the sources come from the routed grid: scripts/bump_sources.py writes
-# signoff/echidna_me.sources.toml from the final DEF, which then joins the include list above.
+# The bumps feed the M9 straps: scripts/bump_sources.py writes signoff/echidna_me.sources.toml from the
+# grid's DEF (make power-sources), and CI fails when the committed file is stale.
 
 [files]
 synth = "build/synth/echidna_me.v"

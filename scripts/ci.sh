@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Checks run on every landing; prints one line a check and a closing count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+log_dir=$build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_names=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failed_names+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s); last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+
+# Reference model
+step model_selftest python3 -m pytest -q model/test_model.py
+step cases_current python3 model/echidna_me_model.py tests/cases/*/
+
+# Function: bench on the RTL, with mutants
+step signoff_function signoff run signoff/echidna_me.toml --only lock,design,bench,mutants --out "$build/ci/function"
+
+# Flow through global placement, its equivalence proof and the early sign-off
+step flow_global_place make ci-flow
+step equivalence make eqcheck-ci
+step signoff_early make signoff-early
+step floorplan_rules make check-floorplan
+step own_targets make check-targets
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failed_names[*]}"
+  exit 1
+fi
