@@ -30,8 +30,8 @@ step() {
 step model_selftest python3 -m pytest -q model/test_model.py
 step cases_current python3 model/echidna_me_model.py tests/cases/*/
 
-# Function: bench on the RTL, with mutants
-step signoff_function signoff run signoff/echidna_me.toml --only lock,design,bench,mutants --out "$build/ci/function"
+# Function: bench on the RTL, with coverage and mutants
+step signoff_function signoff run signoff/echidna_me.toml --only lock,design,bench,coverage,mutants --out "$build/ci/function"
 
 # Flow through global placement, its equivalence proof and the early sign-off
 step flow_global_place make ci-flow
