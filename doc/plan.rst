@@ -566,11 +566,69 @@ Cell budget
      - about 47,000
 
 ``MATCH_PIXELS`` = 16 would remove only about 5,000 cells for half the throughput, so it stays at 32
-unless synthesis shows otherwise. These counts are the plan's estimate. Once synthesis has run, the
-measured count replaces them here, and the planned size is corrected to it rather than padded.
+unless synthesis shows otherwise.
 
-Status
-======
+The first synthesis of the full RTL (slow corner, LVT and RVT, registers kept under their names)
+gave 26,480 standard cells, 9,784 flops and 39 clock gates besides the 20 macros. The count is
+well below the 47,000 that the requirements name, even at the largest accepted ``MATCH_PIXELS``,
+so the parameter stays at 32 and nothing is added to reach a size. After scan insertion and
+placement the netlist holds about 30,700 cells and 9,800 taps.
 
-RTL freeze has not been declared. The outline, which joins the sign-off limits at RTL freeze, is
-the planned one above.
+.. list-table:: Synthesized cells by unit (``make synth``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+   * - ``u_window_prev``, ``u_window_next``
+     - 4,371 and 4,368
+     - 2,238 each
+     - 4 each
+   * - ``u_crossbar_prev``, ``u_crossbar_next``
+     - 3,692 and 3,702
+     - 740 each
+     - 2 each
+   * - ``u_refill_prev``, ``u_refill_next``
+     - 1,497 and 1,484
+     - 1,117 each
+     - 2 each
+   * - ``u_match``
+     - 2,316
+     - 263
+     - 7
+   * - ``u_candidate``
+     - 1,506
+     - 376
+     - 6
+   * - ``u_vector_store``
+     - 1,024
+     - 384
+     - 5
+   * - ``u_sequencer``
+     - 945
+     - 204
+     - 0
+   * - ``u_vector_out``
+     - 473
+     - 186
+     - 3
+   * - ``u_vector_in``
+     - 283
+     - 92
+     - 0
+   * - ``u_config``
+     - 169
+     - 89
+     - 2
+   * - top-level inverters and ties
+     - 650
+     - 0
+     - 0
+   * - total
+     - 26,480
+     - 9,784
+     - 39
+
+There are more flops than planned, mainly in the window units' address repeat registers and write
+staging and in the refill units' input buffers.
