@@ -108,6 +108,9 @@ ci-flow: $(REPORTS_DIR)/ci_checks.done
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# Hand-off views: abstract, timing models, netlist, parasitics, constraints, GDS
+include flow/handoff.mk
+
 # Sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
