@@ -27,9 +27,10 @@ switch $::env(HANDOFF_PARASITICS) {
 write_verilog [file join $handoff $design.v]
 
 # Abstract
-# The floorplan blocks the notch on the metals only. The abstract blocks it on
-# every layer of the technology, implants and cuts too, so that no layer of the
-# L outline's bounding box reads as free at the chip.
+# The floorplan blocks the notch on the metals only. Here it is blocked on every
+# layer of the technology, so that the abstract, which also carries the cells'
+# implant and well shapes, shows no layer free in the notch. The abstract
+# leaves out cut layers, whatever they hold.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set notch {}
