@@ -65,13 +65,70 @@ $(eval $(call stage,4_place_global,place_global,3_scan_swap,$(SDC_FILE), \
 $(eval $(call stage,5_scan_stitch,scan_stitch,4_place_global,,))
 $(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
 
+$(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE), \
+  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_TAP_REACH SRAM_CLOCK_BUFFER \
+  HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN))
+
+$(eval $(call stage,8_route,route,7_cts,$(SDC_FILE), \
+  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  ROUTING_LAYER_ADJUSTMENT HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT))
+$(eval $(call stage,final,finish,8_route,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
+
+# The router runs on eight threads, every other stage on the default.
+$(RESULTS_DIR)/8_route.odb: private PNR_THREADS := 8
+
 $(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE) $(POWER_SOURCES),DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
 
-.PHONY: floorplan pdn place
+.PHONY: floorplan pdn place cts route finish
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(REPORTS_DIR)/placed_report.done
+cts: $(RESULTS_DIR)/7_cts.odb
+route: $(RESULTS_DIR)/8_route.odb
+finish: $(RESULTS_DIR)/final.odb
+
+# Clock report at each corner of a stage with a tree (make clock-report CLOCK_STAGE=final)
+CLOCK_STAGE ?= 7_cts
+
+.PHONY: clock-report
+clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR) $(REPORTS_DIR)
+	for corner in slow fast; do \
+		CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
+		$(call pnr_run,flow/report_clock.tcl,$(LOG_DIR)/clock_$(CLOCK_STAGE)_$$corner.log); \
+	done
+	cat $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_slow.rpt $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_fast.rpt
+
+# Fetch-path slack of each bank, for the hand-off
+$(REPORTS_DIR)/fetch_slack.rst: $(RESULTS_DIR)/final.odb flow/report_fetch.tcl flow/common.tcl $(SDC_FILE) | $(LOG_DIR)
+	$(call pnr_run,flow/report_fetch.tcl,$(LOG_DIR)/fetch_slack.log)
+	test -s $@
+
+.PHONY: fetch-slack
+fetch-slack: $(REPORTS_DIR)/fetch_slack.rst
+	cat $<
+
+# GDS: the final DEF with the cells' layouts; the SRAMs have none and keep their LEF view
+PYTHON_EXE ?= python3
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb scripts/def_to_gds.py | $(LOG_DIR)
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(RESULTS_DIR)/final.def --tech $(KLAYOUT_TECH_FILE) \
+		$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_FILES),--gds $(gds)) --empty fakeram_256x128 --empty fakeram_256x64 \
+		--top $(DESIGN_NAME) --out $@.partial > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.partial $@
+
+.PHONY: gds layout
+gds: $(RESULTS_DIR)/final.gds
+layout: gds
+
+# Files that sign-off reads
+.PHONY: signoff-files
+signoff-files:
+	@for file in $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(SYNTH_NETLIST); do \
+		test -s $$file || { echo "missing: $$file"; exit 1; }; \
+	done
+	@echo "sign-off files present"
 
 # Picture
 OPENROAD ?= openroad

@@ -1,21 +1,40 @@
 # Shared by every stage: libraries, stage databases and the constraints
 
-proc read_libraries {} {
+# From the clock tree on, stages time the slow and the fast corner together;
+# the macros have one view, read into both.
+proc read_libraries {{corners {}}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
   }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {$corners eq ""} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc corner_libraries {corner} {
+  switch $corner {
+    slow {return $::env(LIB_FILES)}
+    fast {return $::env(FAST_LIB_FILES)}
+  }
+  utl::error FLW 5 "unknown corner $corner"
 }
 
 proc stage_file {stage extension} {
   return [file join $::env(RESULTS_DIR) $stage.$extension]
 }
 
-proc open_stage {stage} {
-  read_libraries
+proc open_stage {stage {corners {}}} {
+  read_libraries $corners
   read_db [stage_file $stage odb]
 }
 
@@ -53,4 +72,19 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Setup and hold figures for each corner of the session, as name-value lines
+proc write_timing_summary {path corners} {
+  set summary [open $path w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+      puts $summary [format "%s_wns_ps_%s %.1f" $check $corner $worst]
+      puts $summary [format "%s_tns_ps_%s %.1f" $check $corner $total]
+    }
+  }
+  close $summary
 }

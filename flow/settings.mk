@@ -14,6 +14,14 @@ export LIB_FILES = $(foreach vt,RVT LVT SLVT, \
                      $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(foreach vt,RVT LVT SLVT, \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* SDFL*
 
@@ -44,3 +52,35 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# Skew in ps. SRAM_CLOCK_LEAD is how far each SRAM's clock runs ahead of the
+# registers that drive it, and SRAM_TAP_REACH (um) how far its clock pin may
+# lie from the tree net that it is hung on.
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export SRAM_CLOCK_LEAD = 60
+export SRAM_TAP_REACH = 60
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+# The platform bars the HB delay cells along with its other xp cells. Hold
+# repair may use them from the tree on: the pixel inputs alone need about 50 ps
+# each at the fast corner.
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Routing
+# Global route keeps a quarter of each layer's tracks in hand. Detailed routing
+# starts only within these limits of timing, in ps, at global route.
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SETUP_LIMIT = 20
+export ROUTE_HOLD_LIMIT = 5
+
+# Finish
+export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+                    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt

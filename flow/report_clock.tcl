@@ -1,0 +1,71 @@
+# Clock insertion delay and skew at one corner, registers and SRAM clock pins apart
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+open_stage $stage [list $corner]
+set ::clock_tree_built 1
+read_constraints
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set register_pins {}
+set macro_pins {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+
+proc summary {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  return [format "%6d %8.1f %8.1f %8.1f %8.1f" [llength $arrivals] $low \
+    [expr {$total / [llength $arrivals]}] $high [expr {$high - $low}]]
+}
+
+# SRAM lead: each SRAM's clock arrival against the mean of the registers
+# that drive its inputs
+set leads {}
+foreach pin $macro_pins {
+  set inst [get_cells -of_objects $pin]
+  set inputs [get_pins -of_objects $inst -filter "direction == input && name != clk"]
+  set total 0.0
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      set total [expr {$total + [get_property $start arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 70 "[get_full_name $inst]: no register drives its inputs"
+  }
+  lappend leads [list [get_full_name $inst] [get_property $pin arrival_max_rise] [expr {$total / $count}]]
+}
+
+set path [file join $::env(REPORTS_DIR) clock_${stage}_${corner}.rpt]
+set report [open $path w]
+puts $report "# Clock arrival at $corner on $stage, max rise, ps"
+puts $report [format "%-10s %6s %8s %8s %8s %8s" group pins min mean max skew]
+puts $report [format "%-10s %s" registers [summary $register_pins]]
+puts $report [format "%-10s %s" macros [summary $macro_pins]]
+puts $report ""
+puts $report [format "%-48s %8s %10s %8s" macro clock drivers lead]
+foreach entry [lsort -index 0 $leads] {
+  lassign $entry name arrival drivers
+  puts $report [format "%-48s %8.1f %10.1f %8.1f" $name $arrival $drivers [expr {$drivers - $arrival}]]
+}
+close $report
