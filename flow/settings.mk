@@ -77,8 +77,9 @@ export ROUTE_SETUP_LIMIT = 20
 export ROUTE_HOLD_LIMIT = 5
 
 # Finish
-export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Each threshold flavour in use needs fill of its own implant.
+export FILL_CELLS = $(foreach vt,R L,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                      DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # GDS

@@ -1,0 +1,55 @@
+# Global route and repair on its wires, then detailed route
+source [file join [file dirname [info script]] common.tcl]
+
+set corners {slow fast}
+open_stage 7_cts $corners
+set ::clock_tree_built 1
+read_constraints
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Global route
+# Without -allow_congestion an overflow that is left stops the stage here.
+global_route -congestion_report_file [file join $reports route_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+write_timing_summary [file join $reports route_global_before_repair.rpt] $corners
+
+# Repair on global routes
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt]
+estimate_parasitics -global_routing
+check_placement -verbose
+
+set summary [file join $reports route_global.rpt]
+write_timing_summary $summary $corners
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  > [file join $reports route_global_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  > [file join $reports route_global_hold.rpt]
+save_stage 8_route_global
+
+# Detailed routing starts only from a design near timing: a larger miss is
+# mended before the router spends its time.
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  set setup [sta::worst_slack_scene $scene max]
+  set hold [sta::worst_slack_scene $scene min]
+  if {$setup < -$::env(ROUTE_SETUP_LIMIT) || $hold < -$::env(ROUTE_HOLD_LIMIT)} {
+    utl::error FLW 80 [format "%s corner at global route: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  }
+}
+
+# Detailed route
+detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 64 -verbose 1
+
+save_stage 8_route
