@@ -16,8 +16,10 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # Global route
-# Without -allow_congestion an overflow that is left stops the stage here.
-global_route -congestion_report_file [file join $reports route_congestion.rpt] -verbose
+# The router may end its rounds early once they gain little, which left
+# overflow at the channel mouths on the die's edges; a fixed count of rounds
+# runs them all.
+global_route -congestion_report_file [file join $reports route_congestion.rpt] -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 write_timing_summary [file join $reports route_global_before_repair.rpt] $corners
 
@@ -26,7 +28,8 @@ repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt] \
+  -congestion_iterations 100
 estimate_parasitics -global_routing
 check_placement -verbose
 
@@ -38,8 +41,15 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
   > [file join $reports route_global_hold.rpt]
 save_stage 8_route_global
 
-# Detailed routing starts only from a design near timing: a larger miss is
-# mended before the router spends its time.
+# Detailed routing starts only from a design near timing and with the global
+# route's overflow within ROUTE_OVERFLOW_EDGES: a larger miss is mended before
+# the router spends its time.
+set handle [open [file join $reports route_congestion.rpt]]
+set overflow_edges [regexp -all {violation type:} [read $handle]]
+close $handle
+if {$overflow_edges > $::env(ROUTE_OVERFLOW_EDGES)} {
+  utl::error FLW 81 "$overflow_edges gcell edges over capacity at global route"
+}
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   set setup [sta::worst_slack_scene $scene max]
