@@ -2,3 +2,7 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 001,2026-12-20,a96abf2,synthesis,51.9,0,-20.9,,,26480,4756,ideal clock and no wires at SS; worst path in the match unit's row sums
 002,2026-12-20,bb32335,placement,1.2,0,-6.1,0,,30721,6153,first placement; M5 straps at 5.4 um; drop estimate 4.53% VDD (records first_placement, placement_m5_pitch)
 003,2026-12-20,b4d8464,placement,10.1,0,-6.2,0,,30721,6153,M5 straps at 2.7 um; drop estimate 3.10% VDD and 2.64% VSS (records first_placement, placement_m5_pitch)
+004,2026-12-20,b0d8ab4,placement,31.5,0,-5.8,,,31600,6182,M8 and M9 straps at 6.25 um and the match unit padded; drop estimate 1.68% VDD and 1.77% VSS (record 004-ir-drop)
+005,2026-12-20,31556f0,cts,2.0,0,20.6,,,35680,6586,propagated clock on placement wires; hold at the fast corner 9.5; 3644 hold buffers; SRAM clock lead -16 to +102 ps (record 005-clock-tree)
+006,2026-12-20,c99fe77,route,36.7,0,25.9,1789,0,,6832,extracted; 25% of tracks in hand and overflow against that on 1751 gcell edges with free tracks; hold at the fast corner 9.0 (record 006-route)
+007,2026-12-20,a03476f,route,44.8,0,24.9,207,0,39484,6814,extracted; 15% of tracks in hand and overflow against that on 207 gcell edges with free tracks; hold at the fast corner 8.8; 7308 hold buffers (record 006-route)
