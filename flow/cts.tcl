@@ -230,6 +230,10 @@ close $report
 # Timing repair at both corners
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+# Weak hold cells can be left driving long wires: slew is mended after them,
+# and the hold that this sizing takes is repaired once more.
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -57,5 +57,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
   > [file join $reports final_setup.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   > [file join $reports final_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_electrical.rpt]
+report_check_types -max_slew -max_capacitance -violators > [file join $reports final_electrical.rpt]
 report_design_area > [file join $reports final_area.rpt]

@@ -26,6 +26,10 @@ write_timing_summary [file join $reports route_global_before_repair.rpt] $corner
 # Repair on global routes
 repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+# Weak hold cells can be left driving long wires: slew is mended after them,
+# and the hold that this sizing takes is repaired once more.
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt] \

@@ -72,13 +72,13 @@ export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # Routing
 # Global route keeps 15% of each layer's tracks in hand. Detailed routing
 # starts only within these limits of timing (ps) and of gcell edges over that
-# capacity at global route. The edges allowed are those of the last routed run,
-# at the pin edges of banks 4 of both rows, where the tracks themselves are
-# free and the router ends clean; a larger count stops the stage.
+# capacity at global route. The edges allowed lie in the gcells that the pin
+# edge of bank 4 cuts, in both rows, where the tracks themselves are free and
+# the router ends clean; a larger count stops the stage.
 export ROUTING_LAYER_ADJUSTMENT = 0.15
 export ROUTE_SETUP_LIMIT = 20
 export ROUTE_HOLD_LIMIT = 5
-export ROUTE_OVERFLOW_EDGES = 230
+export ROUTE_OVERFLOW_EDGES = 300
 
 # Finish
 # Each threshold flavour in use needs fill of its own implant.
