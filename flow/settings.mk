@@ -63,7 +63,10 @@ export CTS_MAX_SKEW = 30
 export SRAM_CLOCK_LEAD = 60
 export SRAM_TAP_REACH = 60
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 15 ps: at 10 ps one pixel input still missed hold by
+# 0.8 ps at the fast corner in sign-off's timing, which reads the port paths
+# against one register at the mean arrival.
+export HOLD_SLACK_MARGIN = 15
 # The platform bars the HB delay cells along with its other xp cells. Hold
 # repair may use them from the tree on: the pixel inputs alone need about 50 ps
 # each at the fast corner.
