@@ -99,5 +99,6 @@ floorplan (pin density at the bank-4 channel and the ports on the south edge
 inside it). The hold buffer count, 7,308, is high: about 1,900 of the first
 failing ends were pixel inputs whose registers are clocked 35 ps after the
 mean arrival, and the 10 ps margin pads many ends that already met hold. The
-timing above is the flow's own extraction with the platform's rules; sign-off's
-timing, DRC, LVS and drop checks were not run on this database.
+timing above is the flow's own extraction with the platform's rules. Sign-off's
+slack, clock and electrical checks were run on this database afterwards (record
+008-port-buffers); its DRC, LVS and drop checks were not.

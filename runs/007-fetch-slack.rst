@@ -2,7 +2,7 @@ Fetch-path slack by bank
 ========================
 
 The hand-off's table of each bank's fetch-path slack, from the routed design of
-run 007 (``make fetch-slack``, which writes ``reports/fetch_slack.rst``). Setup
+run 010 (``make fetch-slack``, which writes ``reports/fetch_slack.rst``). Setup
 slack at the slow corner in ps, with the flow's own extraction. Each column is
 one register stage of the fetch, counted from the load of the candidate address
 register (T): the candidate fetch registers to the bank's address repeat
@@ -12,28 +12,28 @@ bank-select registers, and those to the match-unit input (``match_rows``).
 ====== ==== ========== ========== ========== ========== =======
 frame  bank T to T+1   T+1 to T+2 T+2 to T+3 T+3 to T+4 worst  
 ====== ==== ========== ========== ========== ========== =======
-prev   0         146.5      523.0      315.3      453.2   146.5
-prev   1         191.5      529.2      348.8      453.2   191.5
-prev   2         135.8      554.6      367.0      453.2   135.8
-prev   3         317.2      580.3      411.0      453.2   317.2
-prev   4         300.3      621.6      275.5      453.2   275.5
-prev   5         270.7      662.8      504.1      453.2   270.7
-prev   6         275.2      624.0      490.1      453.2   275.2
-prev   7         278.0      630.8      409.6      453.2   278.0
-next   0         138.7      486.1      294.8      438.8   138.7
-next   1         203.0      530.1      288.3      438.8   203.0
-next   2         227.2      550.1      343.5      438.8   227.2
-next   3         229.9      578.2      327.5      438.8   229.9
-next   4         213.4      605.7      251.9      438.8   213.4
-next   5         205.5      625.1      492.6      438.8   205.5
-next   6         209.1      592.6      454.6      438.8   209.1
-next   7         159.7      546.3      352.0      438.8   159.7
+prev   0         199.7      535.0      334.9      457.9   199.7
+prev   1         181.4      541.6      291.5      457.9   181.4
+prev   2         190.7      560.8      395.1      457.9   190.7
+prev   3         252.0      590.2      402.2      457.9   252.0
+prev   4         241.0      652.8      263.9      457.9   241.0
+prev   5         237.0      595.2      503.4      457.9   237.0
+prev   6         253.8      661.7      460.0      457.9   253.8
+prev   7         239.4      599.2      407.8      457.9   239.4
+next   0         148.4      479.5      274.9      451.9   148.4
+next   1         225.8      542.6      296.0      451.9   225.8
+next   2         255.5      518.7      302.8      451.9   255.5
+next   3         265.2      598.9      368.8      451.9   265.2
+next   4         238.8      647.7      305.2      451.9   238.8
+next   5         230.6      632.1      467.3      451.9   230.6
+next   6         242.1      572.1      469.4      451.9   242.1
+next   7         227.5      596.2      344.3      451.9   227.5
 ====== ==== ========== ========== ========== ========== =======
 
 The last stage is the same for every bank of a frame, because every
 bank-select register takes every bank of its frame; its worst path is the
 frame's whole select-to-shift stage. The closest stage is the first, from the
-candidate unit at the inner corner to the repeat registers of the west banks
-(prev 0 and 2, next 0) and of next-frame bank 7. Every bank meets the fetch with at least
-135 ps to spare. The design's worst setup path (+44.8 ps) is the next stage,
-T+5, from ``match_rows`` into the match unit's row sums.
+candidate unit at the inner corner to the repeat registers (worst at
+next-frame bank 0 and previous-frame bank 1). Every bank meets the fetch with
+at least 148 ps to spare. Paths through the SRAMs rest on their typical-only
+timing views with a 10% derate, so those columns are estimates.

@@ -6,3 +6,6 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 005,2026-12-20,31556f0,cts,2.0,0,20.6,,,35680,6586,propagated clock on placement wires; hold at the fast corner 9.5; 3644 hold buffers; SRAM clock lead -16 to +102 ps (record 005-clock-tree)
 006,2026-12-20,c99fe77,route,36.7,0,25.9,1789,0,,6832,extracted; 25% of tracks in hand and overflow against that on 1751 gcell edges with free tracks; hold at the fast corner 9.0 (record 006-route)
 007,2026-12-20,a03476f,route,44.8,0,24.9,207,0,39484,6814,extracted; 15% of tracks in hand and overflow against that on 207 gcell edges with free tracks; hold at the fast corner 8.8; 7308 hold buffers (record 006-route)
+008,2026-12-20,5180b25,placement,30.9,0,11.3,,,32722,6281,buffers on 1123 ports; drop estimate 1.68% VDD and 1.77% VSS (record 008-port-buffers)
+009,2026-12-20,5180b25,route,71.6,0,22.0,238,0,39599,6764,extracted; hold at the fast corner 9.1; 6482 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
+010,2026-12-20,2f7297e,route,72.4,0,24.7,283,0,39976,6787,extracted; hold margin 15 ps; hold at the fast corner 13.4; 6865 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
