@@ -24,11 +24,13 @@ estimate_parasitics -global_routing
 write_timing_summary [file join $reports route_global_before_repair.rpt] $corners
 
 # Repair on global routes
-repair_design
+# The scan enable tree is held constant by case analysis, so it is repaired
+# only when case ports are asked for; its slew counts in shift mode.
+repair_design -case_ports
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 # Weak hold cells can be left driving long wires: slew is mended after them,
 # and the hold that this sizing takes is repaired once more.
-repair_design
+repair_design -case_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
