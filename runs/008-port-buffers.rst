@@ -89,3 +89,19 @@ the same in runs 009 and 010): registers 178.0 to 223.0 ps (mean 206.2, skew
 the fast one; SRAM clock pins 142.2 to 197.3 ps and 78.9 to 111.3 ps. Every SRAM
 now leads its drivers, by 5.6 to 70.5 ps at the slow corner (median 27) and 7.4
 to 45.1 ps at the fast one, still short of the plan's 60 ps.
+
+Left over
+---------
+
+Sign-off's timing of run 010 passed slack at every mode and corner (36 of 36)
+and failed electrical on three pins::
+
+    fail slew/func/SS: 3 pins over; worst u_refill_next.u_entry_1_gate.u_icg/SE 0.3311 ns (at most 0.32), u_refill_next.u_entry_0_gate.u_icg/SE 0.3311 ns (at most 0.32)
+
+These are clock-gate test enables on the scan enable tree, which the flow's
+repairs leave out because case analysis holds ``scan_en`` in the functional
+constraints. Run 011 asks the route stage's slew repair to include case ports;
+the flow's timing did not change, and sign-off read the same three pins at
+331 ps again. The flow's own report sees no slew over its limit there, so the
+miss lies between the two extractions. Not tried: a stronger driver or a slew
+margin on that branch of the scan enable tree.

@@ -9,3 +9,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 008,2026-12-20,5180b25,placement,30.9,0,11.3,,,32722,6281,buffers on 1123 ports; drop estimate 1.68% VDD and 1.77% VSS (record 008-port-buffers)
 009,2026-12-20,5180b25,route,71.6,0,22.0,238,0,39599,6764,extracted; hold at the fast corner 9.1; 6482 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
 010,2026-12-20,2f7297e,route,72.4,0,24.7,283,0,39976,6787,extracted; hold margin 15 ps; hold at the fast corner 13.4; 6865 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
+011,2026-12-20,5db6190,route,72.4,0,24.7,283,0,39976,6787,extracted; scan enable tree in the slew repair; sign-off slack passes at every mode and corner; 3 scan-enable pins at 331 ps slew against 320 at SS (record 008-port-buffers)
