@@ -136,12 +136,15 @@ OPENROAD ?= openroad
 PICTURE_WIDTH ?= 800
 
 .PHONY: picture
-picture: $(RESULTS_DIR)/6_place_detail.odb
-	PICTURE_DEF=$(RESULTS_DIR)/6_place_detail.def PICTURE_PNG=$(CURDIR)/runs/layout_placed.png \
+PICTURE_STAGE ?= final
+PICTURE_NAME ?= layout_final
+
+picture: $(RESULTS_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(RESULTS_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/runs/$(PICTURE_NAME).png \
 	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl \
 		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
-	test -s runs/layout_placed.png
+	test -s runs/$(PICTURE_NAME).png
 
 # Floorplan and scan rules
 check_floorplan = python3 scripts/check_floorplan.py --def $(1) --settings flow/settings.mk \
@@ -184,6 +187,15 @@ signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
 .PHONY: eqcheck-ci
 eqcheck-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) eqcheck-placed
+
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the
+# project's own checks, which run whether or not the command passes
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k check-targets check-scan fetch-slack handoff || status=1; \
+	exit $$status
 
 # Checks run on every landing
 .PHONY: ci

@@ -25,12 +25,14 @@ write_timing_summary [file join $reports route_global_before_repair.rpt] $corner
 
 # Repair on global routes
 # The scan enable tree is held constant by case analysis, so it is repaired
-# only when case ports are asked for; its slew counts in shift mode.
-repair_design -case_ports
+# only when case ports are asked for; its slew counts in shift mode. Slew is
+# repaired with 10% in hand, because sign-off's extraction read three clock-gate
+# SE pins on that tree 11 ps over the limit that these estimates had met.
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 # Weak hold cells can be left driving long wires: slew is mended after them,
 # and the hold that this sizing takes is repaired once more.
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

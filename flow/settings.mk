@@ -34,16 +34,19 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # Power grid
 # Strap width, spacing, pitch and offset in um. The offset places the centre of
-# the first (VSS) strap from the core's lower left corner. It puts VDD on
-# multiples of the pitch and VSS halfway between, so that each bump pad of the
-# 50 um plan covers straps of its own net. M8 and M9 carry no signals, so they
-# run at half the M7 pitch: a VDD pad then lands on three straps and a VSS pad
-# on two. The floorplan keeps pins clear of these straps.
+# the first (VSS) strap from the core's lower left corner. On M7 and M8 it puts
+# VDD on multiples of the pitch and VSS halfway between, so that each bump pad
+# of the 50 um plan covers straps of its own net. M8 and M9 carry no signals,
+# so they run at half the M7 pitch. The M9 offset sets VDD 1.56 um and VSS
+# 4.69 um past a multiple of 6.25 um: each pad of either net then lands on three
+# straps of its own net. With the M8 phase, a VSS pad took only two, and the
+# VSS drop at the die's north and south edges, farthest from the VSS bumps,
+# read 2.14%. The floorplan keeps pins clear of these straps.
 export PDN_M5_STRAPS = 0.12 0.072 2.7 0.3
 export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
 export PDN_M7_STRAPS = 0.544 5.706 12.5 5.17
 export PDN_M8_STRAPS = 1.6 1.525 6.25 2.045
-export PDN_M9_STRAPS = 1.6 1.525 6.25 2.045
+export PDN_M9_STRAPS = 1.6 1.525 6.25 3.6075
 
 # Routing layers, also read by the placer's congestion estimate
 export MIN_ROUTING_LAYER = M2
