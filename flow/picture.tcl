@@ -5,7 +5,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Macros, blockages and the cells' density; supply wires would hide the placement
+# Macros, blockages and the cells' density; supply wires and fill would hide the placement
 proc draw_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -14,6 +14,7 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

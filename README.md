@@ -7,7 +7,7 @@ previous and the next frame, one block every 20 cycles at 1.0 GHz. The block is 
 with 16 search-window SRAM banks behind two crossbars and 4 vector-buffer SRAMs, on an L-shaped
 outline whose northeast notch holds the interpolator.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_final.png)
 
 The picture shows the placed design: the previous-frame banks along the north edge of the west
 arm, the next-frame banks along its south edge, pin edges facing in pairs around tapped channels,
