@@ -632,3 +632,34 @@ placement the netlist holds about 30,700 cells and 9,800 taps.
 
 There are more flops than planned, mainly in the window units' address repeat registers and write
 staging and in the refill units' input buffers.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``2ecfa7d``, the last change to ``rtl/``. At that point the bench
+passes all twelve runs on the RTL and on the synthesized and routed netlists, coverage reads
+99.8% of lines and 99.5% of branches, the mutant check passes, the routed design meets setup
+and hold at both corners, and the equivalence, RTL and structure checks pass on the routed
+netlist. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+The outline at freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die bounding box
+     - 360 x 240 um, 86,400 um2
+   * - notch (northeast, hard blockage)
+     - 144 x 150 um
+   * - L core area (core rows' box less the notch)
+     - 63,770 um2
+   * - macro area
+     - 25,281 um2
+   * - standard cells (taps included, fill aside)
+     - 6,281 um2 placed
+   * - utilization over the L core
+     - 49.5%
+
+These figures come from ``make check-utilization`` on the placed design of commit ``e065198``.
