@@ -10,3 +10,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 009,2026-12-20,5180b25,route,71.6,0,22.0,238,0,39599,6764,extracted; hold at the fast corner 9.1; 6482 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
 010,2026-12-20,2f7297e,route,72.4,0,24.7,283,0,39976,6787,extracted; hold margin 15 ps; hold at the fast corner 13.4; 6865 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
 011,2026-12-20,5db6190,route,72.4,0,24.7,283,0,39976,6787,extracted; scan enable tree in the slew repair; sign-off slack passes at every mode and corner; 3 scan-enable pins at 331 ps slew against 320 at SS (record 008-port-buffers)
+012,2026-12-20,e065198,route,71.8,0,28.1,200,0,39979,6789,M9 strap phase gives VSS pads three straps (placed VSS estimate 1.77% to 1.66%); slew repair with 10% in hand; hold at the fast corner 13.2; 6878 hold buffers (record 012-signoff)
