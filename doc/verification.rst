@@ -1,0 +1,102 @@
+===========================
+Echidna-ME verification
+===========================
+
+The block is verified against a reference model written from the specification. The model
+(``model/echidna_me_model.py``) consumes the three input streams as the block does and produces
+the expected output stream, with no timing. Its generator (``model/make_cases.py``) writes the
+bench's inputs and expected outputs into ``tests/cases/``. The self-checking bench
+(``tb/echidna_me_tb.sv``) plays the streams into the design, with valid and ready patterns of its
+own, and compares every output beat with the model's.
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - the sustained 512x128 picture, all streams always valid and ready; prints
+       ``FIGURE cycles_per_block`` and fails unless it reads 20.00
+   * - ``phases`` (and with random stalls)
+     - phases 1/4, 1/2 and 3/4, vectors at and beyond the range ends, every picture edge
+   * - ``passes`` (and with random stalls)
+     - pass 0 then pass 1 back to back with different phase and penalties, the hand-over
+   * - ``stalls``, two seeds
+     - random valid and ready on all four streams, long ``vout`` back-pressure with the refill at
+       its write limit in a picture wider than the window ring
+   * - ``reset_mid``
+     - reset in mid-picture while the sources keep streaming, restart on the picture that the
+       picture-number rule selects, a transfer offered in the first cycle after reset
+   * - ``reset_edge``
+     - reset after the configuration header transferred and before either pixel stream's first
+       beat, so the streams would otherwise restart on different pictures
+   * - ``malformed`` (and with random stalls)
+     - every malformed ``vin`` packet kind, each rejected configuration field, ``tuser`` inside
+       a packet, pixel streams ahead and behind, early ``tuser`` on a pixel stream
+   * - ``smallest``
+     - pictures two blocks wide, of one, three and eight rows, and one four blocks wide
+
+Every run also checks the stream rules: ``tready`` low at every edge where the logic is in reset
+and at the first edge after it, ``vout_tvalid`` low in reset, ``vout`` held while not accepted,
+no unknown control output once reset has acted, and a watchdog.
+
+Mutants
+=======
+
+The sign-off mutant check passes (27 of 30 over all modules, 19 of 20 in control logic). Four
+mutants survive, and for each no better test exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - ``me_refill``: ``intake == IntakeIdle`` stuck at 1 in ``bus_held_next``
+     - the held flag is only seen while the intake is idle, and every path back to idle either
+       transfers in that cycle or is masked by the start and skip pulses
+   * - ``me_vector_out``: ``pair_write`` stuck at 0 in the skid-buffer update
+     - the sequencer allows four blocks in flight, so a pair never completes while the skid
+       entry is full; the RTL's own assertion states this
+   * - ``me_refill``: bit 251 of a staging entry stuck at 1
+     - pixel 15 of a 16-pixel word, which no fetch selects, since a span starts at offset 0 to 7
+   * - ``me_refill``: bit 0 of ``pic_width - 1`` stuck at 1
+     - the width is always even, so that bit is always 1
+
+Project checks
+==============
+
+Sign-off does not measure these targets, so short scripts of the project check them
+(``make check-targets check-scan``). Each was seen to fail on a deliberately bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How
+   * - fetch latency, 4 cycles from every bank
+     - a probe on three bench cases measures the edges from the fetch address register to the
+       match-unit input for every bank read
+   * - candidate loop, 10 cycles
+     - the same probe measures slot 9 of one block to slot 4 of the next for every block pair
+   * - SLVT share, at most 35%
+     - counts cell masters in a netlist
+   * - utilization over the L core
+     - cell and macro area over the rows' area less the notch, from the placed DEF
+   * - four-state reset
+     - the simulator runs the RTL from unknown state; every control output must be known once
+       reset has acted; ``vout_tdata`` is a datapath register without reset and is reported only
+   * - scan shift
+     - shifts a pattern through each of the 16 chains of the placed netlist at 100 MHz and checks
+       its length, end flops and inversion
+   * - floorplan rules
+     - outline, notch, macro orientation and pairing, channels, taps, pins by edge, layers and
+       scan chains on the placed DEF
+   * - hand-off views
+     - ports, outline, notch and pin sides of the abstract, and the corner of each timing model
+
+What is not covered: the bench runs only the 1 ns period; the random-start runs of the RTL need
+its assertions turned off, because they fire before reset has acted; the reset runs use one reset
+point each in the run list, and other reset points were tried only by hand.

@@ -9,31 +9,44 @@ outline whose northeast notch holds the interpolator.
 
 ![Routed layout](runs/layout_final.png)
 
-The picture shows the placed design: the previous-frame banks along the north edge of the west
-arm, the next-frame banks along its south edge, pin edges facing in pairs around tapped channels,
-and the vector store along the south edge of the southeast arm.
+The picture shows the routed design with fill and taps hidden: the previous-frame banks along the
+north edge of the west arm, the next-frame banks along its south edge, pin edges facing in pairs
+around tapped channels, the match unit in the middle band, and the vector store along the south
+edge of the southeast arm.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench and the flow through placement are complete
-at full size. The clock tree, routing and GDS are in progress, and no whole sign-off run has been
-made yet. RTL freeze has not been declared.
+The design is **signed off**: the whole sign-off run on the layout of commit `e065198` ended
+`SIGNOFF PASS echidna_me: 28 passed` (record `runs/012-signoff.rst`), and the project's own checks
+pass on the same layout. RTL freeze is declared at commit `2ecfa7d` (see `doc/plan.rst`, RTL
+freeze). The block is flat, so flat timing across a hierarchy does not apply.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_block` on the 512x128 workload | 20.00 | 20.00 | bench, `signoff --only bench` at da4b710 |
-| Fetch latency, address register to match input | 4 cycles, every bank | 4 from all 16 banks | `make check-fetch-latency` at e8fc97f |
-| Candidate loop | at most 10 cycles | 10 in all 1,282 block pairs | `make check-loop-latency` at e8fc97f |
-| Setup at SS, placed, ideal clock | WNS no worse than -50 ps | +10.1 ps, TNS 0 | `make place` at b4d8464 |
-| Hold at SS, placed, ideal clock | (repaired after the clock tree) | -6.2 ps | `make place` at b4d8464 |
-| SLVT share | at most 35% | 0% (LVT 10.2%) | `make check-slvt` on the placed netlist, e8fc97f |
-| Utilization over the L core | starting 50% | 49.5% | `make check-utilization` at b4d8464 |
-| Synthesized cells | planned 47,000; ceiling 94,000 | 26,480 | `make synth` at a96abf2 |
-| Static IR drop | 2% per rail | 3.10% VDD, 2.64% VSS (placement estimate) | `make place` at b4d8464 |
-| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | `signoff --only coverage` at d94527c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | `signoff --only mutants` at acc9f57 |
+| Throughput, `cycles_per_block` on the 512x128 workload | 20.00 | 20.00 | sign-off bench, e065198 |
+| Fetch latency, address register to match input | 4 cycles, every bank | 4 from all 16 banks | `make check-fetch-latency`, e065198 |
+| Candidate loop | at most 10 cycles | 10 in all 1,282 block pairs | `make check-loop-latency`, e065198 |
+| Setup, worst mode and corner (SS, 1.0 GHz) | 0 | +85.6 ps | sign-off slack, e065198 |
+| Hold, worst mode and corner (FF) | 0 | +5.3 ps | sign-off slack, e065198 |
+| Scan shift, 16 chains at 100 MHz | every chain | 16 chains of 611 to 612 flops | `make check-scan`, e065198 |
+| Static IR drop | 2% per rail | VDD 0.89%, VSS 1.55% | sign-off ir, e065198 |
+| SLVT share | at most 35% | 0% (LVT 10.3%) | `make check-slvt`, e065198 |
+| Utilization over the L core | starting 50% | 49.5% | `make check-utilization`, e065198 |
+| Cells | planned 47,000; ceiling 94,000 | 27,094 synthesized; 39,979 placed (taps and fill aside) | sign-off size and placement, e065198 |
+| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | sign-off coverage, e065198 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | sign-off mutants, e065198 |
+| Power on the workload (typical corner) | none | 139.7 mW, of which SRAMs 114.1 mW | sign-off power, e065198 |
 
-The block is flat, so flat timing across a hierarchy does not apply.
+The SRAMs have a typical-only timing view, so timing and power through them are estimates; DRC
+ran on 173 of the die's 864 windows, as the command samples a die of this size. Two mutants
+survive that no input can reach and two are equivalent by the specification
+(`doc/verification.rst`). The cell count stays below the planned 47,000 even at the largest
+accepted `MATCH_PIXELS` of 32, and nothing was added to reach a size (`doc/plan.rst`, Cell budget).
+
+Open: no item of the sign-off is open. The global router keeps about 200 gcell edges over its 15%
+track reserve along the pin edge of bank 4 in both rows; detailed routing is clean there
+(record `runs/006-route.rst`). The SRAM clocks lead their drivers by 6 to 70 ps rather than the
+planned 60 ps everywhere, and hold buffers cover the rest (record `runs/005-clock-tree.rst`).
 
 ## Layout of the repository
 
@@ -43,19 +56,29 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | `tb/` | the self-checking top-level bench, its run list, SRAM and clock-gate simulation models, check harnesses |
 | `model/` | the Python reference model, its self-test and the generator of the bench cases |
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the design review |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and verification notes |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
-| `flow/` | the layout flow, one Tcl script per stage, and its settings by stage |
+| `flow/` | the layout flow, one Tcl script per stage, its settings by stage, and the hand-off views |
 | `scripts/` | stage stamps, floorplan rules, supply sources, the project's own target checks |
 | `signoff/` | the sign-off configuration, the locked limits and the supply sources |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, equivalence job, versions |
-| `runs/` | the runs table, a record of each deciding run and the layout picture |
+| `runs/` | the runs table, a record of each deciding run, sign-off figures and the layout picture |
 
 ## Building
 
-`make synth`, `make place` and `make picture` build the netlist, the placed database and the
-picture into `build/` (a folder under `/var/cache` is a good home for it). Each stage is redone
-only when the content of its inputs changes. The tests are run by
+Each stage saves a database and a DEF under `build/` and is redone only when the content of its
+inputs changes. The main targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | the synthesized netlist and its cell count by unit |
+| `make place` | floorplan, grid, scan, placement and the placed reports |
+| `make layout` | clock tree, routing, fill and the GDS (`build/echidna_me/final.gds`) |
+| `make handoff` | abstract LEF, timing models at three corners, netlist, SPEF, SDC and GDS in `build/handoff/` |
+| `make fetch-slack` | the per-bank fetch-path slack table |
+| `make signoff` | everything above, the whole sign-off run and the project's own checks |
+
+The tests are run by
 
     make ci
 
