@@ -97,3 +97,8 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 PNR ?= laypnr
 PNR_THREADS ?= 6
 pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# Tool-neutral names for the equivalence jobs
+.PHONY: equivalence-synth equivalence-placed
+equivalence-synth: eqcheck-synth
+equivalence-placed: eqcheck-placed
