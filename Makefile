@@ -184,9 +184,9 @@ signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
 		--out $(BUILD)/signoff/early
 
 # Equivalence of the last netlist of the CI flow with the RTL
-.PHONY: eqcheck-ci
-eqcheck-ci: $(RESULTS_DIR)/5_scan_stitch.odb
-	$(MAKE) eqcheck-placed
+.PHONY: equivalence-ci
+equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
+	$(MAKE) equivalence-placed
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the
 # project's own checks, which run whether or not the command passes

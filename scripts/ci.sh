@@ -35,7 +35,7 @@ step signoff_function signoff run signoff/echidna_me.toml --only lock,design,ben
 
 # Flow through global placement, its equivalence proof and the early sign-off
 step flow_global_place make ci-flow
-step equivalence make eqcheck-ci
+step equivalence make equivalence-ci
 step signoff_early make signoff-early
 step floorplan_rules make check-floorplan
 step own_targets make check-targets
