@@ -67,3 +67,9 @@ passed:
 Not covered by this run: DRC ran on 173 of 864 windows, as the command samples them on a die of
 this size, and the SRAMs are black boxes for DRC and LVS. Timing and power through the SRAMs rest
 on their typical-only views, so those figures are estimates.
+
+``make signoff`` from a clean checkout of commit ``68d8bb8`` (same RTL, constraints and layout
+scripts as ``e065198``) rebuilt the design to GDS, gave the same figures (the record check passed
+15 of 15 against ``runs/signoff.csv``) and ``SIGNOFF PASS``, and the project's own checks and the
+hand-off views that follow it all passed. That checkout had no locked files beside it, so its lock
+check read N/A; in the project tree it passes.
