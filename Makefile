@@ -63,37 +63,40 @@ $(eval $(call stage,3_scan_swap,scan_swap,2_pdn,,))
 $(eval $(call stage,4_place_global,place_global,3_scan_swap,$(SDC_FILE), \
   PLACE_DENSITY DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call stage,5_scan_stitch,scan_stitch,4_place_global,,))
-$(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
+$(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL PIXEL_INPUT_BUFFER))
 
 $(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE), \
-  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_TAP_REACH SRAM_CLOCK_BUFFER \
+  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD CTS_TOOL_ARGS \
   HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN))
 
 $(eval $(call stage,8_route,route,7_cts,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   ROUTING_LAYER_ADJUSTMENT HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT \
   ROUTE_OVERFLOW_EDGES))
-$(eval $(call stage,final,finish,8_route,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
+$(eval $(call stage,8_eco,eco,8_route,$(SDC_FILE), \
+  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_MARGIN))
+$(eval $(call stage,final,finish,8_eco,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
 
 # The router runs on eight threads, every other stage on the default.
-$(RESULTS_DIR)/8_route.odb: private PNR_THREADS := 8
+$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco.odb: private PNR_THREADS := 8
 
 $(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE) $(POWER_SOURCES),DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
 
-.PHONY: floorplan pdn place cts route finish
+.PHONY: floorplan pdn place cts route eco finish
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(REPORTS_DIR)/placed_report.done
 cts: $(RESULTS_DIR)/7_cts.odb
 route: $(RESULTS_DIR)/8_route.odb
+eco: $(RESULTS_DIR)/8_eco.odb
 finish: $(RESULTS_DIR)/final.odb
 
 # Clock report at each corner of a stage with a tree (make clock-report CLOCK_STAGE=final)
 CLOCK_STAGE ?= 7_cts
 
 .PHONY: clock-report
-clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR) $(REPORTS_DIR)
+clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb $(if $(filter final,$(CLOCK_STAGE)),$(RESULTS_DIR)/final.spef) | $(LOG_DIR) $(REPORTS_DIR)
 	for corner in slow fast; do \
 		CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
 		$(call pnr_run,flow/report_clock.tcl,$(LOG_DIR)/clock_$(CLOCK_STAGE)_$$corner.log); \
@@ -101,7 +104,7 @@ clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb | $(LOG_DIR) $(REPORTS_DIR)
 	cat $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_slow.rpt $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_fast.rpt
 
 # Fetch-path slack of each bank, for the hand-off
-$(REPORTS_DIR)/fetch_slack.rst: $(RESULTS_DIR)/final.odb flow/report_fetch.tcl flow/common.tcl $(SDC_FILE) | $(LOG_DIR)
+$(REPORTS_DIR)/fetch_slack.rst: $(RESULTS_DIR)/final.spef flow/report_fetch.tcl flow/common.tcl $(SDC_FILE) | $(LOG_DIR)
 	$(call pnr_run,flow/report_fetch.tcl,$(LOG_DIR)/fetch_slack.log)
 	test -s $@
 
@@ -119,9 +122,43 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb scripts/def_to_gds.py | $(LOG
 		--top $(DESIGN_NAME) --out $@.partial > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	mv $@.partial $@
 
-.PHONY: gds layout
+# Final parasitics, extracted by OpenROAD as sign-off does (flow/extract.tcl says why)
+EXTRACTOR ?= openroad
+
+$(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb flow/extract.tcl $(SET_RC_TCL) | $(LOG_DIR)
+	$(EXTRACTOR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl > $(LOG_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/extract.log; exit 1; }
+	test -s $@
+
+# Final timing, one session for each mode and corner, as sign-off reads them
+TIMING_MODES := func shift
+TIMING_CORNERS := slow typical fast
+timing_sdc_func := $(FUNC_SDC)
+timing_sdc_shift := constraints/shift.sdc
+
+define final_timing
+$(REPORTS_DIR)/final_$(1)_$(2).rpt: $(RESULTS_DIR)/final.spef flow/final_timing.tcl flow/common.tcl $(timing_sdc_$(1)) \
+		| $(LOG_DIR)
+	TIMING_MODE=$(1) TIMING_CORNER=$(2) SDC_FILE=$(timing_sdc_$(1)) \
+		$$(call pnr_run,flow/final_timing.tcl,$(LOG_DIR)/final_$(1)_$(2).log)
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call final_timing,$(mode),$(corner)))))
+
+FINAL_TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(REPORTS_DIR)/final_$(mode)_$(corner).rpt))
+
+$(REPORTS_DIR)/final_timing.rpt: $(FINAL_TIMING)
+	for mode in $(TIMING_MODES); do \
+		for corner in $(TIMING_CORNERS); do \
+			sed "s/^/$$mode /" $(REPORTS_DIR)/final_$${mode}_$${corner}.rpt; \
+		done; \
+	done > $@.partial
+	mv $@.partial $@
+
+.PHONY: gds layout final-timing
+final-timing: $(REPORTS_DIR)/final_timing.rpt
+	cat $<
 gds: $(RESULTS_DIR)/final.gds
-layout: gds
+layout: gds $(REPORTS_DIR)/final_timing.rpt
 
 # Files that sign-off reads
 .PHONY: signoff-files
@@ -189,12 +226,15 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) equivalence-placed
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the
-# project's own checks, which run whether or not the command passes
+# project's own checks, which run whether or not the command passes. The scan chains are
+# stitched again in clock order at the tree, so the routed netlist is the one shifted.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k check-targets check-scan fetch-slack handoff || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k check-targets check-floorplan check-scan SCAN_NETLIST=$(RESULTS_DIR)/final.v \
+		SCAN_REPORT=$(REPORTS_DIR)/scan_chains_cts.txt fetch-slack handoff || status=1; \
 	exit $$status
 
 # Checks run on every landing

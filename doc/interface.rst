@@ -34,13 +34,13 @@ in ``func`` mode (1.0 ns). In ``shift`` mode (10 ns) every port gets 3 ns. Input
    * - ``clk``
      - in
      - 1
-     - south, west arm
+     - west, between the bank rows
      - (clock)
      - 
    * - ``rst_n``
      - in
      - 1
-     - south, west arm
+     - west, between the bank rows
      - clk
      - 500 ps
    * - ``pix_prev_tdata``
@@ -118,19 +118,19 @@ in ``func`` mode (1.0 ns). In ``shift`` mode (10 ns) every port gets 3 ns. Input
    * - ``scan_en``
      - in
      - 1
-     - south, west arm
+     - west, between the bank rows
      - clk
      - 500 ps
    * - ``scan_in``
      - in
      - 16
-     - south, west arm
+     - west between the bank rows (bits 0 to 7), east of the southeast arm (bits 8 to 15)
      - clk
      - 500 ps
    * - ``scan_out``
      - out
      - 16
-     - south, west arm
+     - west between the bank rows (bits 0 to 7), east of the southeast arm (bits 8 to 15)
      - clk
      - 500 ps
 

@@ -396,8 +396,9 @@ in the Echidna-ME interface specification, sections Picture numbers and Reset.
 Scan and clock gating
 =====================
 
-The design has full scan in 16 chains of balanced length (about 480 flops each), stitched by
-location after the first global placement and shifted at 100 MHz (``shift`` mode, 10 ns period).
+The design has full scan in 16 chains of balanced length (611 or 612 flops each), stitched by
+location after the first global placement, stitched again in clock order after the tree (see Hold)
+and shifted at 100 MHz (``shift`` mode, 10 ns period).
 ``scan_in`` and ``scan_out`` are 16 bits wide and ``scan_out`` is tied low in the RTL until
 stitching. The ASAP7 scan flops have no asynchronous reset, which is why the reset is synchronous.
 
@@ -413,8 +414,10 @@ Outline
 
 The outline is an L, a 360 x 240 um bounding box (3:2) with a 144 x 150 um notch at the northeast
 that holds the interpolator. The notch is 21,600 um2, a quarter of the 86,400 um2 box, and the L is
-64,800 um2. The notch is a hard blockage on every layer. The outline is fixed at RTL freeze from the
-measured netlist.
+64,800 um2. The notch is a placement blockage and is closed to routing on every layer up to its
+edges, except for a window 0.2 um deep at the end of each ``vout`` pin, where the pin keeps its
+end-of-line spacing. No wire of the block enters the notch, and the abstract leaves it free for the
+chip (see the integration notes). The outline is fixed at RTL freeze from the measured netlist.
 
 .. list-table::
    :header-rows: 1
@@ -476,11 +479,25 @@ Pins
 
 ``pix_prev_*`` enter at the west edge beside the north row and ``pix_next_*`` beside the south row,
 516 pins each within about 84 um, on M4 and M6. Split over the two layers that is one pin every
-326 nm on each, several tracks apart. ``vin_*`` sit on the south edge of the southeast arm,
-``vout_*`` on the inner edges of the notch, and ``clk``, ``rst_n`` and ``scan_*`` on the south edge
-of the west arm. Refill runs east along each bank row, and read data runs into the band toward the
-match unit and the inner corner. Signals cross the macros on M5 to M7, because the macros block M1
-to M4.
+326 nm on each, several tracks apart. ``vin_*`` sit on the south edge of the southeast arm and
+``vout_*`` on the inner edges of the notch. Refill runs east along each bank row, and read data runs
+into the band toward the match unit and the inner corner. Signals cross the macros on M5 to M7,
+because the macros block M1 to M4.
+
+No port enters a bank channel. Each pin-facing channel carries 276 SRAM pins of its two banks and
+the wires into them from the band, and with the clock, reset and four scan chains' ports entering
+the channel of banks 4 and 5 from the south edge, global routing overflowed there. ``clk``,
+``rst_n`` and ``scan_en`` now enter on the west edge in the middle of the band between the bank
+rows, where most of the logic lies. From there the farthest register is about 480 um away by
+Manhattan distance, against 370 um from the old pin, but the tree's root buffer sits in the band
+either way, so the tree itself is unchanged in depth. The scan chains are stitched west to east,
+so the ports of chains 0 to 7 enter beside the clock and those of chains 8 to 15 on the east edge
+of the southeast arm. ``make check-floorplan`` holds the pins to these edges and fails when a pin
+lies in a channel between window banks.
+
+The channels are soft placement blockages, so the placer keeps logic out of them and leaves their
+tracks to the SRAM wires. The 1.08 um strips between the bank rows and the die's south and north
+edges are closed to routing, because the global router used them as a bypass between channels.
 
 Area and utilization
 --------------------
@@ -508,12 +525,13 @@ from the placed design.
 Clock
 =====
 
-One clock tree is built from ``clk`` at the south edge of the west arm, so the root is close to the
-banks, crossbars and match unit, which hold most of the sinks. There is no second domain and no
+One clock tree is built from ``clk`` on the west edge in the middle band, close to the banks,
+crossbars and match unit, which hold most of the sinks. There is no second domain and no
 asynchronous clock. Uncertainty is 30 ps for setup and 10 ps for hold.
 
-The SRAM clock pins hang on the register tree, not on a separate macro tree, and are clocked about
-60 ps ahead of the registers that drive them. The macros need 50 ps of hold on every input at every
+The SRAM clock pins are sinks of the register tree, not of a separate macro tree, and are clocked
+about 60 ps ahead of the registers that drive them. The flow asks for this lead as a latency on
+each SRAM clock pin before the tree is built, and the tree builder makes it as skew. The macros need 50 ps of hold on every input at every
 corner. Without the early clock that would take about five delay buffers on each of their 2,504
 inputs (16 x 138 and 4 x 74), some 12,500 cells. With it, data launched at the registers' edge
 reaches the SRAM at least 60 ps after the SRAM's own edge, which covers the 50 ps of hold without
@@ -522,6 +540,26 @@ the repeat-register-to-SRAM path, which is short because the registers sit at th
 The reads lose nothing, since the SRAM launches its data 60 ps earlier.
 
 Clock gates are placed on the tree like registers and balanced with the rest.
+
+Hold
+----
+
+Three kinds of path need hold delay that no clock placement removes. The pixel inputs have a
+minimum input delay of 0 ps counted from the mean clock arrival, and their registers need about
+27 ps more at the fast corner: the 10 ps hold uncertainty, the scan flop's hold time, and the early
+derate on the clock path of the register that the budget counts from. Each pixel input's port
+buffer is therefore a delay cell (``HB2xp67``), one for each bit ahead of both refill entries. A
+clock lead on the 2,136 pixel input registers was tried instead and moved the same hold need onto
+their paths into the window staging (run record Closure at the cause). Scan shift links join
+registers on different leaves of the tree, and the chains are stitched again after the tree, leaf
+by leaf from the latest to the earliest, so that each link runs within a leaf or toward an earlier
+one. The remaining short register-to-register paths get hold cells from the repair.
+
+Hold is repaired where the timing is known. The tree and route stages repair only the misses of
+their estimates, and the routed design is repaired once more on its extracted wires at the fast
+corner, to a margin of 1 ps. The flow's final timing reads hold within 0.5 ps of sign-off's at
+every mode and corner, because it extracts with the same engine and reads one corner in each
+session with the constraints after the parasitics, as sign-off does.
 
 Power grid and IR drop
 ======================

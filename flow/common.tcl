@@ -24,6 +24,7 @@ proc read_libraries {{corners {}}} {
 proc corner_libraries {corner} {
   switch $corner {
     slow {return $::env(LIB_FILES)}
+    typical {return [string map {_SS_ _TT_} $::env(LIB_FILES)]}
     fast {return $::env(FAST_LIB_FILES)}
   }
   utl::error FLW 5 "unknown corner $corner"
@@ -67,10 +68,15 @@ proc strict_queries {} {
   }
 }
 
+# The port budgets in the SDC count from a register picked at the mean clock
+# arrival, so once the tree is built the SDC is read again whenever the
+# parasitics change. The platform's clock wire values are those of the lower
+# layers; the tree's long wires run on M5.
 proc read_constraints {} {
   strict_queries
   read_sdc $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -63,14 +63,7 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(MAKE_TRACKS)
 
 # Notch blockage
-# The routing obstructions start 0.2 um inside the notch, so that the vout pins
-# on its edges keep their spacing to them.
 odb::dbBlockage_create $block [dbu $notch_left] [dbu $notch_bottom] [dbu $die_width] [dbu $die_height]
-set pin_spacing 0.2
-foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] [dbu [expr {$notch_left + $pin_spacing}]] \
-    [dbu [expr {$notch_bottom + $pin_spacing}]] [dbu $die_width] [dbu $die_height]
-}
 
 # Window banks
 # Each bank row is four pin-facing pairs, the even bank of a pair to the west
@@ -132,6 +125,36 @@ for {set index 0} {$index < 4} {incr index} {
 
 foreach inst [concat $prev_banks $next_banks $vector_macros] {
   $inst setPlacementStatus FIRM
+}
+
+# Bank channels
+# Each pin-facing channel between two banks carries both banks' SRAM pins and
+# the wires into them from the middle band. Logic placed in it took the
+# tracks that those wires need, and global routing overflowed there, so the
+# channels get soft placement blockages: the placer keeps logic out, and the
+# legalizer may still use them.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set channel_left [expr {[bank_column [expr {2 * $pair}]] + $bank_width}]
+  foreach {low high} [list $core_bottom [expr {$core_bottom + $bank_height}] $north_y $core_top] {
+    set blockage [odb::dbBlockage_create $block [dbu $channel_left] [dbu $low] \
+      [dbu [expr {$channel_left + $channel}]] [dbu $high]]
+    $blockage setSoft
+  }
+}
+
+# Edge strips under the bank rows
+# The strips between the bank rows and the die's south and north edges are
+# 1.08 um deep. The global router took them as a bypass between the bank
+# channels and overflowed there, so they are closed to routing along the
+# banks; the pins at the west edge stay clear of them, and the rows' rails at
+# the core edge keep their vias.
+set strip_left [bank_column 0]
+set rail_clearance 0.2
+foreach {low high} [list 0 [expr {$core_bottom - $rail_clearance}] [expr {$core_top + $rail_clearance}] $die_height] {
+  foreach layer_name {M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] [dbu $strip_left] [dbu $low] \
+      [dbu $notch_core_left] [dbu $high]
+  }
 }
 
 # Narrow gaps
@@ -237,6 +260,7 @@ proc place_pin_group {names edge from to layers} {
     set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer_name] getWidth]]
     switch $edge {
       west        {set location [list [expr {$pin_length / 2}] $position]; set size [list $pin_length $width]}
+      east        {set location [list [expr {$::die_width - $pin_length / 2}] $position]; set size [list $pin_length $width]}
       south       {set location [list $position [expr {$pin_length / 2}]]; set size [list $width $pin_length]}
       notch_west  {set location [list [expr {$::notch_left - $pin_length / 2}] $position]; set size [list $pin_length $width]}
       notch_south {set location [list $position [expr {$::notch_bottom - $pin_length / 2}]]; set size [list $width $pin_length]}
@@ -268,29 +292,77 @@ place_pin_group $vout_corner_side notch_west [expr {$notch_bottom + 2.0}] [expr 
 place_pin_group [lrange $vout_tdata 32 63] notch_south [expr {$notch_left + 2.0}] \
   [expr {$notch_left + 2.0 + 0.5 * ($die_width - $notch_left)}] {M5 M7}
 
-# Clock and reset enter in the channel nearest the middle of the west arm, the
-# scan ports four chains to a channel, and scan_en in the pixel strip.
-set arm_middle [expr {($core_left + $notch_core_left) / 2.0}]
-set clock_channel 0
-for {set pair 0} {$pair < 4} {incr pair} {
-  set middle [expr {[bank_column [expr {2 * $pair}]] + $bank_width + $channel / 2.0}]
-  set best_middle [expr {[bank_column [expr {2 * $clock_channel}]] + $bank_width + $channel / 2.0}]
-  if {abs($middle - $arm_middle) < abs($best_middle - $arm_middle)} {
-    set clock_channel $pair
-  }
-}
-for {set pair 0} {$pair < 4} {incr pair} {
+# Clock, reset and scan
+# The bank channels carry the SRAM pins and the refill buses, so no port
+# enters there. Clock, reset and scan_en enter on the west edge in the middle
+# of the band between the bank rows, where the logic lies; the clock root is
+# then as far from the farthest registers as it was on the south edge. Scan
+# chains run west to east: the ports of the western eight enter beside the
+# clock, those of the eastern eight on the east edge of the southeast arm.
+set band_low [expr {$core_bottom + $bank_height}]
+set band_high $north_y
+set band_middle [expr {($band_low + $band_high) / 2.0}]
+place_pin_group {scan_en rst_n clk} west [expr {$band_middle - 3.0}] [expr {$band_middle + 3.0}] {M4 M6}
+
+proc scan_ports {first last} {
   set names {}
-  for {set chain [expr {4 * $pair}]} {$chain < 4 * $pair + 4} {incr chain} {
+  for {set chain $first} {$chain <= $last} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  if {$pair == $clock_channel} {
-    set names [concat {clk rst_n} $names]
-  }
-  set channel_left [expr {[bank_column [expr {2 * $pair}]] + $bank_width}]
-  place_pin_group $names south [expr {$channel_left + 1.0}] [expr {$channel_left + $channel - 1.0}] {M5 M7}
+  return $names
 }
-place_pin_group {scan_en} south $core_left [expr {$core_left + $pixel_strip}] {M5}
+place_pin_group [scan_ports 0 3] west [expr {$band_middle - 6.0}] [expr {$band_low + 4.0}] {M4 M6}
+place_pin_group [scan_ports 4 7] west [expr {$band_middle + 6.0}] [expr {$band_high - 4.0}] {M4 M6}
+place_pin_group [scan_ports 8 15] east [expr {$core_bottom + 4.0}] [expr {$notch_core_bottom - 4.0}] {M4 M6}
+
+# Notch obstructions
+# Routing obstructions cover the notch up to its edges on every layer, so that
+# no wire of the block enters the interpolator's area. Only beside the end of
+# each vout pin do they start 0.2 um inside, in a window 0.1 um wider than the
+# pin on each side, so that the pin ends keep their end-of-line spacing.
+set window_depth 0.2
+set window_side 0.1
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set layer [$tech findLayer $layer_name]
+  set west_windows {}
+  set south_windows {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {abs([um [$box xMax]] - $notch_left) < 1e-3} {
+          lappend west_windows [list [expr {[um [$box yMin]] - $window_side}] [expr {[um [$box yMax]] + $window_side}]]
+        } elseif {abs([um [$box yMax]] - $notch_bottom) < 1e-3} {
+          lappend south_windows [list [expr {[um [$box xMin]] - $window_side}] [expr {[um [$box xMax]] + $window_side}]]
+        }
+      }
+    }
+  }
+  odb::dbObstruction_create $block $layer [dbu [expr {$notch_left + $window_depth}]] \
+    [dbu [expr {$notch_bottom + $window_depth}]] [dbu $die_width] [dbu $die_height]
+  set low $notch_bottom
+  foreach window [lsort -real -index 0 $west_windows] {
+    if {[lindex $window 0] > $low} {
+      odb::dbObstruction_create $block $layer [dbu $notch_left] [dbu $low] \
+        [dbu [expr {$notch_left + $window_depth}]] [dbu [lindex $window 0]]
+    }
+    set low [lindex $window 1]
+  }
+  odb::dbObstruction_create $block $layer [dbu $notch_left] [dbu $low] \
+    [dbu [expr {$notch_left + $window_depth}]] [dbu $die_height]
+  set low [expr {$notch_left + $window_depth}]
+  foreach window [lsort -real -index 0 $south_windows] {
+    if {[lindex $window 0] > $low} {
+      odb::dbObstruction_create $block $layer [dbu $low] [dbu $notch_bottom] \
+        [dbu [lindex $window 0]] [dbu [expr {$notch_bottom + $window_depth}]]
+    }
+    set low [lindex $window 1]
+  }
+  odb::dbObstruction_create $block $layer [dbu $low] [dbu $notch_bottom] \
+    [dbu $die_width] [dbu [expr {$notch_bottom + $window_depth}]]
+}
 
 # Rows and taps
 # Row pieces narrower than 14 um cannot hold a tap, so none is kept.

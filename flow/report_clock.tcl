@@ -5,11 +5,11 @@ set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 open_stage $stage [list $corner]
 set ::clock_tree_built 1
-read_constraints
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_spef [file join $::env(RESULTS_DIR) final.spef]
+  read_constraints
 } else {
-  set_wire_rc -clock -layer M5
+  read_constraints
   estimate_parasitics -placement
 }
 
@@ -62,6 +62,9 @@ puts $report "# Clock arrival at $corner on $stage, max rise, ps"
 puts $report [format "%-10s %6s %8s %8s %8s %8s" group pins min mean max skew]
 puts $report [format "%-10s %s" registers [summary $register_pins]]
 puts $report [format "%-10s %s" macros [summary $macro_pins]]
+set pixel_inputs [get_ports -filter "direction == input" {pix_prev_* pix_next_*}]
+set pixel_registers [get_cells -of_objects [get_fanout -from $pixel_inputs -endpoints_only -flat]]
+puts $report [format "%-10s %s" pixel [summary [get_pins -of_objects $pixel_registers -filter "name == CLK"]]]
 puts $report ""
 puts $report [format "%-48s %8s %10s %8s" macro clock drivers lead]
 foreach entry [lsort -index 0 $leads] {

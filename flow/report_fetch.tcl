@@ -2,12 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage final {slow}
+read_spef [file join $::env(RESULTS_DIR) final.spef]
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set parasitics [file join $::env(RESULTS_DIR) fetch_slack.spef]
-write_spef $parasitics
-read_spef $parasitics
 
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]

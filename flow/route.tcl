@@ -21,6 +21,7 @@ file mkdir $reports
 # runs them all.
 global_route -congestion_report_file [file join $reports route_congestion.rpt] -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
+read_constraints
 write_timing_summary [file join $reports route_global_before_repair.rpt] $corners
 
 # Repair on global routes
@@ -39,6 +40,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt] \
   -congestion_iterations 100
 estimate_parasitics -global_routing
+read_constraints
 check_placement -verbose
 
 set summary [file join $reports route_global.rpt]

@@ -9,7 +9,8 @@ set chain_count 16
 # Chain order
 # The flops are taken in a snake over 20 um columns, west to east, and cut into
 # 16 runs of equal length, so each chain covers one compact patch of the die.
-# The chain ports lie west to east along the south edge in the same order.
+# The western eight chains have their ports on the west edge, the eastern
+# eight on the east edge of the southeast arm.
 set column 20.0
 set flops {}
 foreach inst [$block getInsts] {

@@ -55,36 +55,42 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Port buffer of each pixel input, a delay cell that covers its hold
+export PIXEL_INPUT_BUFFER = HB2xp67_ASAP7_75t_R
 
 # Clock tree
-# Skew in ps. SRAM_CLOCK_LEAD is how far each SRAM's clock runs ahead of the
-# registers that drive it, and SRAM_TAP_REACH (um) how far its clock pin may
-# lie from the tree net that it is hung on.
+# Skew in ps. SRAM_CLOCK_LEAD (ps) is how far ahead of the registers the SRAMs
+# are clocked. The buffer list names every LVT size from x2 up, so that the
+# tree can make that latency in small steps.
 export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                      BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export SRAM_CLOCK_LEAD = 60
-export SRAM_TAP_REACH = 60
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-# Hold is repaired to 15 ps: at 10 ps one pixel input still missed hold by
-# 0.8 ps at the fast corner in sign-off's timing, which reads the port paths
-# against one register at the mean arrival.
-export HOLD_SLACK_MARGIN = 15
+# The tree and route stages repair only the hold misses of their estimates:
+# a margin just under 0 also stops the repair from padding ends that meet hold
+# narrowly. The margin that counts is ECO_HOLD_MARGIN, on the extracted wires.
+export HOLD_SLACK_MARGIN = -0.1
 # The platform bars the HB delay cells along with its other xp cells. Hold
-# repair may use them from the tree on: the pixel inputs alone need about 50 ps
-# each at the fast corner.
+# repair may use them from the tree on.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing
 # Global route keeps 15% of each layer's tracks in hand. Detailed routing
 # starts only within these limits of timing (ps) and of gcell edges over that
-# capacity at global route. The edges allowed lie in the gcells that the pin
-# edge of bank 4 cuts, in both rows, where the tracks themselves are free and
-# the router ends clean; a larger count stops the stage.
+# capacity at global route. The edges allowed lie over the east end of
+# next-frame bank 7, one track over each, where the tracks themselves are free
+# and the router ends clean; a larger count stops the stage.
 export ROUTING_LAYER_ADJUSTMENT = 0.15
 export ROUTE_SETUP_LIMIT = 20
 export ROUTE_HOLD_LIMIT = 5
-export ROUTE_OVERFLOW_EDGES = 300
+export ROUTE_OVERFLOW_EDGES = 30
+
+# Routed repair
+# Hold is repaired once more on the extracted wires at the fast corner, to this
+# margin (ps). The flow's final hold reads within 0.5 ps of sign-off's at every
+# mode and corner.
+export ECO_HOLD_MARGIN = 1
 
 # Finish
 # Each threshold flavour in use needs fill of its own implant.

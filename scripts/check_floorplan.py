@@ -447,6 +447,12 @@ def run(check, library, design, settings, limits, global_placement, finish):
     check.rule("pins placed", not unplaced, f"{len(unplaced)} ports without a pin" + (": " + ", ".join(unplaced[:4]) if unplaced else ""))
     north_span = (macros[north[0]]["box"][1], macros[north[0]]["box"][3]) if north else (0, 0)
     south_span = (macros[south[0]]["box"][1], macros[south[0]]["box"][3]) if south else (0, 0)
+    def in_band(b):
+        return b[0] <= die[0] + 0.01 and south_span[1] <= b[1] and b[3] <= north_span[0]
+
+    def on_east_arm(b):
+        return b[2] >= die[2] - 0.01 and b[3] <= notch[1]
+
     sides = [
         ("pix_prev_", lambda b: b[0] <= die[0] + 0.01 and north_span[0] <= b[1] and b[3] <= north_span[1], "M4 M6",
          "west edge beside the north bank row"),
@@ -455,10 +461,24 @@ def run(check, library, design, settings, limits, global_placement, finish):
         ("vin_", lambda b: b[1] <= die[1] + 0.01 and b[0] >= notch[0], None, "south edge of the southeast arm"),
         ("vout_", lambda b: (abs(b[2] - notch[0]) < 0.01 and b[1] >= notch[1]) or (abs(b[3] - notch[1]) < 0.01 and b[0] >= notch[0]),
          None, "inner edges of the notch"),
-        ("clk", lambda b: b[1] <= die[1] + 0.01 and b[2] <= notch[0], None, "south edge of the west arm"),
-        ("rst_n", lambda b: b[1] <= die[1] + 0.01 and b[2] <= notch[0], None, "south edge of the west arm"),
-        ("scan_", lambda b: b[1] <= die[1] + 0.01 and b[2] <= notch[0], None, "south edge of the west arm"),
+        ("clk", in_band, None, "west edge between the bank rows"),
+        ("rst_n", in_band, None, "west edge between the bank rows"),
+        ("scan_en", in_band, None, "west edge between the bank rows"),
     ]
+    for chain in range(16):
+        where, text = (in_band, "west edge between the bank rows") if chain < 8 else (on_east_arm, "east edge of the southeast arm")
+        sides += [(f"scan_in[{chain}]", where, None, text), (f"scan_out[{chain}]", where, None, text)]
+    # No port enters a channel between window banks, where the SRAM pins and refill buses run
+    in_channels = []
+    for row, edge in ((south, 1), (north, 3)):
+        spans = sorted((macros[name]["box"][0], macros[name]["box"][2]) for name in row)
+        gaps = [(left[1], right[0]) for left, right in zip(spans, spans[1:])]
+        for name, pin in pins.items():
+            box = pin.get("box")
+            if box and abs(box[edge] - die[edge]) < 0.01 and any(low < box[0] and box[2] < high for low, high in gaps):
+                in_channels.append(name)
+    check.rule("bank channels", not in_channels, f"{len(in_channels)} pins in the channels between window banks"
+               + (": " + ", ".join(sorted(in_channels)[:6]) if in_channels else ""))
     top_signal = limits["routing"]["top_layer"]
     for prefix, where, layers, text in sides:
         group = [(name, pin) for name, pin in pins.items() if name.startswith(prefix) and "box" in pin]

@@ -68,6 +68,8 @@ def main():
                                                           "platforms/asap7/lef"))
     parser.add_argument("--notch-share", type=float, default=0.05,
                         help="smallest share of the die for a placement blockage to count as the notch")
+    parser.add_argument("--range", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"),
+                        help="band of utilization in percent that passes")
     parser.add_argument("--result", help="file for the result line")
     arguments = parser.parse_args()
 
@@ -139,9 +141,11 @@ def main():
         finish(f"FAIL utilization {unplaced} components are not placed in {arguments.def_file}", 1)
 
     utilization = 100.0 * (cell_area + macro_area) / l_core_area
-    finish(f"PASS utilization {utilization:.1f}% = (cells {cell_area:.0f} + macros {macro_area:.0f} um2) over the "
+    low, high = arguments.range
+    verdict = "PASS" if low <= utilization <= high else "FAIL"
+    finish(f"{verdict} utilization {utilization:.1f}% (band {low:g} to {high:g}%) = (cells {cell_area:.0f} + macros {macro_area:.0f} um2) over the "
            f"L core {l_core_area:.0f} um2 (core {core_area:.0f} um2 less the notch, die box {die_area:.0f} um2, "
-           f"{cells} cells, {macros} macros)", 0)
+           f"{cells} cells, {macros} macros)", 0 if verdict == "PASS" else 1)
 
 
 if __name__ == "__main__":

@@ -55,12 +55,12 @@ check-slvt:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_slvt.py --limit 35 --result $(CHECKS_DIR)/slvt_share.txt $(SLVT_NETLIST)
 
-# Utilization of the placed design
+# Utilization of the placed design, in the floorplan rules' band around the 50% start
 UTILIZATION_DEF ?= $(BUILD)/$(TOP)/6_place_detail.def
 
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_utilization.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	python3 scripts/check_utilization.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --range 40 60 \
 		--result $(CHECKS_DIR)/utilization.txt $(UTILIZATION_DEF)
 
 # Four-state reset from X

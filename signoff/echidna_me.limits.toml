@@ -65,3 +65,7 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_cycles_per_block"  # FIGURE cycles_per_block, sustained run on a 512x128 picture
 max = 20.0
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 360 x 240 um bounding box of the L
+max = 86400.0
