@@ -95,6 +95,8 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # Place and route
 # Each layout stage is one flow script in a fresh session, at a pinned thread count.
 PNR ?= laypnr
+# The tree builder makes the latencies set on clock pins as skew
+export CTS_TOOL_ARGS ?= -latency_as_skew
 PNR_THREADS ?= 6
 pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
