@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the hand-off abstract and timing models of echidna_me to the design.
+"""Hold the hand-off abstract, GDS and timing models of echidna_me to the design.
 
 Exit status 0 only when every rule passes; 1 when a rule fails; 2 when an input cannot be read
 or parsed, so a rule that cannot run never passes.
@@ -11,8 +11,16 @@ import sys
 # Outline from the plan's Outline section, in um
 DIE = (360.0, 240.0)
 NOTCH = (216.0, 90.0)       # lower left corner of the northeast notch
-NOTCH_SPACING = 0.2         # the notch obstruction may start this far inside the notch
 TOLERANCE = 0.0005
+
+# The abstract's outline layer, and the room it keeps round each pin (um): the
+# views leave one routing pitch, at most 0.08 um in this kit.
+OVERLAP_LAYER = "OVERLAP"
+PIN_CLEARANCE = 0.1
+ACCESS_DEPTH = 0.2
+
+# GDS layers that must stay out of the notch, by their names in the layer map
+GDS_LAYERS = re.compile(r"^(M\d+|V\d+|Pad)(\.\w+)?$")
 
 # Nominal conditions of the kit's libraries at each corner (volts, degrees C)
 CORNERS = {
@@ -23,6 +31,10 @@ CORNERS = {
 CORNER_ORDER = ["slow", "typical", "fast"]
 
 SUPPLY_USES = {"POWER", "GROUND"}
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+# Ports that sit on the notch's inner edges; every other port is on an outer edge
+NOTCH_PORTS = re.compile(r"vout_")
 
 
 class InputError(Exception):
@@ -35,6 +47,52 @@ def read_text(path):
             return handle.read()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error}")
+
+
+# Rectangles (x0, y0, x1, y1) in um
+
+def overlap(first, second):
+    """True when two rectangles share an area, not just an edge."""
+    return (min(first[2], second[2]) - max(first[0], second[0]) > TOLERANCE
+            and min(first[3], second[3]) - max(first[1], second[1]) > TOLERANCE)
+
+
+def inside(rect, region):
+    return (rect[0] >= region[0] - TOLERANCE and rect[1] >= region[1] - TOLERANCE
+            and rect[2] <= region[2] + TOLERANCE and rect[3] <= region[3] + TOLERANCE)
+
+
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
+
+
+def bloat(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def covered(rects, region):
+    """True when the union of the rectangles covers the region."""
+    x0, y0, x1, y1 = region
+    clipped = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in rects]
+    clipped = [rect for rect in clipped if rect[2] > rect[0] and rect[3] > rect[1]]
+    xs = sorted({x0, x1, *[value for rect in clipped for value in (rect[0], rect[2])]})
+    for left, right in zip(xs, xs[1:]):
+        if right - left <= TOLERANCE:
+            continue
+        middle = (left + right) / 2
+        spans = sorted((rect[1], rect[3]) for rect in clipped if rect[0] <= middle <= rect[2])
+        reach = y0
+        for bottom, top in spans:
+            if bottom > reach + TOLERANCE:
+                return False
+            reach = max(reach, top)
+        if reach < y1 - TOLERANCE:
+            return False
+    return True
+
+
+def format_rect(rect):
+    return " ".join(f"{value:g}" for value in rect)
 
 
 # RTL ports
@@ -77,17 +135,77 @@ def read_rtl_ports(path, top):
     return ports
 
 
-# DEF die area
+# DEF outline and layers
 
-def read_die(path):
-    match = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;",
-                      read_text(path), re.M)
-    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", read_text(path), re.M)
-    if not match or not units:
-        raise InputError(f"{path}: no rectangular DIEAREA or no UNITS")
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def read_layout(path):
+    """The L from the DEF: bounding box, notch corner, arms, and the layers that carry wires or pins."""
+    text = read_text(path)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text, re.M)
+    if not units or not die:
+        raise InputError(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
-    x0, y0, x1, y1 = (int(value) / scale for value in match.groups())
-    return (x0, y0, x1, y1)
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    box = (min(xs), min(ys), max(xs), max(ys))
+
+    if len(points) == 2:
+        # A rectangular die is the L's bounding box, and the notch is the
+        # placement blockage at its northeast corner.
+        blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+        corners = []
+        for match in re.finditer(r"-\s+PLACEMENT\b[^;]*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 blockages.group(1) if blockages else ""):
+            x0, y0, x1, y1 = (int(value) / scale for value in match.groups())
+            if abs(x1 - box[2]) <= TOLERANCE and abs(y1 - box[3]) <= TOLERANCE:
+                corners.append((x0, y0))
+        if len(corners) != 1:
+            raise InputError(f"{path}: expected one placement blockage at the die's northeast corner, "
+                             f"found {len(corners)}")
+        notch = corners[0]
+    else:
+        # A rectilinear die is the L itself: its one vertex inside the bounding
+        # box is the notch corner.
+        reflex = [point for point in points if box[0] < point[0] < box[2] and box[1] < point[1] < box[3]]
+        if len(reflex) != 1 or (box[2], box[3]) in points:
+            raise InputError(f"{path}: DIEAREA {points} is not an L with its notch at the northeast")
+        notch = reflex[0]
+        if abs(polygon_area(points) - (area(box) - (box[2] - notch[0]) * (box[3] - notch[1]))) > TOLERANCE:
+            raise InputError(f"{path}: DIEAREA {points} is not an L with its notch at the northeast")
+
+    layers = set()
+    for section in ("SPECIALNETS", "NETS"):
+        body = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}", text, re.S | re.M)
+        if not body:
+            raise InputError(f"{path}: no {section} section")
+        layers.update(re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body.group(1)))
+    pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END\s+PINS", text, re.S | re.M)
+    if not pins:
+        raise InputError(f"{path}: no PINS section")
+    layers.update(re.findall(r"\+\s+LAYER\s+(\w+)", pins.group(1)))
+
+    x0, y0, x1, y1 = box
+    notch_x, notch_y = notch
+    return {
+        "box": box,
+        "notch": (notch_x, notch_y, x1, y1),
+        "arms": {"west arm": (x0, y0, notch_x, y1), "southeast arm": (notch_x, y0, x1, notch_y)},
+        # Edges of the L: name, kind, axis, position along the other axis, span
+        "edges": [
+            ("west edge", "outer", "x", x0, (y0, y1)),
+            ("south edge", "outer", "y", y0, (x0, x1)),
+            ("east edge of the southeast arm", "outer", "x", x1, (y0, notch_y)),
+            ("north edge of the west arm", "outer", "y", y1, (x0, notch_x)),
+            ("notch west face", "inner", "x", notch_x, (notch_y, y1)),
+            ("notch south face", "inner", "y", notch_y, (notch_x, x1)),
+        ],
+        "layers": layers,
+    }
 
 
 # LEF abstract
@@ -144,7 +262,7 @@ def read_lef(path, top):
         else:
             if keyword == "END" and len(words) == 1:
                 in_obs = False
-            elif keyword == "LAYER":
+            elif keyword == "LAYER" and len(words) == 2:
                 layer = words[1]
                 result["obs"].setdefault(layer, [])
             elif keyword == "RECT" and layer and len(words) == 5:
@@ -156,20 +274,41 @@ def read_lef(path, top):
     return result
 
 
-def covered(rects, region):
-    """True when the union of the rectangles covers the region."""
-    x0, y0, x1, y1 = region
-    clipped = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in rects]
-    clipped = [rect for rect in clipped if rect[2] > rect[0] and rect[3] > rect[1]]
-    xs = sorted({x0, x1, *[value for rect in clipped for value in (rect[0], rect[2])]})
-    ys = sorted({y0, y1, *[value for rect in clipped for value in (rect[1], rect[3])]})
-    for left, right in zip(xs, xs[1:]):
-        for bottom, top in zip(ys, ys[1:]):
-            middle_x = (left + right) / 2
-            middle_y = (bottom + top) / 2
-            if not any(a <= middle_x <= c and b <= middle_y <= d for a, b, c, d in clipped):
-                return False
-    return True
+# GDS
+
+def read_gds_notch(path, layer_map, top, notch):
+    """Shapes of the GDS inside the notch by layer name: count, depth from the notch's edges, extent."""
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        raise InputError("the klayout module is missing: run with the Python that has it ($PYTHON_EXE)")
+    names = {}
+    for name, number, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", read_text(layer_map)):
+        if GDS_LAYERS.match(name):
+            names[(int(number), int(datatype))] = name
+    if not any(re.fullmatch(r"M\d+", name) for name in names.values()):
+        raise InputError(f"{layer_map}: no metal layers in the layer map")
+    layout = kdb.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    cell = layout.cell(top)
+    if cell is None:
+        raise InputError(f"{path}: no cell {top}")
+    box = kdb.Box(*(int(round(value / layout.dbu)) for value in notch))
+    found = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = names.get((info.layer, info.datatype))
+        if name is None:
+            continue
+        shapes = kdb.Region(cell.begin_shapes_rec_touching(index, box)) & kdb.Region(box)
+        shapes.merge()
+        if not shapes.is_empty():
+            depth = max(min(shape.bbox().right - box.left, shape.bbox().top - box.bottom) for shape in shapes.each())
+            found[name] = (shapes.count(), depth * layout.dbu, shapes.bbox().to_dtype(layout.dbu))
+    return found, len(names)
 
 
 # Liberty
@@ -361,87 +500,146 @@ def check_ports(rtl, lef, models, failures):
     for corner, model in models.items():
         for name in sorted(set(model["ports"]) - set(rtl)):
             failures.append(f"Liberty {corner}: port {name} is not in the RTL")
+    for name, use in SUPPLIES.items():
+        pin = lef["pins"].get(name)
+        if pin is None or pin["use"] != use:
+            failures.append(f"LEF: no {use.lower()} pin {name}")
 
 
-def check_outline(lef, die, failures):
+def check_outline(lef, outline, failures):
+    box, notch = outline["box"], outline["notch"]
     width, height = DIE
-    if abs(die[2] - die[0] - width) > TOLERANCE or abs(die[3] - die[1] - height) > TOLERANCE or die[:2] != (0, 0):
-        failures.append(f"DEF: die {die} is not the plan's {width} x {height} um from the origin")
+    if (abs(box[2] - box[0] - width) > TOLERANCE or abs(box[3] - box[1] - height) > TOLERANCE
+            or box[:2] != (0, 0) or abs(notch[0] - NOTCH[0]) > TOLERANCE or abs(notch[1] - NOTCH[1]) > TOLERANCE):
+        failures.append(f"DEF: outline {format_rect(box)} with the notch from ({notch[0]:g}, {notch[1]:g}) is not "
+                        f"the plan's {width:g} x {height:g} um with the notch from ({NOTCH[0]:g}, {NOTCH[1]:g})")
     size = lef["size"]
-    if abs(size[0] - (die[2] - die[0])) > TOLERANCE or abs(size[1] - (die[3] - die[1])) > TOLERANCE:
-        failures.append(f"LEF: SIZE {size[0]} BY {size[1]} is not the die's {die[2] - die[0]} x {die[3] - die[1]}")
+    if abs(size[0] - (box[2] - box[0])) > TOLERANCE or abs(size[1] - (box[3] - box[1])) > TOLERANCE:
+        failures.append(f"LEF: SIZE {size[0]:g} BY {size[1]:g} is not the bounding box "
+                        f"{box[2] - box[0]:g} x {box[3] - box[1]:g}")
     if lef["class"] != "BLOCK":
         failures.append(f"LEF: CLASS {lef['class']}, not BLOCK")
-    region = (NOTCH[0] + NOTCH_SPACING, NOTCH[1] + NOTCH_SPACING, width, height)
-    layers = set(lef["obs"]) | {layer for pin in lef["pins"].values() for layer, _ in pin["shapes"]}
-    if not layers:
-        failures.append("LEF: no layers")
-    for layer in sorted(layers):
-        if not covered(lef["obs"].get(layer, []), region):
-            failures.append(f"LEF: notch {region} is not blocked on {layer}")
+
+    pieces = lef["obs"].get(OVERLAP_LAYER, [])
+    if not pieces:
+        failures.append(f"LEF: no {OVERLAP_LAYER} obstruction, so the outline is the bounding box")
+        return
+    for piece in pieces:
+        if not inside(piece, box) or overlap(piece, notch):
+            failures.append(f"LEF: {OVERLAP_LAYER} piece {format_rect(piece)} is not within the L")
+    outline_area = sum(area(arm) for arm in outline["arms"].values())
+    for name, arm in outline["arms"].items():
+        if not covered(pieces, arm):
+            failures.append(f"LEF: {OVERLAP_LAYER} pieces do not cover the {name} {format_rect(arm)}")
+    if abs(sum(area(piece) for piece in pieces) - outline_area) > 1e-3:
+        failures.append(f"LEF: {OVERLAP_LAYER} pieces cover {sum(area(piece) for piece in pieces):.3f} um2, "
+                        f"the L is {outline_area:.3f} um2")
 
 
-def pin_side(rects):
-    """The edges of the L that every shape of a pin touches."""
-    width, height = DIE
-    sides = set()
-    for index, (x0, y0, x1, y1) in enumerate(rects):
-        touched = set()
-        if abs(x0) <= TOLERANCE:
-            touched.add("west")
-        if abs(y0) <= TOLERANCE:
-            touched.add("south west arm" if x1 <= NOTCH[0] + TOLERANCE else "south east arm"
-                        if x0 >= NOTCH[0] - TOLERANCE else "south")
-        if abs(x1 - width) <= TOLERANCE:
-            touched.add("east")
-        if abs(y1 - height) <= TOLERANCE:
-            touched.add("north")
-        if abs(x1 - NOTCH[0]) <= TOLERANCE and y0 >= NOTCH[1] - TOLERANCE:
-            touched.add("notch")
-        if abs(y1 - NOTCH[1]) <= TOLERANCE and x0 >= NOTCH[0] - TOLERANCE:
-            touched.add("notch")
-        sides = touched if index == 0 else sides & touched
-    return sides
-
-
-# Edges by interface, from the plan's Pins section
-PIN_SIDES = [
-    (re.compile(r"pix_prev_"), {"west"}, "north half"),
-    (re.compile(r"pix_next_"), {"west"}, "south half"),
-    (re.compile(r"vin_"), {"south east arm"}, None),
-    (re.compile(r"vout_"), {"notch"}, None),
-    (re.compile(r"(clk|rst_n|scan_)"), {"south west arm"}, None),
-]
-
-
-def check_pins(lef, failures):
-    width, height = DIE
-    for name, pin in sorted(lef["pins"].items()):
-        rects = [rect for _, rect in pin["shapes"]]
-        if not rects:
-            failures.append(f"LEF: pin {name} has no shapes")
+def check_obstructions(lef, outline, failures):
+    box, notch = outline["box"], outline["notch"]
+    for layer, rects in sorted(lef["obs"].items()):
+        if layer == OVERLAP_LAYER:
             continue
-        for x0, y0, x1, y1 in rects:
-            if x1 > NOTCH[0] + TOLERANCE and y1 > NOTCH[1] + TOLERANCE:
-                failures.append(f"LEF: pin {name} has a shape inside the notch")
-            if x0 < -TOLERANCE or y0 < -TOLERANCE or x1 > width + TOLERANCE or y1 > height + TOLERANCE:
-                failures.append(f"LEF: pin {name} has a shape outside the die")
+        entering = [rect for rect in rects if overlap(rect, notch)]
+        if entering:
+            failures.append(f"LEF: {len(entering)} {layer} obstructions enter the notch, "
+                            f"the first {format_rect(entering[0])}")
+        outside = [rect for rect in rects if not inside(rect, box)]
+        if outside:
+            failures.append(f"LEF: {len(outside)} {layer} obstructions leave the die, the first {format_rect(outside[0])}")
+
+    # Every layer with the block's wires or pins is blocked over both arms,
+    # up to the clearance round the pins on it.
+    pin_room = {}
+    for pin in lef["pins"].values():
+        for layer, rect in pin["shapes"]:
+            pin_room.setdefault(layer, []).append(bloat(rect, PIN_CLEARANCE))
+    for layer in sorted(outline["layers"]):
+        rects = lef["obs"].get(layer, [])
+        if not rects:
+            failures.append(f"LEF: {layer} carries the block's wires or pins but has no obstruction")
+            continue
+        for name, arm in outline["arms"].items():
+            if not covered(rects + pin_room.get(layer, []), arm):
+                failures.append(f"LEF: {layer} is not blocked over the {name} outside the pins' clearance")
+
+
+def pin_edge(rect, outline):
+    """The edge of the L that a pin shape lies on, as (name, kind, axis, position), or None."""
+    for name, kind, axis, position, (low, high) in outline["edges"]:
+        if axis == "x":
+            touches = abs(rect[0] - position) <= TOLERANCE or abs(rect[2] - position) <= TOLERANCE
+            along = (rect[1], rect[3])
+        else:
+            touches = abs(rect[1] - position) <= TOLERANCE or abs(rect[3] - position) <= TOLERANCE
+            along = (rect[0], rect[2])
+        if touches and along[0] >= low - TOLERANCE and along[1] <= high + TOLERANCE:
+            return name, kind, axis, position
+    return None
+
+
+def access_box(rect, edge):
+    """The room beside a pin shape across its edge, from which the pin is reached."""
+    _, _, axis, position = edge
+    if axis == "x":
+        toward = ACCESS_DEPTH if abs(rect[2] - position) <= TOLERANCE else -ACCESS_DEPTH
+        return (min(position, position + toward), rect[1] - PIN_CLEARANCE,
+                max(position, position + toward), rect[3] + PIN_CLEARANCE)
+    toward = ACCESS_DEPTH if abs(rect[3] - position) <= TOLERANCE else -ACCESS_DEPTH
+    return (rect[0] - PIN_CLEARANCE, min(position, position + toward),
+            rect[2] + PIN_CLEARANCE, max(position, position + toward))
+
+
+def check_pins(lef, outline, failures):
+    box, notch = outline["box"], outline["notch"]
+    edges = {}
+    findings = {}
+
+    def finding(rule, name, detail):
+        findings.setdefault(rule, {}).setdefault(name, detail)
+
+    for name, pin in sorted(lef["pins"].items()):
+        if not pin["shapes"]:
+            finding("have no shapes", name, "")
+            continue
+        for layer, rect in pin["shapes"]:
+            if overlap(rect, notch):
+                finding("have a shape inside the notch", name, f"{layer} {format_rect(rect)}")
+            if not inside(rect, box):
+                finding("have a shape outside the die", name, f"{layer} {format_rect(rect)}")
+            covering = [obstruction for obstruction in lef["obs"].get(layer, []) if overlap(obstruction, rect)]
+            if covering:
+                finding("are covered by an obstruction on their layer", name, f"{layer} {format_rect(covering[0])}")
         if pin["use"] in SUPPLY_USES:
             continue
-        for pattern, wanted, half in PIN_SIDES:
-            if not pattern.match(name):
+        wanted = "inner" if NOTCH_PORTS.match(name) else "outer"
+        for layer, rect in pin["shapes"]:
+            edge = pin_edge(rect, outline)
+            if edge is None:
+                finding("lie on no edge of the L", name, f"{layer} {format_rect(rect)}")
                 continue
-            sides = pin_side(rects)
-            if not sides & wanted:
-                failures.append(f"LEF: pin {name} is on {sorted(sides) or 'no edge'}, not {sorted(wanted)[0]}")
-            middle = sum((rect[1] + rect[3]) / 2 for rect in rects) / len(rects)
-            if half == "north half" and middle < height / 2:
-                failures.append(f"LEF: pin {name} at y {middle:.2f} is not in the north half")
-            if half == "south half" and middle > height / 2:
-                failures.append(f"LEF: pin {name} at y {middle:.2f} is not in the south half")
-            break
-        else:
-            failures.append(f"LEF: pin {name} has no side rule")
+            edges[edge[0]] = edges.get(edge[0], 0) + 1
+            if edge[1] != wanted:
+                rule = ("lie on an outer edge, not on the notch's inner edges" if wanted == "inner"
+                        else "lie on an inner edge of the notch, not on an outer edge")
+                finding(rule, name, edge[0])
+            room = access_box(rect, edge)
+            blocking = [obstruction for obstruction in lef["obs"].get(layer, []) if overlap(obstruction, room)]
+            if blocking:
+                finding("have an obstruction beside them across their edge", name,
+                        f"{layer} {format_rect(blocking[0])} across the {edge[0]}")
+    for rule, names in findings.items():
+        first = next(iter(names))
+        detail = f" ({names[first]})" if names[first] else ""
+        failures.append(f"LEF: {len(names)} pins {rule}, the first {first}{detail}")
+    return edges
+
+
+def check_gds(found, failures):
+    for name, (count, depth, extent) in sorted(found.items()):
+        failures.append(f"GDS: {count} {name} shapes inside the notch, up to {depth:.3f} um in from its edges, "
+                        f"within {extent}")
 
 
 def check_corners(models, failures):
@@ -475,6 +673,8 @@ def main():
     parser.add_argument("--top", default="echidna_me")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the database the views came from")
     parser.add_argument("--lef", required=True, help="abstract LEF")
+    parser.add_argument("--gds", required=True, help="hand-off GDS")
+    parser.add_argument("--layer-map", required=True, help="KLayout technology file with the GDS layer map")
     parser.add_argument("--lib", action="append", required=True, metavar="CORNER=PATH", help="timing model")
     arguments = parser.parse_args()
 
@@ -485,22 +685,33 @@ def main():
             if corner not in CORNERS or not path or corner in models:
                 raise InputError(f"--lib {entry}: expected one of {', '.join(CORNER_ORDER)}=PATH, each once")
             models[corner] = read_model(path, arguments.top)
+        if set(models) != set(CORNERS):
+            raise InputError(f"models for {', '.join(sorted(models))}, not for every corner of {', '.join(CORNER_ORDER)}")
         rtl = read_rtl_ports(arguments.rtl, arguments.top)
-        die = read_die(arguments.def_file)
+        outline = read_layout(arguments.def_file)
         lef = read_lef(arguments.lef, arguments.top)
+        gds_notch, gds_layers = read_gds_notch(arguments.gds, arguments.layer_map, arguments.top, outline["notch"])
     except InputError as error:
         print(f"check_handoff: cannot run: {error}")
         return 2
 
     failures = []
     check_ports(rtl, lef, models, failures)
-    check_outline(lef, die, failures)
-    check_pins(lef, failures)
+    check_outline(lef, outline, failures)
+    check_obstructions(lef, outline, failures)
+    edges = check_pins(lef, outline, failures)
+    check_gds(gds_notch, failures)
     means = check_corners(models, failures)
 
     bits = sum(width or 1 for _, width in rtl.values())
+    blocked = sorted(set(lef["obs"]) - {OVERLAP_LAYER})
     print(f"check_handoff: {len(rtl)} ports ({bits} bits), {len(lef['pins'])} LEF pins, "
-          f"layers {len(set(lef['obs']))}, corners "
+          f"notch from ({outline['notch'][0]:g}, {outline['notch'][1]:g}), "
+          f"{len(lef['obs'].get(OVERLAP_LAYER, []))} outline pieces, blocked {', '.join(blocked) or 'nothing'} "
+          f"(layout uses {', '.join(sorted(outline['layers']))})")
+    print("check_handoff: pin shapes by edge: "
+          + ", ".join(f"{name} {count}" for name, count in sorted(edges.items())))
+    print(f"check_handoff: GDS notch read on {gds_layers} layers, corners "
           + ", ".join(f"{corner} {'/'.join(means.get(corner, ['none']))} ps" for corner in models)
           + " (clock-to-output/minimum period)")
     for failure in failures:
