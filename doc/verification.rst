@@ -69,7 +69,8 @@ Project checks
 ==============
 
 Sign-off does not measure these targets, so short scripts of the project check them
-(``make check-targets check-scan``). Each was seen to fail on a deliberately bad input.
+(``make check-targets check-floorplan check-scan`` and ``make handoff``; ``make signoff`` runs them all
+after the sign-off command).
 
 .. list-table::
    :header-rows: 1
@@ -84,18 +85,33 @@ Sign-off does not measure these targets, so short scripts of the project check t
    * - SLVT share, at most 35%
      - counts cell masters in a netlist
    * - utilization over the L core
-     - cell and macro area over the rows' area less the notch, from the placed DEF
+     - cell and macro area over the rows' area less the notch, from the placed DEF, within 40 to 60%
    * - four-state reset
      - the simulator runs the RTL from unknown state; every control output must be known once
        reset has acted; ``vout_tdata`` is a datapath register without reset and is reported only
    * - scan shift
-     - shifts a pattern through each of the 16 chains of the placed netlist at 100 MHz and checks
-       its length, end flops and inversion
+     - shifts a pattern through each of the 16 chains of the routed netlist at 100 MHz and checks
+       its length, end flops and inversion against the chains that the tree stage stitched
    * - floorplan rules
-     - outline, notch, macro orientation and pairing, channels, taps, pins by edge, layers and
-       scan chains on the placed DEF
+     - outline, notch, macro orientation and pairing, channels, taps, pins by edge and none in a
+       bank channel, layers and scan chains on the placed DEF
    * - hand-off views
-     - ports, outline, notch and pin sides of the abstract, and the corner of each timing model
+     - ports, L outline on the overlap layer, arms blocked and notch free on every layer, pin
+       edges of the abstract, no metal in the notch in the GDS, and the corner of each timing model
+
+The faults that the checks are seen to fail on are ``[[fault]]`` entries of the sign-off
+configuration, run by ``signoff run signoff/echidna_me.toml --only faults``. Each is planted in a
+copy of the project, and its check's make target must pass on a clean copy and fail on the fault
+with a given line. The fetch-latency check fails on a second register in the crossbar's row shift,
+which brings every bank's rows to the match input after 5 cycles. The loop check fails when the
+left candidate is taken from the winner register without its bypass, so slot 4 loads the winner
+of the block before. The SLVT check fails on a placed netlist with every logic cell swapped to
+SLVT, the reset check on ``vout_tvalid`` left without reset, and the scan check on a placed netlist
+in which one link is cut and its chain skips a flop. The floorplan rules fail on a next-frame bank
+placed unmirrored in the placed DEF, and on the clock pin moved back into the channel between
+next-frame banks 4 and 5. The utilization check fails on a placed DEF with the top third of the
+core's rows removed, which puts the same cells at 67.7% of a smaller core against its band of 40 to
+60%. The hand-off check fails on an abstract whose notch is blocked again on M5.
 
 What is not covered: the bench runs only the 1 ns period; the random-start runs of the RTL need
 its assertions turned off, because they fire before reset has acted; the reset runs use one reset
