@@ -109,7 +109,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {[lindex $step 0] ne "port" || [llength $members] == 0} {
     utl::error FLW 67 "scan chain $chain does not reach its scan_out port"
   }
-  set tail_load [lindex $step 2]
+  # The chain's end is moved at the port: a buffer between the last register
+  # and the port's own buffer may also drive functional loads.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tail_load $port
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [is_buffer $inst] && [llength [$port_net getITerms]] == 1} {
+      set tail_load [$inst findITerm A]
+    }
+  }
 
   set leaves {}
   set position 0
