@@ -75,10 +75,11 @@ $(eval $(call stage,8_route,route,7_cts,$(SDC_FILE), \
   ROUTE_OVERFLOW_EDGES))
 $(eval $(call stage,8_eco,eco,8_route,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_MARGIN))
-$(eval $(call stage,final,finish,8_eco,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
+$(eval $(call stage,8_eco_slew,eco_slew,8_eco,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES))
+$(eval $(call stage,final,finish,8_eco_slew,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
 
 # The router runs on eight threads, every other stage on the default.
-$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco.odb: private PNR_THREADS := 8
+$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco_slew.odb: private PNR_THREADS := 8
 
 $(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE) $(POWER_SOURCES),DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
@@ -89,7 +90,7 @@ pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(REPORTS_DIR)/placed_report.done
 cts: $(RESULTS_DIR)/7_cts.odb
 route: $(RESULTS_DIR)/8_route.odb
-eco: $(RESULTS_DIR)/8_eco.odb
+eco: $(RESULTS_DIR)/8_eco_slew.odb
 finish: $(RESULTS_DIR)/final.odb
 
 # Clock report at each corner of a stage with a tree (make clock-report CLOCK_STAGE=final)

@@ -94,3 +94,55 @@ proc write_timing_summary {path corners} {
   }
   close $summary
 }
+
+# Repair on a routed design
+# Cells placed before stay where they are: only new and resized cells are
+# placed, and the nets whose pins were added or moved lose their wires and are
+# routed again. eco_begin goes before the edits, eco_end after them.
+proc eco_begin {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+  return $before
+}
+
+proc eco_unchanged {before inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+}
+
+proc eco_end {before name} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $before $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched 0
+  foreach inst [$block getInsts] {
+    if {[eco_unchanged $before $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  set reports $::env(REPORTS_DIR)
+  global_route -end_incremental -congestion_report_file [file join $reports ${name}_congestion.rpt]
+  utl::info FLW 100 "$name: $touched nets routed again"
+  detailed_route -output_drc [file join $reports ${name}_drc.rpt] -droute_end_iter 64 -verbose 1
+  check_placement -verbose
+}

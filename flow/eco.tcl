@@ -23,50 +23,8 @@ set reports $::env(REPORTS_DIR)
 write_timing_summary [file join $reports eco_before.rpt] $corners
 
 # Repair
-# Cells already placed stay where they are; only new and resized cells move.
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
+set before [eco_begin]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-foreach inst $placed {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $placed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets whose pins were added or moved lose their wires and are routed again.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-}
-global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
-utl::info FLW 100 "$touched nets routed again"
-detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
-check_placement -verbose
+eco_end $before eco
 
 save_stage 8_eco

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corners {slow fast}
-open_stage 8_eco $corners
+open_stage 8_eco_slew $corners
 
 filler_placement $::env(FILL_CELLS)
 global_connect
