@@ -227,15 +227,16 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) equivalence-placed
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the
-# project's own checks, which run whether or not the command passes. The scan chains are
-# stitched again in clock order at the tree, so the routed netlist is the one shifted.
+# project's own checks, which run whether or not the command passes, on the routed netlist
+# (the scan chains are stitched again in clock order at the tree).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k check-targets check-floorplan check-scan SCAN_NETLIST=$(RESULTS_DIR)/final.v \
-		SCAN_REPORT=$(REPORTS_DIR)/scan_chains_cts.txt fetch-slack handoff || status=1; \
+	$(MAKE) -k check-targets check-floorplan check-scan SLVT_NETLIST=$(RESULTS_DIR)/final.v \
+		SCAN_NETLIST=$(RESULTS_DIR)/final.v SCAN_REPORT=$(REPORTS_DIR)/scan_chains_cts.txt \
+		fetch-slack handoff || status=1; \
 	exit $$status
 
 # Checks run on every landing

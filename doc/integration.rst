@@ -9,7 +9,8 @@ block. The ports and their protocol are described in the Echidna-ME interface sp
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the routed database and
 checks it. Every figure below names the run that made it. Figures from the layout of commit
-``e065198`` are those of the signed-off design (run record Whole sign-off).
+``a86cf83`` are those of the signed-off design (run records Closure at the cause and Whole sign-off
+after closure).
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +162,7 @@ layers.
 
 The band between the bank rows runs from y = 85.1 to 154.7 um. The pin table in the hand-off set
 is generated from the routed DEF by ``scripts/handoff_pins.py`` and gives every pin's edge, layer
-and centre. On the layout of ``e065198`` the groups whose place does not change span:
+and centre. On the layout of ``a86cf83`` the groups span:
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +173,10 @@ and centre. On the layout of ``e065198`` the groups whose place does not change 
      - y 154.8 to 238.6
    * - ``pix_next_*``
      - y 85.0 to 1.2
+   * - ``scan_en``, ``rst_n``, ``clk``
+     - y 117.8, 119.7 and 121.9
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 109.1 to 149.2
    * - ``vin_*``
      - x 238.1 to 335.2
    * - ``vout`` on the notch west face
@@ -213,15 +218,16 @@ Clock and reset
 ===============
 
 ``clk`` is the one clock. Its tree is built inside the block from the pin, with 30 ps of setup and
-10 ps of hold uncertainty in the constraints. The 20 SRAM clock pins hang on the register tree,
-ahead of the registers that drive them, and hold buffers make up the SRAMs' 50 ps of hold where
-that lead falls short. ``rst_n`` is active low and synchronous and must come from the chip's reset
+10 ps of hold uncertainty in the constraints. The 20 SRAM clock pins are sinks of the register
+tree, clocked 63 to 76 ps ahead of the registers that drive them at the slow corner and 35 to
+44 ps at the fast corner (``make clock-report CLOCK_STAGE=final`` on the layout of ``a86cf83``),
+which covers their 50 ps of input hold. ``rst_n`` is active low and synchronous and must come from the chip's reset
 synchronizer. It is sampled at every edge by one register that drives every internal reset, and by
 the three input ``tready`` registers directly. How the streams behave across a reset is given in
 the Echidna-ME interface specification, section Reset.
 
 The insertion delay below comes from ``make handoff-clock`` on the routed design of commit
-``e065198``, one session a corner, with the extracted parasitics and the functional constraints
+``a86cf83``, one session a corner, with the extracted parasitics and the functional constraints
 without port drivers (an ideal edge at ``clk``). Arrivals are rise, with the block's 5% derates.
 
 .. list-table:: Clock arrival in ps
@@ -233,20 +239,20 @@ without port drivers (an ideal edge at ``clk``). Arrivals are rise, with the blo
      - Registers, latest
      - SRAM clock pins, mean
    * - slow
-     - 263.3
-     - 321.3
-     - 347.6
-     - 269.2
+     - 320.2
+     - 375.5
+     - 382.2
+     - 306.8
    * - typical
-     - 194.7
-     - 237.1
-     - 261.3
-     - 197.6
+     - 237.2
+     - 278.0
+     - 285.2
+     - 227.4
    * - fast
-     - 154.2
-     - 189.2
-     - 212.1
-     - 156.6
+     - 188.6
+     - 221.7
+     - 228.9
+     - 181.7
 
 The earliest figure is the early arrival (derated by 0.95) and the others are late arrivals
 (1.05).
@@ -267,8 +273,9 @@ Each model is one cell, ``echidna_me``, and contains:
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs;
 * pin capacitances and transition limits.
 
-Because the models hold ``scan_en`` low, ``scan_en`` has no arcs, only its capacitance (13 fF in
-the fast model of ``e065198``). The pixel streams' ``tlast`` has none either, because the block
+Because the models hold ``scan_en`` low, ``scan_en`` has no arcs, only its capacitance (4.1 fF in
+the fast model of ``a86cf83``, the input of its port buffer). The pixel streams' ``tlast`` has
+none either, because the block
 does not use it. The SRAMs have a typical-only timing view, which is read at every corner with a
 10% derate in place of the cells' 5%. Arcs through the SRAMs are therefore estimates at every
 corner.
@@ -286,28 +293,28 @@ The models' insertion arcs equal the design's insertion delay without derates. A
      - Design, latest sink
      - Minimum period
    * - slow (0.63 V, 100 C)
-     - 205.2
-     - 205.1
-     - 331.1
-     - 331.1
-     - 899.5
+     - 281.7
+     - 281.7
+     - 364.0
+     - 364.0
+     - 947.0
    * - typical (0.70 V, 25 C)
-     - 149.7
-     - 149.7
-     - 248.8
-     - 248.8
-     - 638.9
+     - 208.1
+     - 208.0
+     - 271.6
+     - 271.5
+     - 659.6
    * - fast (0.77 V, 0 C)
-     - 118.0
-     - 118.0
-     - 202.0
-     - 202.0
-     - 588.2
+     - 164.6
+     - 164.6
+     - 218.0
+     - 218.0
+     - 596.7
 
 The model figures are from ``make handoff`` and the design figures from ``make handoff-clock``,
-both on the routed design of commit ``e065198``. The setup and hold checks are taken at the
+both on the routed design of commit ``a86cf83``. The setup and hold checks are taken at the
 block's ``clk`` pin, so they contain the insertion delay. At the fast corner the inputs' hold
-checks read 69 to 159 ps at 0 ps slew. The chip's clock tree should therefore take ``clk`` as a
+checks read 80 to 185 ps at the smallest slews of their tables. The chip's clock tree should therefore take ``clk`` as a
 sink with the model's insertion delay, so that the chip's registers on the streams are clocked
 about as late as the block's own.
 
@@ -332,9 +339,10 @@ from the netlist, the parasitics and ``echidna_me.shift.sdc``.
 Scan
 ====
 
-The design has full scan in 16 chains, stitched by location after the first global placement.
-``make check-scan`` on the layout of ``e065198`` shifted every chain at 100 MHz and found 611 to
-612 flops each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is active
+The design has full scan in 16 chains, stitched by location after the first global placement and
+stitched again in clock order after the clock tree. ``make check-scan`` on the routed netlist of
+``a86cf83`` shifted every chain at 100 MHz and found 611 to 612 flops each. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is active
 high and must be low in functional operation, and it also opens every clock gate.
 
 Power
@@ -393,8 +401,8 @@ sign-off configuration, which now holds 26 VDD bumps with 78 feed points and 19 
 The chip's bump map must put its bumps at the same places, or the drop must be analysed again.
 
 The limit of 2% static drop on each rail was given to the block alone, measured from its M9 straps
-with a fixed source at each feed point. The whole sign-off run on the layout of ``e065198`` read
-0.89% on VDD (6.3 mV) and 1.55% on VSS (10.8 mV) of 0.7 V, and 139.7 mW on the sustained workload
+with a fixed source at each feed point. The whole sign-off run on the layout of ``a86cf83`` read
+0.74% on VDD (5.2 mV) and 1.63% on VSS (11.4 mV) of 0.7 V, and 140.9 mW on the sustained workload
 at the typical corner. A chip whose bumps, package or redistribution layer drop voltage of their
 own must share the 2% out between them and the block.
 
@@ -404,10 +412,10 @@ Fetch-path slack
 The window fetch runs four register stages from the candidate address register (T) to the match
 input, from each of the 16 banks. The table below is copied from the output of
 ``make fetch-slack`` (``build/echidna_me/reports/fetch_slack.rst``) on the layout of commit
-``e065198``, setup slack at the slow corner with extracted parasitics. It must be copied again
+``a86cf83``, setup slack at the slow corner with extracted parasitics. It must be copied again
 whenever the layout changes.
 
-.. list-table:: Fetch-path setup slack in ps, slow corner, layout of ``e065198``
+.. list-table:: Fetch-path setup slack in ps, slow corner, layout of ``a86cf83``
    :header-rows: 1
 
    * - Frame
@@ -419,116 +427,116 @@ whenever the layout changes.
      - Worst
    * - prev
      - 0
-     - 212.2
-     - 527.2
-     - 319.5
-     - 446.2
-     - 212.2
+     - 282.0
+     - 554.3
+     - 386.6
+     - 430.4
+     - 282.0
    * - prev
      - 1
-     - 193.2
-     - 545.5
-     - 271.3
-     - 446.2
-     - 193.2
+     - 288.2
+     - 542.9
+     - 390.9
+     - 430.4
+     - 288.2
    * - prev
      - 2
-     - 190.9
-     - 567.7
-     - 385.4
-     - 446.2
-     - 190.9
+     - 261.4
+     - 582.1
+     - 449.2
+     - 430.4
+     - 261.4
    * - prev
      - 3
-     - 243.7
-     - 589.5
-     - 392.4
-     - 446.2
-     - 243.7
+     - 293.2
+     - 591.5
+     - 449.1
+     - 430.4
+     - 293.2
    * - prev
      - 4
-     - 228.7
-     - 652.5
-     - 235.7
-     - 446.2
-     - 228.7
+     - 262.7
+     - 645.8
+     - 481.9
+     - 430.4
+     - 262.7
    * - prev
      - 5
-     - 230.4
-     - 597.2
-     - 504.2
-     - 446.2
-     - 230.4
+     - 265.1
+     - 644.2
+     - 479.1
+     - 430.4
+     - 265.1
    * - prev
      - 6
-     - 244.5
-     - 662.1
-     - 445.6
-     - 446.2
-     - 244.5
+     - 297.8
+     - 597.5
+     - 476.5
+     - 430.4
+     - 297.8
    * - prev
      - 7
-     - 233.2
-     - 599.9
-     - 399.2
-     - 446.2
-     - 233.2
+     - 301.4
+     - 607.5
+     - 451.0
+     - 430.4
+     - 301.4
    * - next
      - 0
-     - 169.9
-     - 477.6
-     - 308.7
-     - 456.8
-     - 169.9
+     - 193.6
+     - 531.2
+     - 273.6
+     - 381.0
+     - 193.6
    * - next
      - 1
-     - 233.5
-     - 547.5
-     - 292.7
-     - 456.8
-     - 233.5
+     - 156.8
+     - 545.8
+     - 264.5
+     - 381.0
+     - 156.8
    * - next
      - 2
-     - 255.3
-     - 515.8
-     - 319.0
-     - 456.8
-     - 255.3
+     - 206.9
+     - 591.7
+     - 330.8
+     - 381.0
+     - 206.9
    * - next
      - 3
-     - 276.6
-     - 601.9
-     - 390.0
-     - 456.8
-     - 276.6
+     - 255.6
+     - 634.7
+     - 352.8
+     - 381.0
+     - 255.6
    * - next
      - 4
-     - 248.7
-     - 651.8
-     - 308.7
-     - 456.8
-     - 248.7
+     - 225.8
+     - 621.7
+     - 425.2
+     - 381.0
+     - 225.8
    * - next
      - 5
-     - 240.0
-     - 632.5
-     - 489.9
-     - 456.8
-     - 240.0
+     - 220.9
+     - 632.0
+     - 442.6
+     - 381.0
+     - 220.9
    * - next
      - 6
-     - 248.2
-     - 562.4
-     - 477.1
-     - 456.8
-     - 248.2
+     - 217.5
+     - 581.3
+     - 431.2
+     - 381.0
+     - 217.5
    * - next
      - 7
-     - 232.3
-     - 598.5
-     - 282.4
-     - 456.8
-     - 232.3
+     - 269.0
+     - 567.2
+     - 449.6
+     - 381.0
+     - 269.0
 
 What was not checked
 ====================

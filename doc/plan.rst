@@ -489,8 +489,9 @@ the wires into them from the band, and with the clock, reset and four scan chain
 the channel of banks 4 and 5 from the south edge, global routing overflowed there. ``clk``,
 ``rst_n`` and ``scan_en`` now enter on the west edge in the middle of the band between the bank
 rows, where most of the logic lies. From there the farthest register is about 480 um away by
-Manhattan distance, against 370 um from the old pin, but the tree's root buffer sits in the band
-either way, so the tree itself is unchanged in depth. The scan chains are stitched west to east,
+Manhattan distance, against 370 um from the old pin; the tree balances its branches from the root
+buffer, and its skew at the registers is 16 ps at the slow corner on the routed design (run record
+Closure at the cause). The scan chains are stitched west to east,
 so the ports of chains 0 to 7 enter beside the clock and those of chains 8 to 15 on the east edge
 of the southeast arm. ``make check-floorplan`` holds the pins to these edges and fails when a pin
 lies in a channel between window banks.

@@ -11,3 +11,20 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 010,2026-12-20,2f7297e,route,72.4,0,24.7,283,0,39976,6787,extracted; hold margin 15 ps; hold at the fast corner 13.4; 6865 hold buffers; overflow against the 15% reserve at bank 4's pin edge with free tracks (record 008-port-buffers)
 011,2026-12-20,5db6190,route,72.4,0,24.7,283,0,39976,6787,extracted; scan enable tree in the slew repair; sign-off slack passes at every mode and corner; 3 scan-enable pins at 331 ps slew against 320 at SS (record 008-port-buffers)
 012,2026-12-20,e065198,route,71.8,0,28.1,200,0,39979,6789,M9 strap phase gives VSS pads three straps (placed VSS estimate 1.77% to 1.66%); slew repair with 10% in hand; hold at the fast corner 13.2; 6878 hold buffers (record 012-signoff)
+013,2026-12-20,trial before b486cf7,route,57.6,0,37.0,143,0,41989,6974,clk/rst_n/scan ports out of the bank channels; constraints read again after the parasitics; 8863 hold buffers; overflow moved into the 1.08 um strips under the bank rows (record 013-closure)
+014,2026-12-20,trial before b486cf7,route,29.0,0,26.4,213,0,,,scan chains stitched again in clock order (scan-shift hold buffers 5019 to 244); clock-gate taps; strips closed to routing moved the overflow into the bank 4/5 channel (record 013-closure)
+015,2026-12-20,trial before b486cf7,route,69.4,0,34.8,7,0,37850,6746,soft placement blockages over the bank channels; 4004 hold buffers; hold at the fast corner 7.2 (record 013-closure)
+016,2026-12-20,trial before b486cf7,route,44.4,0,39.3,23,0,39024,6798,clock-gate taps with a pixel register lead did not converge (register mean moved 324 to 356 ps between rounds); 5259 hold buffers (record 013-closure)
+017,2026-12-20,trial before b486cf7,route,54.9,0,31.2,9,0,38800,6800,SRAM and pixel register latencies built by the tree; routed hold repair; 4762 hold buffers (1484 register to register); sign-off slack SS setup 64.5 against the flow's 54.9 (record 013-closure)
+018,2026-12-20,trial before b486cf7,route,49.9,0,29.1,7,136,38907,6825,no pixel register lead; 4478 hold buffers; notch obstructions at the edge gave 136 pin-to-obstruction spacing faults at the vout pins (record 013-closure)
+019,2026-12-20,trial before b486cf7,route,41.3,0,29.9,10,0,36697,6628,pixel port buffers as delay cells; windows at the vout pin ends; 2814 hold buffers (record 013-closure)
+020,2026-12-20,trial before b486cf7,route,38.9,0,8.7,10,0,,,routed hold repair with both corners loaded left the pixel inputs at -7.4 ps hold at the fast corner (record 013-closure)
+021,2026-12-20,trial before b486cf7,eco,,,,14,0,,,pixel register lead of 20 ps again: 4279 hold buffers of which 1505 register to register; stopped at the final timing (record 013-closure)
+022,2026-12-20,trial before b486cf7,route,51.2,0,29.7,12,0,35540,6541,tree and route repair without padding; routed hold repair at the fast corner alone; OpenROAD extraction; 1657 hold buffers; sign-off slack SS setup 48.1 and FF hold 8.1 (record 013-closure)
+023,2026-12-20,trial before b486cf7,route,46.0,0,29.6,12,0,36623,,as 022 with a hold margin of 0 at the tree and route, which pads narrowly met ends: 2738 hold buffers (record 013-closure)
+024,2026-12-20,trial before b486cf7,route,68.1,0,30.7,12,0,,,as 022 with HB3 pixel port buffers: 2626 hold buffers; the tree came out with 1105 clock buffers (record 013-closure)
+025,2026-12-20,trial before b486cf7,route,51.0,0,27.9,15,0,,,as 022 with hold repaired only on the routed design: 2184 hold buffers (record 013-closure)
+026,2026-12-20,trial before b486cf7,place,,,,,,,,hard placement blockages over the bank channels: detailed placement failed on the tap cells in them (record 013-closure)
+027,2026-12-20,0654fa8,route,48.1,0,29.4,12,0,35540,6541,first layout of the closure; whole sign-off failed the power and drop checks: the workload mismatched on the routed netlist after the scan restitch moved a slew buffer with functional loads (record 014-signoff)
+028,2026-12-20,ca863aa,route,53.0,0,30.0,13,0,35487,6530,chain ends moved at the port buffer; whole sign-off failed on 59 pins over the slew limit at SS (record 014-signoff)
+029,2026-12-20,a86cf83,route,53.0,0,19.1,13,0,35487,6531,slew repair on the extracted routed design; whole sign-off SIGNOFF PASS with 29 checks (setup +53.1 ps SS and hold +6.3 ps FF by sign-off); 1696 hold buffers (records 013-closure and 014-signoff)

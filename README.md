@@ -16,37 +16,49 @@ edge of the southeast arm.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the layout of commit `e065198` ended
-`SIGNOFF PASS echidna_me: 28 passed` (record `runs/012-signoff.rst`), and the project's own checks
-pass on the same layout. RTL freeze is declared at commit `2ecfa7d` (see `doc/plan.rst`, RTL
-freeze). The block is flat, so flat timing across a hierarchy does not apply.
+The design is **signed off**: the whole sign-off run on the layout of commit `a86cf83` ended
+`SIGNOFF PASS echidna_me: 29 passed` (record `runs/014-signoff.rst`), and the project's own checks pass on the same layout.
+RTL freeze is declared at commit `2ecfa7d` (see `doc/plan.rst`, RTL freeze); the layout work since
+changed no RTL. The block is flat, so flat timing across a hierarchy does not apply.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_block` on the 512x128 workload | 20.00 | 20.00 | sign-off bench, e065198 |
-| Fetch latency, address register to match input | 4 cycles, every bank | 4 from all 16 banks | `make check-fetch-latency`, e065198 |
-| Candidate loop | at most 10 cycles | 10 in all 1,282 block pairs | `make check-loop-latency`, e065198 |
-| Setup, worst mode and corner (SS, 1.0 GHz) | 0 | +85.6 ps | sign-off slack, e065198 |
-| Hold, worst mode and corner (FF) | 0 | +5.3 ps | sign-off slack, e065198 |
-| Scan shift, 16 chains at 100 MHz | every chain | 16 chains of 611 to 612 flops | `make check-scan`, e065198 |
-| Static IR drop | 2% per rail | VDD 0.89%, VSS 1.55% | sign-off ir, e065198 |
-| SLVT share | at most 35% | 0% (LVT 10.3%) | `make check-slvt`, e065198 |
-| Utilization over the L core | starting 50% | 49.5% | `make check-utilization`, e065198 |
-| Cells | planned 47,000; ceiling 94,000 | 27,094 synthesized; 39,979 placed (taps and fill aside) | sign-off size and placement, e065198 |
-| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | sign-off coverage, e065198 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | sign-off mutants, e065198 |
-| Power on the workload (typical corner) | none | 139.7 mW, of which SRAMs 114.1 mW | sign-off power, e065198 |
+| Throughput, `cycles_per_block` on the 512x128 workload | 20.00 | 20.00 | sign-off bench, a86cf83 |
+| Fetch latency, address register to match input | 4 cycles, every bank | 4 from all 16 banks | `make check-fetch-latency`, a86cf83 |
+| Candidate loop | at most 10 cycles | 10 in all 1,282 block pairs | `make check-loop-latency`, a86cf83 |
+| Setup, worst mode and corner (SS, 1.0 GHz) | 0 | +53.1 ps | sign-off slack, a86cf83 |
+| Hold, worst mode and corner (FF) | 0 | +6.3 ps | sign-off slack, a86cf83 |
+| Scan shift, 16 chains at 100 MHz | every chain | 16 chains of 611 to 612 flops, routed netlist | `make check-scan`, a86cf83 |
+| Static IR drop | 2% per rail | VDD 0.74%, VSS 1.63% | sign-off ir, a86cf83 |
+| SLVT share | at most 35% | 0% (LVT 12.5% of the routed netlist) | `make check-slvt`, a86cf83 |
+| Utilization over the L core | starting 50% | 49.7% | `make check-utilization`, a86cf83 |
+| Outline | 360 x 240 um box (86,400 um2) | 86,400 um2, L core 63,770 um2 | sign-off goals, a86cf83 |
+| Cells | planned 47,000; ceiling 94,000 | 27,094 synthesized; 35,487 placed (taps and fill aside), 1,696 of them hold buffers | sign-off size and placement, a86cf83 |
+| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | sign-off coverage, a86cf83 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | sign-off mutants, a86cf83 |
+| Power on the workload (typical corner) | none | 140.9 mW, of which SRAMs 115.9 mW | sign-off power, a86cf83 |
 
 The SRAMs have a typical-only timing view, so timing and power through them are estimates; DRC
-ran on 173 of the die's 864 windows, as the command samples a die of this size. Two mutants
-survive that no input can reach and two are equivalent by the specification
-(`doc/verification.rst`). The cell count stays below the planned 47,000 even at the largest
-accepted `MATCH_PIXELS` of 32, and nothing was added to reach a size (`doc/plan.rst`, Cell budget).
+ran on 173 of the die's 864 windows, as the command samples a die of this size. Two mutants survive that no
+input can reach and two are equivalent by the specification (`doc/verification.rst`). The cell
+count stays below the planned 47,000 even at the largest accepted `MATCH_PIXELS` of 32, and
+nothing was added to reach a size (`doc/plan.rst`, Cell budget).
 
-Open: no item of the sign-off is open. The global router keeps about 200 gcell edges over its 15%
-track reserve along the pin edge of bank 4 in both rows; detailed routing is clean there
-(record `runs/006-route.rst`). The SRAM clocks lead their drivers by 6 to 70 ps rather than the
-planned 60 ps everywhere, and hold buffers cover the rest (record `runs/005-clock-tree.rst`).
+The layout was reworked at the causes that the earlier sign-off had covered by margin (record
+`runs/013-closure.rst`): the clock, reset and scan ports left the bank channels, the SRAMs'
+60 ps clock lead is built by the tree (63 to 76 ps at the slow corner on the routed design), scan
+chains are stitched again in clock order, and hold is repaired on the extracted wires. Hold buffers
+fell from 6,878 to 1,696, and the flow's final timing reads within 1 ps of sign-off's at every mode
+and corner.
+
+Open, or seen and left alone:
+
+- The global router ends with 13 gcell edges one track over its 15% reserve, over the east end
+  of next-frame bank 7, after three attempts at the bank channels' load (record
+  `runs/013-closure.rst`, The bank channels). Detailed routing is clean there.
+- The pixel inputs keep 1,515 hold cells beside their 1,028 port delay cells. Clocking their
+  registers earlier moved the same need onto their paths into the window staging
+  (`runs/013-closure.rst`, Hold buffers).
 
 ## Layout of the repository
 
@@ -56,7 +68,8 @@ planned 60 ps everywhere, and hold buffers cover the rest (record `runs/005-cloc
 | `tb/` | the self-checking top-level bench, its run list, SRAM and clock-gate simulation models, check harnesses |
 | `model/` | the Python reference model, its self-test and the generator of the bench cases |
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and verification notes |
+| `tests/faults/` | the faults planted to see each of the project's own checks fail |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review and verification notes |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow, one Tcl script per stage, its settings by stage, and the hand-off views |
 | `scripts/` | stage stamps, floorplan rules, supply sources, the project's own target checks |
@@ -73,9 +86,10 @@ inputs changes. The main targets:
 |---|---|
 | `make synth` | the synthesized netlist and its cell count by unit |
 | `make place` | floorplan, grid, scan, placement and the placed reports |
-| `make layout` | clock tree, routing, fill and the GDS (`build/echidna_me/final.gds`) |
-| `make handoff` | abstract LEF, timing models at three corners, netlist, SPEF, SDC and GDS in `build/handoff/` |
+| `make layout` | clock tree, routing, the repairs on the extracted routed design, fill, the GDS (`build/echidna_me/final.gds`) and the final timing of each mode and corner |
+| `make handoff` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`) |
 | `make fetch-slack` | the per-bank fetch-path slack table |
+| `make clock-report CLOCK_STAGE=final` | clock arrival and each SRAM's lead at both corners |
 | `make signoff` | everything above, the whole sign-off run and the project's own checks |
 
 The tests are run by
