@@ -226,17 +226,19 @@ signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
 equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) equivalence-placed
 
-# Whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the
-# project's own checks, which run whether or not the command passes, on the routed netlist
-# (the scan chains are stitched again in clock order at the tree).
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
+# command, then the project's own checks, which run whether or not the command passes, on the
+# routed netlist (the scan chains are stitched again in clock order at the tree). The views come
+# first because the command's planted faults check them.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff
 signoff: layout
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) -k check-targets check-floorplan check-scan SLVT_NETLIST=$(RESULTS_DIR)/final.v \
 		SCAN_NETLIST=$(RESULTS_DIR)/final.v SCAN_REPORT=$(REPORTS_DIR)/scan_chains_cts.txt \
-		fetch-slack handoff || status=1; \
+		fetch-slack || status=1; \
 	exit $$status
 
 # Checks run on every landing
