@@ -541,7 +541,9 @@ whenever the layout changes.
 What was not checked
 ====================
 
-* DRC ran on 173 of the die's 864 windows, as the sign-off command samples a die of this size.
+* DRC ran on 173 of the die's 864 windows in each of five draws of the sign-off command, 865
+  windows read in all without a violation (run record DRC draws); the draws may repeat windows, and
+  no window outside them was checked.
 * The SRAMs are black boxes for DRC and LVS. Their layout is the chip's to merge.
 * SRAM timing rests on a typical-only view at every corner, with a 10% derate.
 * The abstract was read back by the layout tool but not placed or routed in a chip, and the

@@ -69,8 +69,8 @@ Project checks
 ==============
 
 Sign-off does not measure these targets, so short scripts of the project check them
-(``make check-targets check-floorplan check-scan`` and ``make handoff``; ``make signoff`` runs them all
-after the sign-off command).
+(``make check-targets check-floorplan check-scan`` and ``make handoff``; ``make signoff`` runs the
+hand-off check before the sign-off command and the others after it).
 
 .. list-table::
    :header-rows: 1
