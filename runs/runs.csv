@@ -29,4 +29,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 028,2026-12-20,ca863aa,route,53.0,0,30.0,13,0,35487,6530,chain ends moved at the port buffer; whole sign-off failed on 59 pins over the slew limit at SS (record 014-signoff)
 029,2026-12-20,a86cf83,route,53.0,0,19.1,13,0,35487,6531,slew repair on the extracted routed design; whole sign-off SIGNOFF PASS with 29 checks (setup +53.1 ps SS and hold +6.3 ps FF by sign-off); 1696 hold buffers (records 013-closure and 014-signoff)
 030,2026-12-20,a86cf83,drc draws,,,,,0,,,four more DRC draws of 173 windows each (seeds 1 to 4) on the signed-off layout: no violation; 865 windows read in all (record 015-drc-draws)
-031,2026-12-20,ebdab3d,release,53.1,0,21.3,13,0,35487,6531,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF FAIL on the hand-off fault alone (no views before the command); own checks passed (record 016-release)
+031,2026-12-20,ebdab3d,release,53.0,0,19.1,13,0,35487,6531,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF FAIL on the hand-off fault alone (no views before the command); own checks passed (record 016-release)
+032,2026-12-20,f532723,release,53.0,0,19.1,13,0,35487,6531,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS with 30 checks under the release bars; record check 15 of 15; own checks and hand-off check passed (record 016-release)

@@ -17,7 +17,9 @@ edge of the southeast arm.
 ## Status
 
 The design is **signed off**: the whole sign-off run on the layout of commit `a86cf83` ended
-`SIGNOFF PASS echidna_me: 29 passed` (record `runs/014-signoff.rst`), and the project's own checks pass on the same layout.
+`SIGNOFF PASS echidna_me: 29 passed` (record `runs/014-signoff.rst`), and the project's own
+checks pass on the same layout. Release 1.0 (below) rebuilt that layout from a clean checkout and
+passed the release bars.
 RTL freeze is declared at commit `2ecfa7d` (see `doc/plan.rst`, RTL freeze); the layout work since
 changed no RTL. The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -39,8 +41,9 @@ changed no RTL. The block is flat, so flat timing across a hierarchy does not ap
 | Power on the workload (typical corner) | none | 140.9 mW, of which SRAMs 115.9 mW | sign-off power, a86cf83 |
 
 The SRAMs have a typical-only timing view, so timing and power through them are estimates; DRC
-ran on 173 of the die's 864 windows, as the command samples a die of this size. Two mutants survive that no
-input can reach and two are equivalent by the specification (`doc/verification.rst`). The cell
+ran on 173 of the die's 864 windows in each of five draws, 865 windows read without a violation
+(`runs/015-drc-draws.rst`). Two mutants survive that no input can reach and two are equivalent
+by the specification (`doc/verification.rst`). The cell
 count stays below the planned 47,000 even at the largest accepted `MATCH_PIXELS` of 32, and
 nothing was added to reach a size (`doc/plan.rst`, Cell budget).
 
@@ -48,8 +51,8 @@ The layout was reworked at the causes that the earlier sign-off had covered by m
 `runs/013-closure.rst`): the clock, reset and scan ports left the bank channels, the SRAMs'
 60 ps clock lead is built by the tree (63 to 76 ps at the slow corner on the routed design), scan
 chains are stitched again in clock order, and hold is repaired on the extracted wires. Hold buffers
-fell from 6,878 to 1,696, and the flow's final timing reads within 1 ps of sign-off's at every mode
-and corner.
+fell from 6,878 to 1,696, and the flow's final timing reads within 0.3 ps of sign-off's on every
+path inside the block, at every mode and corner.
 
 Open, or seen and left alone:
 
@@ -59,6 +62,43 @@ Open, or seen and left alone:
 - The pixel inputs keep 1,515 hold cells beside their 1,028 port delay cells. Clocking their
   registers earlier moved the same need onto their paths into the window staging
   (`runs/013-closure.rst`, Hold buffers).
+- Two port paths read apart between the flow and sign-off, the pixel inputs' hold at SS by 2.2 ps
+  and the worst shift-mode output by 14.1 ps, the flow on the pessimistic side: the sign-off
+  command's reference-register helper picks another register in the router's timer
+  (`runs/013-closure.rst`, Flow against sign-off).
+
+## Release 1.0
+
+Release 1.0 of `echidna_me` is commit `f532723`. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+rebuilt the design from synthesis to GDS and the hand-off views, ran the sign-off command under
+the release bars, which ended `SIGNOFF PASS echidna_me: 30 passed`, and ran the project's own
+checks, which passed (record `runs/016-release.rst`). The layout it built is the signed-off
+layout of `a86cf83`, with the same figures (the command's record check passed 15 of 15 against
+`runs/signoff.csv`).
+
+The hand-off set is made by `make handoff` into `build/handoff/`:
+
+| File | Contents |
+|---|---|
+| `echidna_me.gds` | the layout, standard cells merged, SRAMs as their LEF views |
+| `echidna_me.lef` | the abstract: bounding box, the L on an overlap layer, the two arms blocked on M1 to M9, the notch free, pins on the L's edges |
+| `echidna_me_slow.lib`, `_typical.lib`, `_fast.lib` | timing models, one session a corner |
+| `echidna_me.v`, `echidna_me.spef` | routed netlist and its parasitics from the sign-off extractor |
+| `echidna_me.func.sdc`, `echidna_me.shift.sdc` | constraints by mode, the port budgets resolved against the layout |
+| `echidna_me_pins.rst`, `work/clock_*.rpt` | pin table; clock arrival at each corner against the models' insertion delay |
+
+`doc/integration.rst` gives the outline and notch, the pins, the port budgets, clock and reset,
+the timing models and how to use each mode's constraints, scan, power and the bump plan, and the
+fetch-path slack of each bank (also in `runs/007-fetch-slack.rst`). DRC was read on 865 windows in
+five draws without a violation (`runs/015-drc-draws.rst`).
+
+Closed in this release: the hold buffers at their causes, the SRAM clock lead, the flow's
+correlation with sign-off inside the block, the ports out of the bank channels, the abstract's L
+outline and free notch, the integration notes, and a planted fault for each of the project's own
+checks. Open: the items listed under Status above.
 
 ## Layout of the repository
 
