@@ -62,7 +62,7 @@ final layout of ``a86cf83`` (row 029) it reads:
 
 (ps; the shift mode's hold equals the functional mode's at each corner.) The final timing now
 runs one session for each mode and corner (``flow/final_timing.tcl``). Paths inside the block
-agree within 0.3 ps. Two port paths do not: the sign-off command's helper that picks the reference
+agree within 0.3 ps. Two port paths do not: the sign-off command's procedure that picks the reference
 register at the mean arrival (``at_mean_arrival``) runs in two versions, one for the router's timer
 and one for sign-off's, and at the slow corner they pick different registers
 (``u_refill_prev.entry_0_data[237]`` against ``u_refill_next.group[0]``). The pixel inputs' hold

@@ -64,7 +64,7 @@ Open, or seen and left alone:
   (`runs/013-closure.rst`, Hold buffers).
 - Two port paths read apart between the flow and sign-off, the pixel inputs' hold at SS by 2.2 ps
   and the worst shift-mode output by 14.1 ps, the flow on the pessimistic side: the sign-off
-  command's reference-register helper picks another register in the router's timer
+  command's reference-register procedure picks another register in the router's timer
   (`runs/013-closure.rst`, Flow against sign-off).
 
 ## Release 1.0
