@@ -19,6 +19,9 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # Sources
+foreach define $::env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top $top -ignore_assertions $::env(SYNTH_RTL)
 
 # Registers stay as written

@@ -31,24 +31,36 @@ CELL_LEFS ?= $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 SYNTH_DONT_USE ?= DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
 SYNTH_SCRIPT ?= tools/synth.tcl
+
+# Two netlists: the design, and the base whose layout carries the spare cells. The base is built with
+# release 1.0's vertical update step (Echidna-ME specification, Spare cells).
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+BASE_DEFINES ?= ME_VERTICAL_UPDATE_STEP=2
+BASE_SYNTH_DIR = $(BUILD)/synth_base
+BASE_SYNTH_NETLIST = $(BASE_SYNTH_DIR)/$(TOP).v
 
 # Synthesis
-$(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(RTL_FILES) $(FUNC_SDC)
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+#   $(1) folder  $(2) defines
+define synthesis
+$(1)/$(TOP).v: $(SYNTH_SCRIPT) $(RTL_FILES) $(FUNC_SDC)
+	rm -rf $(1)
+	mkdir -p $(1)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(2)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+		|| { tail -40 $(1)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
+endef
+$(eval $(call synthesis,$(SYNTH_DIR),))
+$(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_DEFINES)))
 
-.PHONY: synth
+.PHONY: synth synth-base
 synth: $(SYNTH_NETLIST)
+synth-base: $(BASE_SYNTH_NETLIST)
 
 # Timing of the synthesized netlist with the sign-off SDC (ideal clock, no wires)
 $(SYNTH_DIR)/timing_func.txt: $(SYNTH_NETLIST) scripts/synth_timing.tcl $(FUNC_SDC)
@@ -62,6 +74,7 @@ $(SYNTH_DIR)/timing_func.txt: $(SYNTH_NETLIST) scripts/synth_timing.tcl $(FUNC_S
 synth-timing: $(SYNTH_DIR)/timing_func.txt
 
 # Equivalence with the RTL
+#   $(1) job  $(2) netlist  $(3) synthesis folder  $(4) defines
 # eqcheck refuses a path through a link and inputs in its working folder, so each job runs in the real
 # build folder with its inputs in in/. Scan is held off and the scan outputs leave both designs, so the
 # same job serves the synthesized netlist and the netlists after scan insertion.
@@ -74,11 +87,11 @@ define eqcheck_job
 	rm -rf $(BUILD)/eqcheck/$(1)
 	mkdir -p $(BUILD)/eqcheck/$(1)/in
 	cd $(BUILD)/eqcheck/$(1) && job=$$(pwd -P) && cd $(CURDIR) && \
-	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(foreach define,$(4),-D $(define)) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 		--ignore-assertions --findings $$job/in/ref.findings -o $$job/in/ref.v $(RTL_FILES) \
 		> $$job/ref.log 2>&1 || { tail -20 $$job/ref.log; exit 1; } && \
 	python3 tools/drop_output.py --top $(TOP) --port scan_out $(2) $$job/in/net.v && \
-	cp -r $(SYNTH_DIR)/stages $$job/in/stages && \
+	cp -r $(3)/stages $$job/in/stages && \
 	sed -e 's|@LIBS@|$(EQCHECK_LIBS)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
 		tools/eqcheck.yaml > $$job/job.yaml && \
 	cd $$job && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
@@ -87,10 +100,11 @@ endef
 
 .PHONY: eqcheck-synth eqcheck-placed
 eqcheck-synth: $(SYNTH_NETLIST)
-	$(call eqcheck_job,synth,$(SYNTH_NETLIST))
+	$(call eqcheck_job,synth,$(SYNTH_NETLIST),$(SYNTH_DIR),)
 
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call eqcheck_job,placed,$(PLACED_NETLIST))
+# The placed netlist is the base's.
+eqcheck-placed: $(PLACED_NETLIST) $(BASE_SYNTH_NETLIST)
+	$(call eqcheck_job,placed,$(PLACED_NETLIST),$(BASE_SYNTH_DIR),$(BASE_DEFINES))
 
 # Place and route
 # Each layout stage is one flow script in a fresh session, at a pinned thread count.
