@@ -157,13 +157,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $chain_report
 
-# Buffers left on the old links drive nothing now.
+# Buffers left on the old links drive nothing now. Spare buffers stay.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst] || [string match clkbuf* [$inst getName]]} {
+    if {![is_buffer $inst] || [string match clkbuf* [$inst getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [output_iterm $inst]

@@ -17,8 +17,8 @@ write_verilog [file join $::env(RESULTS_DIR) final.v]
 
 # Cells by kind
 # Clock and hold buffers are told by the names that the tree and the hold
-# repair give them.
-set counts [dict create logic 0 buffers 0 hold_buffers 0 clock_buffers 0 taps 0 fill 0 macros 0]
+# repair give them, spares by their own.
+set counts [dict create logic 0 buffers 0 hold_buffers 0 clock_buffers 0 spares 0 taps 0 fill 0 macros 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -29,6 +29,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind taps
   } elseif {[string match FILLER* $master_name] || [string match DECAP* $master_name]} {
     set kind fill
+  } elseif {[string match spare_* $name]} {
+    set kind spares
   } elseif {[string match clkbuf* $name] || [string match clkload* $name] || [string match sram_clock_buffer* $name]} {
     set kind clock_buffers
   } elseif {[string match hold* $name]} {

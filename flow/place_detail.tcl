@@ -34,6 +34,8 @@ set_dont_use $::env(PIXEL_INPUT_BUFFER)
 # is buffered only when case ports are asked for; it reaches every scan flop.
 repair_design -case_ports
 
+source [file join [file dirname [info script]] spares.tcl]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -58,6 +58,22 @@ export PLACE_DENSITY = 0.62
 # Port buffer of each pixel input, a delay cell that covers its hold
 export PIXEL_INPUT_BUFFER = HB2xp67_ASAP7_75t_R
 
+# Spare cells
+# Groups of spare cells, each with one cell of every kind and a tie cell that
+# holds their inputs, are spread in proportion to the logic in 30 um tiles, in
+# which the candidate and match units count three times. The kit has no 2:1
+# mux, so an AO22 and an inverter of the group make one.
+export SPARE_GROUPS = 32
+export SPARE_TILE = 30
+export SPARE_DENSE_UNITS = u_candidate u_match
+export SPARE_DENSE_WEIGHT = 3
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS = inv1 INVx1_ASAP7_75t_L inv3 INVx3_ASAP7_75t_L buf2 BUFx2_ASAP7_75t_L buf4 BUFx4_ASAP7_75t_L \
+                     nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L \
+                     aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L \
+                     xnor2 XNOR2x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L sdff SDFHx1_ASAP7_75t_R \
+                     tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+
 # Clock tree
 # Skew in ps. SRAM_CLOCK_LEAD (ps) is how far ahead of the registers the SRAMs
 # are clocked. The buffer list names every LVT size from x2 up, so that the
