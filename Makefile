@@ -10,9 +10,25 @@ include flow/settings.mk
 
 export FLOW_HOME
 export DESIGN_NAME := $(TOP)
-export RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
+
+# Layouts
+# The base is the full flow, spare cells included. The change is made on the
+# base's final database in metal alone (LAYOUT=eco), and every step after the
+# final database (GDS, extraction, timing, hand-off views) serves both.
+LAYOUT ?= base
+BASE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
+ECO_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_eco
+ifeq ($(LAYOUT),eco)
+export RESULTS_DIR := $(ECO_RESULTS_DIR)
+else ifeq ($(LAYOUT),base)
+export RESULTS_DIR := $(BASE_RESULTS_DIR)
+else
+$(error LAYOUT is base or eco)
+endif
+export BASE_RESULTS_DIR
+export ECO_CHANGES := flow/eco/vertical_update_step.txt
 export REPORTS_DIR := $(RESULTS_DIR)/reports
-export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+export SYNTH_NETLIST_FILES ?= $(BASE_SYNTH_NETLIST)
 export SDC_FILE ?= $(FUNC_SDC)
 export POWER_SOURCES := signoff/echidna_me.sources.toml
 LOG_DIR := $(RESULTS_DIR)/logs
@@ -55,6 +71,13 @@ endef
 LIBRARY_SETTINGS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES
 GRID_SETTINGS := PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS
 
+ifeq ($(LAYOUT),eco)
+$(eval $(call stage,final,eco_change,,$(BASE_RESULTS_DIR)/stamps/final.sum $(ECO_CHANGES), \
+  FAST_LIB_FILES SET_RC_TCL RCX_RULES))
+$(BASE_RESULTS_DIR)/stamps/final.sum:
+	@echo "the base layout is not built: make layout"; exit 1
+$(RESULTS_DIR)/final.odb: private PNR_THREADS := 8
+else
 $(eval $(call stage,1_floorplan,floorplan,,$(SYNTH_NETLIST_FILES), \
   $(LIBRARY_SETTINGS) $(GRID_SETTINGS) PLACE_SITE MAKE_TRACKS TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
 $(eval $(call stage,2_pdn,pdn,1_floorplan,, \
@@ -63,7 +86,9 @@ $(eval $(call stage,3_scan_swap,scan_swap,2_pdn,,))
 $(eval $(call stage,4_place_global,place_global,3_scan_swap,$(SDC_FILE), \
   PLACE_DENSITY DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call stage,5_scan_stitch,scan_stitch,4_place_global,,))
-$(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL PIXEL_INPUT_BUFFER))
+SPARE_SETTINGS := SPARE_GROUPS SPARE_TILE SPARE_DENSE_UNITS SPARE_DENSE_WEIGHT SPARE_TIE_CELL SPARE_CELLS
+$(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE) flow/spares.tcl, \
+  DONT_USE_CELLS SET_RC_TCL PIXEL_INPUT_BUFFER $(SPARE_SETTINGS)))
 
 $(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD CTS_TOOL_ARGS \
@@ -77,6 +102,7 @@ $(eval $(call stage,8_eco,eco,8_route,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_MARGIN))
 $(eval $(call stage,8_eco_slew,eco_slew,8_eco,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES))
 $(eval $(call stage,final,finish,8_eco_slew,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
+endif
 
 # The router runs on eight threads, every other stage on the default.
 $(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco_slew.odb: private PNR_THREADS := 8
@@ -164,7 +190,7 @@ layout: gds $(REPORTS_DIR)/final_timing.rpt
 # Files that sign-off reads
 .PHONY: signoff-files
 signoff-files:
-	@for file in $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(SYNTH_NETLIST); do \
+	@for file in $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(SYNTH_NETLIST_FILES); do \
 		test -s $$file || { echo "missing: $$file"; exit 1; }; \
 	done
 	@echo "sign-off files present"

@@ -7,6 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_JOBS ?= 3
 VERILATOR ?= verilator
+# Macros for the RTL, such as the base's update step (CHECK_DEFINES=ME_VERTICAL_UPDATE_STEP=2)
+CHECK_DEFINES ?=
 
 -include tools/checks_sim.mk
 
@@ -22,7 +24,7 @@ LATENCY_LOGS := $(foreach case,$(LATENCY_CASES),$(LATENCY_DIR)/$(case).log)
 $(LATENCY_PROBE): $(CHECK_RTL) $(CHECK_MODELS) tb/checks/latency_probe.sv
 	mkdir -p $(LATENCY_DIR)
 	$(VERILATOR) --binary --timing -j $(CHECK_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-		--top-module latency_probe -Mdir $(LATENCY_DIR)/obj -o latency_probe \
+		--top-module latency_probe -Mdir $(LATENCY_DIR)/obj -o latency_probe $(addprefix -D,$(CHECK_DEFINES)) \
 		$(CHECK_MODELS) $(CHECK_RTL) tb/checks/latency_probe.sv > $(LATENCY_DIR)/build.log 2>&1 \
 		|| { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
 
@@ -66,7 +68,7 @@ check-utilization:
 # Four-state reset from X
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_reset_x.py --work $(CHECKS_DIR)/reset --simulator '$(FOUR_STATE_SIM)' \
+	python3 scripts/check_reset_x.py --work $(CHECKS_DIR)/reset --simulator '$(FOUR_STATE_SIM) $(addprefix -D ,$(CHECK_DEFINES))' \
 		--result $(CHECKS_DIR)/reset_x.txt $(CHECK_MODELS) $(CHECK_RTL) tb/checks/reset_x_tb.sv
 
 # Scan shift through the stitched chains of the placed netlist
