@@ -379,7 +379,9 @@ A previous-field vector is the received one (negated in pass 1). Slots 6 to 9 ad
 or slot-5 vector (the zero vector where that slot was missing) in 9-bit and 8-bit arithmetic.
 Every candidate is then clamped, vx to [-64, +64] and vy to [-32, +32].
 
-U (index 0 to 7) = (+1, 0), (-1, 0), (0, +1), (0, -1), (+3, 0), (-3, 0), (0, +2), (0, -2).
+U (index 0 to 7) = (+1, 0), (-1, 0), (0, +1), (0, -1), (+3, 0), (-3, 0), (0, +3), (0, -3).
+Release 1.0 had (0, +2) and (0, -2) as U[6] and U[7], and a block built with
+``ME_VERTICAL_UPDATE_STEP`` set to 2 still uses that table.
 
 LFSR. The 16-bit state s is loaded with the seed at the start of each picture. One step is
 ``lsb = s & 1; s = s >> 1; if lsb: s = s ^ 0xB400``. Block i uses the state after i steps, with

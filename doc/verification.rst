@@ -9,6 +9,12 @@ bench's inputs and expected outputs into ``tests/cases/``. The self-checking ben
 (``tb/echidna_me_tb.sv``) plays the streams into the design, with valid and ready patterns of its
 own, and compares every output beat with the model's.
 
+The bench takes the same define ``ME_VERTICAL_UPDATE_STEP`` as the RTL. Built with 2, as the base
+layers are with the release 1.0 update table, it compares with that table's expected output
+(``vout_step2.hex``) instead of ``vout.hex``. Both come from the same input streams, and every run
+gives different output with the two tables, so each run also tells which table a build holds.
+``design_base.json`` sets the define for the design and the bench.
+
 Bench runs
 ==========
 

@@ -22,7 +22,16 @@ LFSR_TAPS = 0xB400
 MAX_WIDTH = 512
 MAX_HEIGHT = 511
 
-UPDATES = ((1, 0), (-1, 0), (0, 1), (0, -1), (3, 0), (-3, 0), (0, 2), (0, -2))
+# Release 1.0 had a vertical step of 2, which the base layers are still built with
+VERTICAL_STEP = 3
+RELEASE_1_0_VERTICAL_STEP = 2
+
+
+def update_table(vertical_step=VERTICAL_STEP):
+    return ((1, 0), (-1, 0), (0, 1), (0, -1), (3, 0), (-3, 0), (0, vertical_step), (0, -vertical_step))
+
+
+UPDATES = update_table()
 
 ZERO, TEMPORAL, SPATIAL, UPDATE = range(4)
 CLASS_NAMES = ("zero", "temporal", "spatial", "update")
@@ -307,7 +316,7 @@ class VectorInput:
 
 # Search
 
-def candidates(x, y, width, height, field_vectors, winners, state):
+def candidates(x, y, width, height, field_vectors, winners, state, updates=UPDATES):
     left = winners[y][x - 1] if x >= 1 else (0, 0)
     upper = winners[y - 1][x + 1] if y >= 1 and x + 1 < width else (0, 0)
     below_right = field_vectors[y + 1][x + 2] if x + 2 < width and y + 1 < height else (0, 0)
@@ -315,7 +324,7 @@ def candidates(x, y, width, height, field_vectors, winners, state):
     picks = (state & 7, state >> 3 & 7, state >> 6 & 7, state >> 9 & 7)
 
     def updated(vector, pick):
-        dx, dy = UPDATES[pick]
+        dx, dy = updates[pick]
         return to_signed(vector[0] + dx, 9), to_signed(vector[1] + dy, 8)
 
     raw = [
@@ -364,7 +373,7 @@ class PictureResult:
     log: list = field(default_factory=list)
 
 
-def search(config, prev_window, next_window, field_vectors):
+def search(config, prev_window, next_window, field_vectors, updates=UPDATES):
     width, height, phase = config.width, config.height, config.phase
     prev_window = prev_window.astype(np.int16)
     next_window = next_window.astype(np.int16)
@@ -377,7 +386,7 @@ def search(config, prev_window, next_window, field_vectors):
     for y in range(height):
         for x in range(width):
             scored = []
-            for vector, kind in candidates(x, y, width, height, field_vectors, winners, state):
+            for vector, kind in candidates(x, y, width, height, field_vectors, winners, state, updates):
                 previous, following = fetch_origins(x, y, vector, phase, width, height)
                 difference = (window_block(prev_window, x, y, width, previous)
                               - window_block(next_window, x, y, width, following))
@@ -417,7 +426,8 @@ class ModelResult:
     complete: bool
 
 
-def run(prev_beats, next_beats, vin_beats):
+def run(prev_beats, next_beats, vin_beats, vertical_step=VERTICAL_STEP):
+    updates = update_table(vertical_step)
     log = []
     prev_stream = PixelStream("prev", prev_beats, log)
     next_stream = PixelStream("next", next_beats, log)
@@ -458,7 +468,7 @@ def run(prev_beats, next_beats, vin_beats):
             complete = False
             break
 
-        words, slots, totals = search(config, prev_window, next_window, field_vectors)
+        words, slots, totals = search(config, prev_window, next_window, field_vectors, updates)
         pictures.append(PictureResult(config, len(vout), words, slots, totals, field_vectors, log[mark:]))
         vout.extend(output_beats(config, words))
 
@@ -535,21 +545,33 @@ def picture_lines(result):
             for picture in result.pictures]
 
 
-def check_case(folder):
-    """Run the model on a case folder's inputs and compare with its expected files."""
+def expected_names(vertical_step=VERTICAL_STEP):
+    """Expected-output files of a table: vout.hex and pictures.hex for the design's own."""
+    suffix = "" if vertical_step == VERTICAL_STEP else "_step%d" % vertical_step
+    return "vout%s.hex" % suffix, "pictures%s.hex" % suffix
+
+
+def check_case(folder, vertical_step=VERTICAL_STEP):
+    """Run the model on a case folder's inputs and compare with the expected files of one table."""
     folder = Path(folder)
     prev_beats = read_beats(folder / "pix_prev.hex", 512)
     next_beats = read_beats(folder / "pix_next.hex", 512)
     vin_beats = read_beats(folder / "vin.hex", 64)
-    result = run(prev_beats, next_beats, vin_beats)
+    result = run(prev_beats, next_beats, vin_beats, vertical_step)
     counts = ["%08x" % len(beats) for beats in (prev_beats, next_beats, vin_beats, result.vout)]
+    vout_name, pictures_name = expected_names(vertical_step)
+    # A table whose pictures match the design's keeps no pictures file of its own
+    if not (folder / pictures_name).exists():
+        pictures_name = "pictures.hex"
     problems = []
-    if (folder / "vout.hex").read_text().split() != [format_beat(beat, 64) for beat in result.vout]:
-        problems.append("vout.hex")
+    if not (folder / vout_name).exists():
+        problems.append(vout_name + " missing")
+    elif (folder / vout_name).read_text().split() != [format_beat(beat, 64) for beat in result.vout]:
+        problems.append(vout_name)
     if (folder / "counts.hex").read_text().split() != counts:
         problems.append("counts.hex")
-    if (folder / "pictures.hex").read_text().split() != picture_lines(result):
-        problems.append("pictures.hex")
+    if (folder / pictures_name).read_text().split() != picture_lines(result):
+        problems.append(pictures_name)
     if not result.complete:
         problems.append("streams end inside a picture")
     return result, problems
@@ -558,16 +580,21 @@ def check_case(folder):
 def main():
     parser = argparse.ArgumentParser(description="Check case folders against the reference model.")
     parser.add_argument("folders", nargs="+", type=Path)
+    parser.add_argument("--vertical-step", type=int, default=VERTICAL_STEP,
+                        help="vertical step of the update table's entries 6 and 7 (default %(default)s)")
     arguments = parser.parse_args()
+    if not 1 <= arguments.vertical_step <= RANGE_Y:
+        parser.error("the vertical step must lie between 1 and %d" % RANGE_Y)
     failed = 0
     for folder in arguments.folders:
         if not folder.is_dir():
             print("%s: not a case folder" % folder)
             failed += 1
             continue
-        result, problems = check_case(folder)
+        result, problems = check_case(folder, arguments.vertical_step)
         state = "MISMATCH " + ", ".join(problems) if problems else "match"
-        print("%s: %d pictures, %d vout beats, %s" % (folder, len(result.pictures), len(result.vout), state))
+        print("%s: %d pictures, %d vout beats, vertical step %d, %s" % (
+            folder, len(result.pictures), len(result.vout), arguments.vertical_step, state))
         failed += bool(problems)
     print("%d passed, %d failed" % (len(arguments.folders) - failed, failed))
     return 1 if failed else 0

@@ -17,6 +17,7 @@ from echidna_me_model import Beat, Config  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MARGIN = 96
+RELEASE_STEP = model.RELEASE_1_0_VERTICAL_STEP
 
 
 # Picture content
@@ -655,13 +656,23 @@ file                      contents
 ``pix_next.hex``          next-frame pixel beats, same layout
 ``vin.hex``               vector input beats, 17 hex digits: {2'b0, tuser, tlast, tdata[63:0]}
 ``vout.hex``              expected output beats, same layout as ``vin.hex``
+``vout_step2.hex``        expected output beats of the release 1.0 update table, same layout
 ``counts.hex``            beats in ``pix_prev``, ``pix_next``, ``vin``, ``vout`` (8 hex digits each)
 ``pictures.hex``          one line per output picture: {picture number[7:0], first vout beat[23:0]}
+``pictures_step2.hex``    the same for the release 1.0 table, only where it differs from ``pictures.hex``
 ========================  ============================================================================
 
+The expected output comes in two versions, one for each update table. ``vout.hex`` is that of the
+design, whose vertical entries U[6] and U[7] are (0, +3) and (0, -3). ``vout_step2.hex`` is that of
+the release 1.0 table, (0, +2) and (0, -2), with which the base layers are built. A testbench
+compiled with ``ME_VERTICAL_UPDATE_STEP=2`` compares against it. Both tables take the same input
+streams and give the same number of output beats, so ``counts.hex`` serves both.
+
 The generator is deterministic: running it again rewrites identical files. It then reads every
-folder back and checks it against the model (``python3 model/echidna_me_model.py tests/cases/NAME``
-does the same for one folder). The model's self-test is ``python3 -m pytest -q model/test_model.py``.
+folder back and checks it against the model for both tables
+(``python3 model/echidna_me_model.py tests/cases/NAME`` does the same for one folder and the
+design's table, and ``--vertical-step 2`` checks the release 1.0 files). The model's self-test is
+``python3 -m pytest -q model/test_model.py``.
 
 Runs
 ----
@@ -678,8 +689,9 @@ SUMMARIES = {
               "to white) in its top-left corner and penalties of 600 to 700, so winners there saturate.",
     "passes": "Two 16x8-block pictures back to back: pass 0 at phase 1, then pass 1 at phase 3 with "
               "other penalties. The second picture is the first one turned by 180 degrees, as the DMA "
-              "sends pass 1, and its previous field is the first picture's output, turned the same way, "
-              "with extreme vectors added (-128 and -64 check the input negation).",
+              "sends pass 1, and its previous field is the first picture's output with the design's update "
+              "table, turned the same way, with extreme vectors added (-128 and -64 check the input "
+              "negation).",
     "stalls": "Three pictures: 16x8 blocks in pass 0, 10x4 blocks in pass 1, then 32x8 blocks at phase 3 "
               "with a pan of (+58, +24), so most fetches of the previous frame lie in the lowest strip that "
               "the block can reach, and with penalties that let the update slots win. Both pixel streams "
@@ -723,6 +735,10 @@ previous-field words, and the pixel padding outside the picture.
 def write_case(name, streams):
     result = model.run(streams.prev, streams.next, streams.vin)
     hits = check_run(name, result, streams)
+    release = model.run(streams.prev, streams.next, streams.vin, RELEASE_STEP)
+    require(release.complete, "%s: streams end inside a picture for the release 1.0 table" % name)
+    require(len(release.vout) == len(result.vout), "%s: the tables give different beat counts" % name)
+
     folder = CASES / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -730,27 +746,65 @@ def write_case(name, streams):
     model.write_beats(folder / "pix_prev.hex", streams.prev, 512)
     model.write_beats(folder / "pix_next.hex", streams.next, 512)
     model.write_beats(folder / "vin.hex", streams.vin, 64)
-    model.write_beats(folder / "vout.hex", result.vout, 64)
     counts = [len(streams.prev), len(streams.next), len(streams.vin), len(result.vout)]
     (folder / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
-    (folder / "pictures.hex").write_text("".join(line + "\n" for line in model.picture_lines(result)))
 
-    _, problems = model.check_case(folder)
-    require(not problems, "%s: read-back differs: %s" % (name, problems))
-    return result, hits
+    # Expected output of each table, pictures only where they differ from the design's
+    for step, outcome in ((model.VERTICAL_STEP, result), (RELEASE_STEP, release)):
+        vout_name, pictures_name = model.expected_names(step)
+        model.write_beats(folder / vout_name, outcome.vout, 64)
+        lines = model.picture_lines(outcome)
+        if step == model.VERTICAL_STEP or lines != model.picture_lines(result):
+            (folder / pictures_name).write_text("".join(line + "\n" for line in lines))
+
+    for step in (model.VERTICAL_STEP, RELEASE_STEP):
+        _, problems = model.check_case(folder, step)
+        require(not problems, "%s: read-back for vertical step %d differs: %s" % (name, step, problems))
+    differing = sum(ours != theirs for ours, theirs in zip(result.vout, release.vout))
+    return result, hits, differing
+
+
+def table_note(differing, release_pictures):
+    """Which runs tell the two update tables apart at the ports."""
+    shown = ["``%s``" % name for name in differing if differing[name]]
+    same = ["``%s``" % name for name in differing if not differing[name]]
+    if same:
+        text = ("The two tables give different output beats in %s, so the change of table is seen at "
+                "the ports there. %s give%s the same output with both. " % (
+                    join_names(shown), join_names(same), "s" if len(same) == 1 else ""))
+    else:
+        text = ("Every case gives different output beats with the two tables, so every run sees the "
+                "change of table at the ports. Each run below gives the number of beats that differ. ")
+    if release_pictures:
+        text += "Only %s need%s a ``pictures_step2.hex``." % (
+            join_names(release_pictures), "s" if len(release_pictures) == 1 else "")
+    else:
+        text += ("No run needs a ``pictures_step2.hex``, because the picture lines depend only on the "
+                 "streams.")
+    return textwrap.fill(text, 100, break_on_hyphens=False) + "\n"
+
+
+def join_names(names):
+    return names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     sections = []
+    differing = {}
     for name, builder, seed in CASE_BUILDERS:
-        result, hits = write_case(name, builder(random.Random(seed)))
+        result, hits, differing[name] = write_case(name, builder(random.Random(seed)))
         line = describe(result, hits)
+        line += "; %d of %d vout beats differ with the release 1.0 table" % (differing[name], len(result.vout))
         print("%-10s %s" % (name, line))
         text = textwrap.fill(SUMMARIES[name], 100, break_on_hyphens=False, initial_indent="    ", subsequent_indent="    ")
         model_line = textwrap.fill("Model: %s." % line, 100, initial_indent="    ", subsequent_indent="    ")
         sections.append("``%s``\n%s\n\n%s\n" % (name, text, model_line))
-    (CASES / "README.rst").write_text(README_HEAD + "\n" + COMMON_NOTE + "\n" + "\n".join(sections))
+    require(any(differing.values()), "no run tells the two update tables apart")
+    release_pictures = ["``%s``" % name for name in differing
+                        if (CASES / name / model.expected_names(RELEASE_STEP)[1]).exists()]
+    (CASES / "README.rst").write_text(README_HEAD + "\n" + COMMON_NOTE + "\n"
+                                      + table_note(differing, release_pictures) + "\n" + "\n".join(sections))
 
 
 if __name__ == "__main__":

@@ -120,11 +120,11 @@ def test_lfsr_first_steps():
 
 
 def test_lfsr_picks_of_block_zero():
-    # Seed 0xACE1: a, b, c, d = 1, 4, 3, 6, so slot 6 adds (-1, 0) and slot 9 adds (0, +2)
+    # Seed 0xACE1: a, b, c, d = 1, 4, 3, 6, so slot 6 adds (-1, 0) and slot 9 adds (0, +3)
     winners = [[(10, 4), (0, 0)], [(0, 0), (0, 0)]]
     cands = model.candidates(0, 1, 2, 2, zero_field(2, 2), winners, 0xACE1)
     assert cands[5][0] == (0, 0)
-    assert [vector for vector, _ in cands[6:]] == [(-1, 0), (3, 0), (0, -1), (0, 2)]
+    assert [vector for vector, _ in cands[6:]] == [(-1, 0), (3, 0), (0, -1), (0, 3)]
 
 
 def test_lfsr_picks():
@@ -132,7 +132,32 @@ def test_lfsr_picks():
     winners = [[(10, 4), (0, 0)]]
     cands = model.candidates(1, 0, 2, 1, zero_field(2, 1), winners, 0xE270)
     assert cands[6][0] == (11, 4)
+    assert cands[7][0] == (10, 7)
+
+    # The release 1.0 table adds (0, +2) for b = 6
+    cands = model.candidates(1, 0, 2, 1, zero_field(2, 1), winners, 0xE270, model.update_table(2))
+    assert cands[6][0] == (11, 4)
     assert cands[7][0] == (10, 6)
+
+
+# Update table
+
+def test_tables_differ_only_in_vertical_entries():
+    table = model.update_table()
+    release = model.update_table(model.RELEASE_1_0_VERTICAL_STEP)
+    assert table == model.UPDATES
+    assert table == ((1, 0), (-1, 0), (0, 1), (0, -1), (3, 0), (-3, 0), (0, 3), (0, -3))
+    assert release == ((1, 0), (-1, 0), (0, 1), (0, -1), (3, 0), (-3, 0), (0, 2), (0, -2))
+    assert [index for index in range(8) if table[index] != release[index]] == [6, 7]
+
+
+def test_vertical_update_clamped():
+    # Steps of 3 from rows +31 and -30 saturate at +32 and -32, and from +29 reach +32 exactly
+    for upper, pick, expected in (((5, 31), 6, (5, 32)), ((5, -30), 7, (5, -32)), ((5, 29), 6, (5, 32))):
+        winners = [[(0, 0), (0, 0), upper], [(0, 0), (0, 0), (0, 0)]]
+        cands = model.candidates(1, 1, 3, 2, zero_field(3, 2), winners, pick << 6)
+        assert cands[5][0] == upper
+        assert cands[8][0] == expected
 
 
 # Result words and pass-1 negation
@@ -537,3 +562,31 @@ def test_case_check_fails_on_a_changed_result(tmp_path):
     lines[1] = lines[1][:-1] + "%x" % (int(lines[1][-1], 16) ^ 1)
     (tmp_path / "vout.hex").write_text("\n".join(lines) + "\n")
     assert model.check_case(tmp_path)[1] == ["vout.hex"]
+
+
+def test_case_check_of_the_release_table(tmp_path):
+    # A vertical pan of 6 rows is reached in two steps of 3 but not of 2, so the tables differ
+    width, height = 6, 4
+    config = Config(0x34, width, height, 0x1357, 2, 0, (40, 40, 0, 2))
+    prev_frame = textured(8 * height, 8 * width, 81)
+    streams = streams_for(config, prev_frame, shifted(prev_frame, 0, 6, 82), zero_field(width, height))
+    design = model.run(*streams)
+    release = model.run(*streams, vertical_step=2)
+    assert design.vout != release.vout
+    assert len(design.vout) == len(release.vout)
+    model.write_beats(tmp_path / "pix_prev.hex", streams[0], 512)
+    model.write_beats(tmp_path / "pix_next.hex", streams[1], 512)
+    model.write_beats(tmp_path / "vin.hex", streams[2], 64)
+    model.write_beats(tmp_path / "vout.hex", design.vout, 64)
+    counts = [len(streams[0]), len(streams[1]), len(streams[2]), len(design.vout)]
+    (tmp_path / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
+    (tmp_path / "pictures.hex").write_text("34000000\n")
+    assert model.check_case(tmp_path)[1] == []
+    assert model.check_case(tmp_path, 2)[1] == ["vout_step2.hex missing"]
+
+    # The design's expected output does not pass for the release table
+    (tmp_path / "vout_step2.hex").write_text((tmp_path / "vout.hex").read_text())
+    assert model.check_case(tmp_path, 2)[1] == ["vout_step2.hex"]
+    model.write_beats(tmp_path / "vout_step2.hex", release.vout, 64)
+    assert model.check_case(tmp_path, 2)[1] == []
+    assert model.check_case(tmp_path)[1] == []

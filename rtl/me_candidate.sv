@@ -5,6 +5,12 @@
 // (fetch clamp, slot, window row, offset), which holds it for both halves. The left candidate comes
 // straight from the winner register, so the loop from the last candidate of one block to slot 4 of
 // the next is ten cycles.
+// Vertical step of the update table's entries U[6] = (0, +S) and U[7] = (0, -S). Release 1.0 had 2; the base
+// layers of release 1.1 are built with 2 and the design is 3 (Echidna-ME specification, Candidates and RTL freeze).
+`ifndef ME_VERTICAL_UPDATE_STEP
+`define ME_VERTICAL_UPDATE_STEP 3
+`endif
+
 module me_candidate (
   input  logic        clk,
   input  logic        rst,
@@ -60,6 +66,8 @@ module me_candidate (
   output logic        cand_last
 );
 
+  localparam int VERTICAL_UPDATE_STEP = `ME_VERTICAL_UPDATE_STEP;
+
   // Vector helpers
   function automatic logic [14:0] clamp_vector(input logic [7:0] vx, input logic [6:0] vy);
     logic [7:0] cx;
@@ -79,29 +87,35 @@ module me_candidate (
     clamp_vector = {cy, cx};
   endfunction
 
-  function automatic logic [14:0] update_vector(input logic [14:0] vector, input logic [2:0] pick);
-    logic [16:0]       step;
-    logic signed [8:0] dx;
-    logic signed [7:0] dy;
+  // Update table U: horizontal and vertical steps of each entry
+  function automatic logic [8:0] update_dx(input logic [2:0] pick);
+    case (pick)
+      3'd0:    update_dx = 9'sd1;
+      3'd1:    update_dx = -9'sd1;
+      3'd4:    update_dx = 9'sd3;
+      3'd5:    update_dx = -9'sd3;
+      default: update_dx = 9'sd0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] update_dy(input logic [2:0] pick);
+    case (pick)
+      3'd2:    update_dy = 8'sd1;
+      3'd3:    update_dy = -8'sd1;
+      3'd6:    update_dy = 8'(VERTICAL_UPDATE_STEP);
+      3'd7:    update_dy = 8'(-VERTICAL_UPDATE_STEP);
+      default: update_dy = 8'sd0;
+    endcase
+  endfunction
+
+  function automatic logic [14:0] update_vector(input logic [14:0] vector, input logic [8:0] step_x,
+                                                input logic [7:0] step_y);
     logic signed [8:0] sx;
     logic signed [7:0] sy;
     logic [7:0] cx;
     logic [6:0] cy;
-    // Update table U as {dx, dy}
-    case (pick)
-      3'd0:    step = {9'sd1, 8'sd0};
-      3'd1:    step = {-9'sd1, 8'sd0};
-      3'd2:    step = {9'sd0, 8'sd1};
-      3'd3:    step = {9'sd0, -8'sd1};
-      3'd4:    step = {9'sd3, 8'sd0};
-      3'd5:    step = {-9'sd3, 8'sd0};
-      3'd6:    step = {9'sd0, 8'sd2};
-      default: step = {9'sd0, -8'sd2};
-    endcase
-    dx = $signed(step[16:8]);
-    dy = $signed(step[7:0]);
-    sx = $signed({vector[7], vector[7:0]}) + dx;
-    sy = $signed({vector[14], vector[14:8]}) + dy;
+    sx = $signed({vector[7], vector[7:0]}) + $signed(step_x);
+    sy = $signed({vector[14], vector[14:8]}) + $signed(step_y);
     if (sx > 9'sd64)
       cx = 8'd64;
     else if (sx < -9'sd64)
@@ -350,14 +364,26 @@ module me_candidate (
     .gated_clk (update_upper_clock)
   );
 
+  // The vertical steps of the four updates are kept as named nets, so that a later change of the
+  // table's vertical entries can be made on them in metal (Echidna-ME specification, Spare cells).
+  (* keep *) logic [7:0] update_dy_left_first;
+  (* keep *) logic [7:0] update_dy_left_second;
+  (* keep *) logic [7:0] update_dy_upper_first;
+  (* keep *) logic [7:0] update_dy_upper_second;
+
+  assign update_dy_left_first   = update_dy(current_picks[2:0]);
+  assign update_dy_left_second  = update_dy(current_picks[5:3]);
+  assign update_dy_upper_first  = update_dy(current_picks[8:6]);
+  assign update_dy_upper_second = update_dy(current_picks[11:9]);
+
   always_ff @(posedge update_left_clock) begin
-    update_left_first  <= update_vector(vector_q, current_picks[2:0]);
-    update_left_second <= update_vector(vector_q, current_picks[5:3]);
+    update_left_first  <= update_vector(vector_q, update_dx(current_picks[2:0]), update_dy_left_first);
+    update_left_second <= update_vector(vector_q, update_dx(current_picks[5:3]), update_dy_left_second);
   end
 
   always_ff @(posedge update_upper_clock) begin
-    update_upper_first  <= update_vector(vector_q, current_picks[8:6]);
-    update_upper_second <= update_vector(vector_q, current_picks[11:9]);
+    update_upper_first  <= update_vector(vector_q, update_dx(current_picks[8:6]), update_dy_upper_first);
+    update_upper_second <= update_vector(vector_q, update_dx(current_picks[11:9]), update_dy_upper_second);
   end
 
   // Fetch clamp and window position of one frame, relative to the block

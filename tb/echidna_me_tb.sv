@@ -1,6 +1,12 @@
 // Self-checking top-level testbench of echidna_me
 `timescale 1ns/1ps
 
+// The bench takes the RTL's define, so a build with the release 1.0 table (step 2) compares against
+// that table's expected output.
+`ifndef ME_VERTICAL_UPDATE_STEP
+`define ME_VERTICAL_UPDATE_STEP 3
+`endif
+
 module echidna_me_tb;
 
   localparam int PIXEL_DEPTH     = 65536;
@@ -15,10 +21,14 @@ module echidna_me_tb;
   localparam int MISMATCH_LIMIT  = 64;
   localparam int IDLE_LIMIT      = 20000;
   localparam int TAIL_CYCLES     = 200;
+  localparam int DESIGN_VERTICAL_STEP = 3;
+  localparam int VERTICAL_UPDATE_STEP = `ME_VERTICAL_UPDATE_STEP;
 
   // Run settings
   string       test_name;
   string       case_folder;
+  string       vout_name;
+  string       pictures_name;
   real         period_ns;
   int          seed;
   bit          random_stalls;
@@ -294,7 +304,19 @@ module echidna_me_tb;
   task automatic load_case(output string problem);
     string names [6];
     problem = "";
-    names = '{"pix_prev.hex", "pix_next.hex", "vin.hex", "vout.hex", "counts.hex", "pictures.hex"};
+
+    // Expected files of the update table; a table whose pictures match the design's has no pictures file
+    if (VERTICAL_UPDATE_STEP == DESIGN_VERTICAL_STEP) begin
+      vout_name = "vout.hex";
+      pictures_name = "pictures.hex";
+    end else begin
+      vout_name = $sformatf("vout_step%0d.hex", VERTICAL_UPDATE_STEP);
+      pictures_name = $sformatf("pictures_step%0d.hex", VERTICAL_UPDATE_STEP);
+      if (!file_exists({case_folder, "/", pictures_name}))
+        pictures_name = "pictures.hex";
+    end
+
+    names = '{"pix_prev.hex", "pix_next.hex", "vin.hex", vout_name, "counts.hex", pictures_name};
     foreach (names[index])
       if (!file_exists({case_folder, "/", names[index]})) begin
         problem = {"missing case file ", case_folder, "/", names[index]};
@@ -319,8 +341,8 @@ module echidna_me_tb;
     $readmemh({case_folder, "/pix_prev.hex"}, prev_beats);
     $readmemh({case_folder, "/pix_next.hex"}, next_beats);
     $readmemh({case_folder, "/vin.hex"}, vin_beats);
-    $readmemh({case_folder, "/vout.hex"}, expected_beats);
-    $readmemh({case_folder, "/pictures.hex"}, pictures);
+    $readmemh({case_folder, "/", vout_name}, expected_beats);
+    $readmemh({case_folder, "/", pictures_name}, pictures);
 
     beat_count[PREV] = int'(counts[0]);
     beat_count[NEXT] = int'(counts[1]);
@@ -345,7 +367,7 @@ module echidna_me_tb;
     end
     if (expected_count > 0 && expected_beats[expected_count - 1][67]
         || expected_count < VECTOR_DEPTH && !expected_beats[expected_count][67]) begin
-      problem = $sformatf("counts.hex gives %0d vout beats, which vout.hex does not hold", expected_count);
+      problem = $sformatf("counts.hex gives %0d vout beats, which %s does not hold", expected_count, vout_name);
       return;
     end
 
@@ -355,7 +377,8 @@ module echidna_me_tb;
       first = int'(pictures[picture_count][23:0]);
       if (first >= expected_count || !expected_beats[first][65]
           || picture_count > 0 && first <= int'(pictures[picture_count - 1][23:0])) begin
-        problem = $sformatf("pictures.hex line %0d does not name the first beat of a picture in vout.hex", picture_count + 1);
+        problem = $sformatf("%s line %0d does not name the first beat of a picture in %s", pictures_name,
+                            picture_count + 1, vout_name);
         return;
       end
       picture_count++;
@@ -417,7 +440,7 @@ module echidna_me_tb;
         break;
       end
     if (entry < 0) begin
-      report_error($sformatf("the streams restart on picture %0d, which pictures.hex does not list", number));
+      report_error($sformatf("the streams restart on picture %0d, which %s does not list", number, pictures_name));
       expected_count = expected_index;
       return;
     end
@@ -513,8 +536,8 @@ module echidna_me_tb;
                          + beat_count[VIN] + 40 * expected_count) + 20000;
       if (random_stalls)
         cycle_limit = 4 * cycle_limit;
-      $display("run %s: %0d pix_prev, %0d pix_next, %0d vin beats, %0d vout beats in %0d pictures; period %0.3f ns; %s",
-               test_name, beat_count[PREV], beat_count[NEXT], beat_count[VIN], expected_count, picture_count, period_ns,
+      $display("run %s: %0d pix_prev, %0d pix_next, %0d vin beats, %0d vout beats in %0d pictures of %s; period %0.3f ns; %s",
+               test_name, beat_count[PREV], beat_count[NEXT], beat_count[VIN], expected_count, picture_count, vout_name, period_ns,
                random_stalls ? $sformatf("seed %0d, valid %0d/%0d/%0d%%, ready %0d%%", seed, source_percent[PREV],
                                          source_percent[NEXT], source_percent[VIN], sink_percent) : "always valid and ready");
       running = 1'b1;
@@ -575,8 +598,8 @@ module echidna_me_tb;
         // completely, because every picture start and every discard waits for the hand-over.
         if (source_transfer[stream] && source_index[stream] > 0 && beat_user(stream, source_index[stream] - 1)
             && !picture_boundary(expected_index))
-          report_error($sformatf("%s beat %0d, the one after a tuser beat, transferred while vout was inside a picture (%0d beats of vout.hex delivered)",
-                                 stream_name(stream), source_index[stream], expected_index));
+          report_error($sformatf("%s beat %0d, the one after a tuser beat, transferred while vout was inside a picture (%0d beats of %s delivered)",
+                                 stream_name(stream), source_index[stream], expected_index, vout_name));
         if (source_transfer[stream]) begin
           if (stream == VIN && reset_after_header && header_edge == 0 && vin_beats[source_index[VIN]][65])
             header_edge = edge_count;
@@ -613,8 +636,8 @@ module echidna_me_tb;
           if (beat !== expected_beats[expected_index][65:0]) begin
             mismatches++;
             if (mismatches <= REPORT_LIMIT)
-              $display("MISMATCH vout beat %0d (vout.hex line %0d) at edge %0d: got user %b last %b data %h, expected user %b last %b data %h",
-                       received, expected_index + 1, edge_count, beat[65], beat[64], beat[63:0], expected_beats[expected_index][65],
+              $display("MISMATCH vout beat %0d (%s line %0d) at edge %0d: got user %b last %b data %h, expected user %b last %b data %h",
+                       received, vout_name, expected_index + 1, edge_count, beat[65], beat[64], beat[63:0], expected_beats[expected_index][65],
                        expected_beats[expected_index][64], expected_beats[expected_index][63:0]);
           end
           expected_index++;
