@@ -121,12 +121,19 @@ and the sum is clamped. Both spatial vectors are earlier winners and already in 
 example (+64, 0) + (+3, 0) gives (+67, 0), clamped to (+64, 0).
 
 The update table U, indexed 0 to 7, holds (dx, dy) = (+1, 0), (-1, 0), (0, +1), (0, -1), (+3, 0),
-(-3, 0), (0, +2), (0, -2). The indices come from a 16-bit Galois LFSR that shifts right and XORs
+(-3, 0), (0, +3), (0, -3). The indices come from a 16-bit Galois LFSR that shifts right and XORs
 0xB400 into the state whenever the bit shifted out is 1. The state is loaded with the configured
 seed at the start of each picture and steps once per block, so block i uses the state after i
 steps. The indices are a = s[2:0], b = s[5:3], c = s[8:6] and d = s[11:9]. With seed 0xACE1, block
 0 uses a, b, c, d = 1, 4, 3, 6 and block 1 uses state 0xE270 (0, 6, 1, 1). A seed of zero would
 lock the LFSR and is rejected.
+
+Release 1.0 had (0, +2) and (0, -2) as U[6] and U[7]. A winner differs from its neighbour's vector
+by at most one update, so a vertical pan that the recursion builds up from the zero vector reached
+the end of the row range (+-32) only after 16 block steps. With a step of 3 it takes 11. The other
+entries and the LFSR are unchanged. The RTL takes the vertical step from the define
+``ME_VERTICAL_UPDATE_STEP``, which is 3 unless it is set. The base layers are built with 2, so that
+the table can later be changed in metal alone.
 
 Phase split and fetch positions
 -------------------------------
@@ -170,8 +177,14 @@ both fetched blocks lie inside the picture. The vector itself is kept as it was.
      - -1, 0
      - -1, 0
 
-The largest share is 48 columns and 24 rows, so every fetch lies within 48 columns and 24 rows of
-its block. That bounds the window store below.
+Every fetch lies within 48 columns and 24 rows of its block, whatever the update table. An update
+is added before the clamp to the search range, so d always lies in [-64, +64] for columns and
+[-32, +32] for rows, and the table only changes which vectors in that range are tried. For
+example, (0, +31) + (0, +3) gives (0, +34), clamped to (0, +32). Both shares grow with abs(d). The
+previous-frame share r is largest at k = 3, (3 x 64 + 2) >> 2 = 48 columns and
+(3 x 32 + 2) >> 2 = 24 rows. The next-frame share d - r is largest at k = 1, 64 - 16 = 48 columns
+and 32 - 8 = 24 rows. The clamp to the picture can only move a position toward the block, because
+the block itself lies inside the picture. That bounds the window store below.
 
 Match and winner
 ----------------
