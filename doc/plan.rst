@@ -532,9 +532,14 @@ Area and utilization
    * - L outline
      - 64,800
 
-Utilization counts macros and cells over the L core, the outline less the core margin. With the
-estimates above it is (25,281 + 6,500) / 64,800 = 49%, at the 50% starting point. It is recomputed
-from the placed design.
+With these estimates the cells and macros cover (25,281 + 6,500) / 64,800 = 49% of the outline, at
+the 50% starting point. Utilization is the area of the placed macros and standard cells over the L
+core, which is the bounding box of the placement rows less the northeast corner that no row reaches
+(the notch, and the 1.08 um core margin along its edges). Macros and bank channels inside the box
+count as core. Every standard cell counts, taps and spare cells included, except fill and decap
+cells (LEF class ``CORE SPACER``). ``make check-utilization`` and the floorplan rules compute it in
+the same way and hold it within 40 to 60%. On the placed design of the base layout with spare cells
+(commit ``a26d1b6``) it is (6,417 + 25,281) / 63,441 = 50.0%.
 
 Clock
 =====

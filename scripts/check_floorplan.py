@@ -11,6 +11,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from utilization import measure
+
 # Rules from the plan's Floorplan and Clock, power, test sections
 MIN_CHANNEL = 14.0          # um between facing pin edges, else a hard placement blockage
 MIN_PIXEL_STRIP = 16.0      # um of tapped rows between the west edge and the first bank
@@ -277,12 +279,11 @@ def run(check, library, design, settings, limits, global_placement, finish):
     rows_in_notch = [r for r in design["rows"] if overlaps((r[0], r[1], r[2], r[1] + row_height), notch)]
     check.rule("notch rows", not rows_in_notch, f"{len(rows_in_notch)} rows reach into the notch")
 
-    # The L core, from the rows' extent and the notch
+    # Core edges, from the rows' extent and the notch
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
     core_notch_left = max(r[2] for r in design["rows"] if r[1] + row_height > notch[1])
     core_notch_bottom = max(r[1] + row_height for r in design["rows"] if r[2] > notch[0])
-    l_core = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - core_notch_left) * (core[3] - core_notch_bottom)
 
     # Macros and their rows
     placed = {}
@@ -392,20 +393,16 @@ def run(check, library, design, settings, limits, global_placement, finish):
     # Cells: keep-outs, taps and utilization
     cells = {name: entry for name, entry in placed.items() if name not in macros}
     taps = defaultdict(list)
-    cell_area = 0.0
     for name, entry in cells.items():
-        master = library[entry["master"]]
-        cell_area += master["width"] * master["height"]
-        if master["class"] == "CORE WELLTAP":
+        if library[entry["master"]]["class"] == "CORE WELLTAP":
             box = entry["box"]
             taps[round((box[1] - core[1]) / row_height)].append((box[0] + box[2]) / 2)
     for row in taps.values():
         row.sort()
-    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros.values())
-    utilization = 100 * (cell_area + macro_area) / l_core
-    check.rule("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-               f"{utilization:.1f}% over the L core of {l_core:.0f} um2 (cells {cell_area:.0f} um2 with taps, "
-               f"macros {macro_area:.0f} um2)")
+    utilization = measure(design["rows"], row_height,
+                          [(library[entry["master"]]["class"], library[entry["master"]]["width"],
+                            library[entry["master"]]["height"]) for entry in placed.values()])
+    check.rule("utilization", UTILIZATION[0] <= utilization.percent <= UTILIZATION[1], utilization.describe())
 
     # Before legalization cells still overlap macro edges and spill a little
     # into blockages, so then only a cell deeper than the legalizer's reach in a
@@ -555,7 +552,9 @@ def run(check, library, design, settings, limits, global_placement, finish):
                     queue.append((net_of.get((inst, output_pin(library[master])), ""), inversions + inverting(master)))
         return found, ports
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stay out of the chains
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDFH") and not name.startswith("spare_")}
     lengths, seen, broken, inverting_chains = [], set(), [], 0
     for chain in range(SCAN_CHAINS):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Utilization of a placed DEF: standard cells and macros over the L-shaped core."""
+"""Utilization of a placed DEF against its band, as defined in scripts/utilization.py."""
 
 import argparse
 import glob
 import os
 import re
 import sys
+
+from utilization import measure
 
 
 def read_lefs(paths):
@@ -23,8 +25,8 @@ def read_lefs(paths):
             if kind == "SITE":
                 sites.setdefault(name, (width, height))
             else:
-                kind_class = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
-                masters.setdefault(name, (width, height, kind_class.group(1) if kind_class else ""))
+                lef_class = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+                masters.setdefault(name, (width, height, " ".join(lef_class.group(1).split()) if lef_class else ""))
     return masters, sites
 
 
@@ -32,12 +34,10 @@ def read_def(path):
     with open(path) as def_file:
         text = def_file.read()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
-    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text)
-    if not units or not die:
-        raise ValueError("no UNITS or rectangular DIEAREA")
+    if not units:
+        raise ValueError("no UNITS")
     scale = float(units.group(1))
-    design = {"die": tuple(int(value) / scale for value in die.groups()), "rows": [], "components": [],
-              "notches": []}
+    design = {"rows": [], "components": []}
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
@@ -53,11 +53,6 @@ def read_def(path):
                                          re.search(r"\+\s*(PLACED|FIXED|COVER)", match.group(3)) is not None))
     if len(design["components"]) != int(components.group(1)):
         raise ValueError(f"COMPONENTS holds {len(design['components'])} entries, header says {components.group(1)}")
-    blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
-    if blockages:
-        for match in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                                 blockages.group(1)):
-            design["notches"].append(tuple(int(value) / scale for value in match.groups()))
     return design
 
 
@@ -66,8 +61,6 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
-    parser.add_argument("--notch-share", type=float, default=0.05,
-                        help="smallest share of the die for a placement blockage to count as the notch")
     parser.add_argument("--range", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"),
                         help="band of utilization in percent that passes")
     parser.add_argument("--result", help="file for the result line")
@@ -91,61 +84,43 @@ def main():
     if not design["rows"]:
         finish(f"FAIL utilization no ROW in {arguments.def_file}", 1)
 
-    # Core box from the rows
-    left = bottom = float("inf")
-    right = top = float("-inf")
+    # Rows, one for each level of a row statement
+    rows = []
+    heights = set()
     for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
         if site not in sites:
             finish(f"FAIL utilization site {site} is in no LEF", 1)
         width, height = sites[site]
-        left, bottom = min(left, x), min(bottom, y)
-        right = max(right, x + (count_x - 1) * step_x + width)
-        top = max(top, y + (count_y - 1) * step_y + height)
-    core_area = (right - left) * (top - bottom)
+        heights.add(height)
+        for level in range(count_y):
+            rows.append((x, y + level * step_y, x + (count_x - 1) * step_x + width))
+    if len(heights) != 1:
+        finish(f"FAIL utilization rows of {len(heights)} heights in {arguments.def_file}", 1)
 
-    # The notch is the large placement blockage; only its part inside the core counts
-    die = design["die"]
-    die_area = (die[2] - die[0]) * (die[3] - die[1])
-    notches = [box for box in design["notches"]
-               if (box[2] - box[0]) * (box[3] - box[1]) >= arguments.notch_share * die_area]
-    if len(notches) != 1:
-        finish(f"FAIL utilization {len(notches)} notch blockages found in {arguments.def_file}, expected 1", 1)
-    notch = notches[0]
-    notch_width = max(0.0, min(notch[2], right) - max(notch[0], left))
-    notch_height = max(0.0, min(notch[3], top) - max(notch[1], bottom))
-    l_core_area = core_area - notch_width * notch_height
-
-    # Cells and macros
-    cell_area = macro_area = 0.0
-    cells = macros = 0
+    # Placed cells and macros
     unknown = set()
     unplaced = 0
+    components = []
     for name, master, placed in design["components"]:
         if master not in masters:
             unknown.add(master)
             continue
-        width, height, kind = masters[master]
         if not placed:
             unplaced += 1
-        if kind == "BLOCK":
-            macro_area += width * height
-            macros += 1
-        elif kind == "CORE":
-            cell_area += width * height
-            cells += 1
-        else:
-            unknown.add(f"{master} (class {kind})")
+        width, height, lef_class = masters[master]
+        components.append((lef_class, width, height))
     if unknown:
         finish(f"FAIL utilization masters without a usable LEF: {', '.join(sorted(unknown)[:5])}", 1)
     if unplaced:
         finish(f"FAIL utilization {unplaced} components are not placed in {arguments.def_file}", 1)
+    try:
+        utilization = measure(rows, heights.pop(), components)
+    except ValueError as error:
+        finish(f"FAIL utilization {error}", 1)
 
-    utilization = 100.0 * (cell_area + macro_area) / l_core_area
     low, high = arguments.range
-    verdict = "PASS" if low <= utilization <= high else "FAIL"
-    finish(f"{verdict} utilization {utilization:.1f}% (band {low:g} to {high:g}%) = (cells {cell_area:.0f} + macros {macro_area:.0f} um2) over the "
-           f"L core {l_core_area:.0f} um2 (core {core_area:.0f} um2 less the notch, die box {die_area:.0f} um2, "
-           f"{cells} cells, {macros} macros)", 0 if verdict == "PASS" else 1)
+    verdict = "PASS" if low <= utilization.percent <= high else "FAIL"
+    finish(f"{verdict} utilization {utilization.describe()}, band {low:g} to {high:g}%", 0 if verdict == "PASS" else 1)
 
 
 if __name__ == "__main__":
