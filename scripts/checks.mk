@@ -34,7 +34,7 @@ $(LATENCY_DIR)/%.log: $(LATENCY_PROBE) tests/cases/%/counts.hex
 		|| { tail -20 $(LATENCY_DIR)/$*.run.log; exit 1; }
 
 .PHONY: check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x check-scan-shift \
-	check-scan check-targets
+	check-scan check-targets check-spares check-layers
 
 check-fetch-latency:
 	@mkdir -p $(CHECKS_DIR)
@@ -83,6 +83,27 @@ check-scan-shift:
 		--result $(CHECKS_DIR)/scan_shift.txt
 
 check-scan: check-scan-shift
+
+# Spare cells of the final layout; on the changed layout the change list says which are in use
+SPARES_DEF ?= $(RESULTS_DIR)/final.def
+SPARES_CHANGES ?= $(if $(filter eco,$(LAYOUT)),$(ECO_CHANGES))
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_spares.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --settings flow/settings.mk \
+		$(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES)) --report $(CHECKS_DIR)/spares_$(LAYOUT).rst \
+		--result $(CHECKS_DIR)/spares_$(LAYOUT).txt $(SPARES_DEF)
+
+# Mask layers of the changed layout's GDS against the base's: only metal and vias may differ.
+# Both files are read as they stand.
+ECO_MAY_DIFFER ?= M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
+PYTHON_EXE ?= python3
+
+check-layers:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/compare_layers.py $(BASE_RESULTS_DIR)/final.gds $(ECO_RESULTS_DIR)/final.gds --top $(TOP) \
+		--layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --may-differ $(ECO_MAY_DIFFER) --threads 3 \
+		--report $(CHECKS_DIR)/layers_eco.rst --result $(CHECKS_DIR)/layers_eco.txt
 
 # Every check that needs no placed netlist; all run, and the target fails if any missed
 TARGET_CHECKS := check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x
