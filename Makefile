@@ -205,6 +205,7 @@ PICTURE_NAME ?= layout_final
 
 picture: $(RESULTS_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_DEF=$(RESULTS_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/runs/$(PICTURE_NAME).png \
+	PICTURE_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
 	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl \
 		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
@@ -252,22 +253,54 @@ signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
 equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) equivalence-placed
 
-# Whole sign-off from a clean checkout: the layout to GDS and the hand-off views, the sign-off
-# command, then the project's own checks, which run whether or not the command passes, on the
-# routed netlist (the scan chains are stitched again in clock order at the tree). The views come
-# first because the command's planted faults check them.
+# Whole sign-off from a clean checkout
+# Both layouts are built to GDS, and the hand-off views are made from the changed layout first,
+# because the command's planted faults check them. Each layout then gets the sign-off command and the
+# project's own checks, which run whether or not the command passes, on its routed netlist (the scan
+# chains are stitched again in clock order at the tree, so their report comes from the base).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
-.PHONY: signoff
-signoff: layout
+BASE_SIGNOFF_CONFIG := signoff/$(TOP)_base.toml
+BASE_CHECKS = CHECKS_DIR=$(BUILD)/checks_base CHECK_DEFINES=$(BASE_DEFINES)
+ROUTED_CHECKS = SLVT_NETLIST=$(RESULTS_DIR)/final.v SCAN_NETLIST=$(RESULTS_DIR)/final.v \
+	SCAN_REPORT=$(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
+
+.PHONY: layouts signoff signoff-base signoff-eco
+layouts:
+	$(MAKE) LAYOUT=base layout
+	$(MAKE) LAYOUT=eco layout
+
+signoff: layouts
 	status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) LAYOUT=eco handoff || status=1; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) LAYOUT=eco signoff-eco || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
+	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_base \
+		|| status=1; \
+	$(MAKE) -k check-targets check-floorplan check-scan check-spares $(BASE_CHECKS) $(ROUTED_CHECKS) \
+		|| status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k check-targets check-floorplan check-scan SLVT_NETLIST=$(RESULTS_DIR)/final.v \
-		SCAN_NETLIST=$(RESULTS_DIR)/final.v SCAN_REPORT=$(REPORTS_DIR)/scan_chains_cts.txt \
-		fetch-slack || status=1; \
+	$(MAKE) -k check-targets check-scan check-spares check-layers fetch-slack $(ROUTED_CHECKS) \
+		SPARE_CHANGES=$(ECO_CHANGES) || status=1; \
 	exit $$status
 
 # Checks run on every landing
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Slack through the nets of the metal-only change, on either layout (make eco-paths LAYOUT=eco)
+.PHONY: eco-paths
+eco-paths: $(RESULTS_DIR)/final.spef | $(LOG_DIR)
+	for corner in slow fast; do \
+		ECO_PATH_CORNER=$$corner SDC_FILE=$(FUNC_SDC) \
+		$(call pnr_run,flow/report_eco_paths.tcl,$(LOG_DIR)/eco_paths_$$corner.log); \
+	done
+	paste -d ' ' $(REPORTS_DIR)/eco_paths_slow.txt $(REPORTS_DIR)/eco_paths_fast.txt

@@ -20,6 +20,9 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 

@@ -29,6 +29,7 @@ step() {
 # Reference model
 step model_selftest python3 -m pytest -q model/test_model.py
 step cases_current python3 model/echidna_me_model.py tests/cases/*/
+step cases_base_table python3 model/echidna_me_model.py --vertical-step 2 tests/cases/*/
 
 # Function: bench on the RTL, with coverage and mutants
 step signoff_function signoff run signoff/echidna_me.toml --only lock,design,bench,coverage,mutants --out "$build/ci/function"

@@ -1,6 +1,9 @@
-include = ["signoff/echidna_me.limits.toml", "signoff/echidna_me.sources.toml"]
+include = ["signoff/echidna_me.limits.toml", "signoff/echidna_me.sources.toml", "signoff/echidna_me.common.toml"]
 design = "design.json"
 patience = 2
+
+# The design: the base layers of signoff/echidna_me_base.toml with the vertical update step changed in
+# metal on their spare cells (make layout LAYOUT=eco).
 
 # Supply sources
 # The bumps feed the M9 straps: scripts/bump_sources.py writes signoff/echidna_me.sources.toml from the
@@ -12,35 +15,14 @@ build = "build"
 
 [files]
 synth = "$build/synth/echidna_me.v"
-def = "$build/echidna_me/final.def"
-gds = "$build/echidna_me/final.gds"
+def = "$build/echidna_me_eco/final.def"
+gds = "$build/echidna_me_eco/final.gds"
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are stitched after the first global placement; the RTL ties the scan outputs low"
-
-[[allow]]
-what = "unread_input"
-names = ["pix_prev_tlast", "pix_next_tlast"]
-reason = "the refill counts beats to find strip and row ends; the interface specification leaves the pixel streams' tlast unchecked"
+# Metal-only change
+[frozen]
+start = "$build/echidna_me/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the change uses the base's spare cells, so only signal metal and vias may differ from the base"
 
 # Planted faults of the project's own checks
 # Each command passes on a clean copy and fails on its fault with the line given.
@@ -105,6 +87,13 @@ needs = ["build/echidna_me/6_place_detail.def"]
 [[fault]]
 name = "handoff_notch_blocked"
 build = "python3 scripts/handoff_block_notch.py"
-command = "make check-handoff"
+command = "make check-handoff LAYOUT=eco"
 says = "M5 obstructions enter the notch"
-needs = ["build/echidna_me/final.def", "build/handoff/echidna_me.lef", "build/handoff/echidna_me.gds", "build/handoff/echidna_me_slow.lib", "build/handoff/echidna_me_typical.lib", "build/handoff/echidna_me_fast.lib"]
+needs = ["build/echidna_me_eco/final.def", "build/handoff/echidna_me.lef", "build/handoff/echidna_me.gds", "build/handoff/echidna_me_slow.lib", "build/handoff/echidna_me_typical.lib", "build/handoff/echidna_me_fast.lib"]
+
+[[fault]]
+name = "spare_output_on_net"
+build = "python3 tests/faults/spare_output_on_net.py"
+command = "make check-spares"
+says = "FAIL spares 1 problem: spare_03_inv1/Y should be open, is on scan_en"
+needs = ["build/echidna_me/final.def"]
