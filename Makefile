@@ -242,10 +242,10 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 6
 
-# Constraints and taps on the placed design, before routing
+# Constraints and taps on the placed base, before routing
 .PHONY: signoff-early
 signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
+	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
 		--out $(BUILD)/signoff/early
 
 # Equivalence of the last netlist of the CI flow with the RTL

@@ -33,6 +33,7 @@ step cases_base_table python3 model/echidna_me_model.py --vertical-step 2 tests/
 
 # Function: bench on the RTL, with coverage and mutants
 step signoff_function signoff run signoff/echidna_me.toml --only lock,design,bench,coverage,mutants --out "$build/ci/function"
+step signoff_base_bench signoff run signoff/echidna_me_base.toml --only design,bench --out "$build/ci/base_bench"
 
 # Flow through global placement, its equivalence proof and the early sign-off
 step flow_global_place make ci-flow
