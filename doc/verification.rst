@@ -91,7 +91,8 @@ hand-off check before the sign-off command and the others after it).
    * - SLVT share, at most 35%
      - counts cell masters in a netlist
    * - utilization over the L core
-     - cell and macro area over the rows' area less the notch, from the placed DEF, within 40 to 60%
+     - placed cell and macro area (fill aside) over the rows' box less the notch corner, from the
+       placed DEF, within 40 to 60% (Echidna-ME specification, Area and utilization)
    * - four-state reset
      - the simulator runs the RTL from unknown state; every control output must be known once
        reset has acted; ``vout_tdata`` is a datapath register without reset and is reported only
@@ -104,6 +105,13 @@ hand-off check before the sign-off command and the others after it).
    * - hand-off views
      - ports, L outline on the overlap layer, arms blocked and notch free on every layer, pin
        edges of the abstract, no metal in the notch in the GDS, and the corner of each timing model
+   * - spare cells
+     - every group complete, free spares with their inputs on their tie net and outputs open,
+       spares in use connected as the change list says, none in a bank channel or a scan chain,
+       and the reach from the logic, on a final DEF
+   * - mask layers of the change
+     - the changed layout's GDS against the base's, layer by layer; only metal and via layers may
+       differ
 
 The faults that the checks are seen to fail on are ``[[fault]]`` entries of the sign-off
 configuration, run by ``signoff run signoff/echidna_me.toml --only faults``. Each is planted in a
@@ -116,8 +124,17 @@ SLVT, the reset check on ``vout_tvalid`` left without reset, and the scan check 
 in which one link is cut and its chain skips a flop. The floorplan rules fail on a next-frame bank
 placed unmirrored in the placed DEF, and on the clock pin moved back into the channel between
 next-frame banks 4 and 5. The utilization check fails on a placed DEF with the top third of the
-core's rows removed, which puts the same cells at 67.7% of a smaller core against its band of 40 to
-60%. The hand-off check fails on an abstract whose notch is blocked again on M5.
+core's rows removed, which puts the same cells at 68.1% of a smaller core against its band of 40 to
+60%. The hand-off check fails on an abstract whose notch is blocked again on M5, and the spare check
+on a final DEF in which a free spare inverter's output is joined to ``scan_en``. The layer check was
+seen to fail by hand, on a copy of the base GDS with one box added on the active layer and on one
+with a cell moved.
+
+The base is judged by ``signoff/echidna_me_base.toml``, whose ``design_base.json`` sets
+``ME_VERTICAL_UPDATE_STEP=2`` for the RTL and the bench. The bench then compares against
+``vout_step2.hex`` in each case folder, which the model writes for release 1.0's table beside the
+design's ``vout.hex``. Every case differs between the two tables, and each run fails against the
+other table's file.
 
 What is not covered: the bench runs only the 1 ns period; the random-start runs of the RTL need
 its assertions turned off, because they fire before reset has acted; the reset runs use one reset

@@ -116,3 +116,12 @@ check-targets:
 		grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$$check.log | tail -1 | grep . || echo "FAIL $$check gave no result line"; \
 	done; \
 	exit $$status
+
+# Outline and pins against another build's final DEF or abstract, such as release 1.0's
+# (make compare-pins PINS_REFERENCE=FILE [PINS_OTHER=FILE])
+PINS_OTHER ?= $(RESULTS_DIR)/final.def
+
+.PHONY: compare-pins
+compare-pins:
+	@test -n "$(PINS_REFERENCE)" || { echo "FAIL pins no PINS_REFERENCE given"; exit 1; }
+	python3 scripts/compare_pins.py $(PINS_REFERENCE) $(PINS_OTHER)
