@@ -21,7 +21,12 @@ read_constraints
 set registers {}
 set srams {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  # Spare flops have their clock tied low
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master getType] eq "BLOCK"} {
     lappend srams $pin
   } else {
