@@ -97,8 +97,8 @@ def trace_chains(instances, assigns):
             for name, master, pin in loads.get(net, []):
                 if pin == "SI":
                     found.append(("flop", name, inverted))
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
-                    queue.append((instances[name][1]["Y"], inverted + master.startswith("INV")))
+                elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
+                    queue.append((instances[name][1]["Y"], inverted + bool(re.match(r"(INV|CKINV)", master))))
         return found
 
     chains = {}
@@ -263,9 +263,10 @@ def main():
               f"{', '.join(str(delay) for delay, _ in shifts) or 'none'}, "
               f"{'inverting' if want['inverting'] else 'not inverting'}")
 
-    # Every flop must shift
+    # Every flop must shift, but for the spare flops, whose clock is tied
     stitched = set(name for chain in traced.values() for name in chain["order"])
-    flops = [name for name, (master, _) in instances.items() if master.startswith(("DFF", "SDF", "DHL", "DLL"))]
+    flops = [name for name, (master, _) in instances.items()
+             if master.startswith(("DFF", "SDF", "DHL", "DLL")) and not name.startswith("spare_")]
     outside = [name for name in flops if name not in stitched]
     if outside:
         misses.append(f"{len(outside)} of {len(flops)} flops are in no chain, for example {outside[0]}")
