@@ -257,12 +257,12 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 # Both layouts are built to GDS, and the hand-off views are made from the changed layout first,
 # because the command's planted faults check them. Each layout then gets the sign-off command and the
 # project's own checks, which run whether or not the command passes, on its routed netlist (the scan
-# chains are stitched again in clock order at the tree, so their report comes from the base).
+# chains are stitched again in clock order at the tree, so their report comes from the base). The two
+# runs go side by side (SIGNOFF_RUNS=1 for one at a time); together they took about 25 GB.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
 BASE_SIGNOFF_CONFIG := signoff/$(TOP)_base.toml
-BASE_CHECKS = CHECKS_DIR=$(BUILD)/checks_base CHECK_DEFINES=$(BASE_DEFINES)
-ROUTED_CHECKS = SLVT_NETLIST=$(RESULTS_DIR)/final.v SCAN_NETLIST=$(RESULTS_DIR)/final.v \
-	SCAN_REPORT=$(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
+SIGNOFF_RUNS ?= 2
+SCAN_CHAIN_REPORT := $(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
 
 .PHONY: layouts signoff signoff-base signoff-eco
 layouts:
@@ -272,23 +272,25 @@ layouts:
 signoff: layouts
 	status=0; \
 	$(MAKE) LAYOUT=eco handoff || status=1; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) LAYOUT=eco signoff-eco || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco || status=1; \
 	exit $$status
 
 signoff-base:
 	status=0; \
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_base \
 		|| status=1; \
-	$(MAKE) -k check-targets check-floorplan check-scan check-spares $(BASE_CHECKS) $(ROUTED_CHECKS) \
-		|| status=1; \
+	$(MAKE) -j1 LAYOUT=base -k check-targets check-floorplan check-scan check-spares \
+		CHECKS_DIR=$(BUILD)/checks_base CHECK_DEFINES=$(BASE_DEFINES) \
+		SLVT_NETLIST=$(BASE_RESULTS_DIR)/final.v SCAN_NETLIST=$(BASE_RESULTS_DIR)/final.v \
+		SCAN_REPORT=$(SCAN_CHAIN_REPORT) || status=1; \
 	exit $$status
 
 signoff-eco:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k check-targets check-scan check-spares check-layers fetch-slack $(ROUTED_CHECKS) \
-		SPARE_CHANGES=$(ECO_CHANGES) || status=1; \
+	$(MAKE) -j1 LAYOUT=eco -k check-targets check-scan check-spares check-layers fetch-slack \
+		SLVT_NETLIST=$(ECO_RESULTS_DIR)/final.v SCAN_NETLIST=$(ECO_RESULTS_DIR)/final.v \
+		SCAN_REPORT=$(SCAN_CHAIN_REPORT) || status=1; \
 	exit $$status
 
 # Checks run on every landing
