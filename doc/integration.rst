@@ -7,10 +7,12 @@ L-shaped outline. The chip places the interpolator in the notch at the northeast
 bounding box. These notes give what the chip team needs to place, route, time and power the
 block. The ports and their protocol are described in the Echidna-ME interface specification.
 
-``make handoff`` writes the hand-off set into ``build/handoff/`` from the routed database and
-checks it. Every figure below names the run that made it. Figures from the layout of commit
-``a86cf83`` are those of the signed-off design (run records Closure at the cause and Whole sign-off
-after closure).
+``make handoff LAYOUT=eco`` writes the hand-off set into ``build/handoff/`` from the routed database
+of the changed layout and checks it. Every figure below names the run that made it. Figures from
+the layout of commit ``dec0fd2`` (release 1.1, the metal-only change on the base with spare cells)
+are those of the design handed off, built by ``make layout LAYOUT=eco`` (run record Metal-only
+change of the vertical update step). Its outline and pins are those of release 1.0, the layout of
+commit ``a86cf83``.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +84,10 @@ add one to its own technology LEF before it reads the abstract:
 A reader without it warns that ``OVERLAP`` is undefined and drops the outline. The routing
 obstructions still leave the notch open, but a placer then takes the whole bounding box as the
 block. A chip flow that cannot use the overlap layer must draw the notch itself as a region open
-to placement inside the block's bounding box. The abstract was read back by the layout tool
-with such a layer added, and gave the two outline rectangles and every pin. It has not been
-placed in a chip.
+to placement inside the block's bounding box. The abstract of release 1.0 (``a86cf83``) was read
+back by the layout tool with such a layer added, and gave the two outline rectangles and every pin.
+The abstract of ``dec0fd2`` was not read back by the layout tool, only checked as below. Neither has
+been placed in a chip.
 
 Both arms are blocked on every routing layer that the block uses, M1 to M9. Signals are routed on
 M1 to M7, and the grid's rails and straps lie on M1, M2 and M5 to M9. The notch is free on every
@@ -95,7 +98,9 @@ nothing blocks the side of a pin that faces out of the block. Standard-cell rows
 The hand-off check (``make check-handoff``) holds the abstract to this. It compares the overlap
 pieces with the L read from the routed DEF, keeps every obstruction inside the arms, and requires
 the arms to be blocked on each layer that the DEF routes on. It also reads the GDS and fails if
-any metal or via shape of the block lies inside the notch.
+any metal or via shape of the block lies inside the notch. On the layout of ``dec0fd2`` the check
+passed at the end of ``make handoff LAYOUT=eco``, with 1,205 pins in the abstract, two outline
+pieces, M1 to M9 blocked and no shape in the notch on any of the 38 layers read from the GDS.
 
 Besides the mask layers, the GDS carries the bounding box on layer 235/0 and the placement
 blockages, the notch among them, on layer 31/0. The DEF reader writes both, and neither is a mask
@@ -162,7 +167,7 @@ layers.
 
 The band between the bank rows runs from y = 85.1 to 154.7 um. The pin table in the hand-off set
 is generated from the routed DEF by ``scripts/handoff_pins.py`` and gives every pin's edge, layer
-and centre. On the layout of ``a86cf83`` the groups span:
+and centre. On the layout of ``dec0fd2`` the groups span (pin table of ``make handoff LAYOUT=eco``):
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +181,7 @@ and centre. On the layout of ``a86cf83`` the groups span:
    * - ``scan_en``, ``rst_n``, ``clk``
      - y 117.8, 119.7 and 121.9
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 109.1 to 149.2
+     - y 90.5 to 149.2
    * - ``vin_*``
      - x 238.1 to 335.2
    * - ``vout`` on the notch west face
@@ -219,16 +224,20 @@ Clock and reset
 
 ``clk`` is the one clock. Its tree is built inside the block from the pin, with 30 ps of setup and
 10 ps of hold uncertainty in the constraints. The 20 SRAM clock pins are sinks of the register
-tree, clocked 63 to 76 ps ahead of the registers that drive them at the slow corner and 35 to
-44 ps at the fast corner (``make clock-report CLOCK_STAGE=final`` on the layout of ``a86cf83``),
-which covers their 50 ps of input hold. ``rst_n`` is active low and synchronous and must come from the chip's reset
-synchronizer. It is sampled at every edge by one register that drives every internal reset, and by
-the three input ``tready`` registers directly. How the streams behave across a reset is given in
-the Echidna-ME interface specification, section Reset.
+tree, clocked 51.8 to 64.6 ps ahead of the registers that drive them at the slow corner and 25.8
+to 42.5 ps at the fast corner (``make clock-report CLOCK_STAGE=final LAYOUT=eco`` on the layout of
+``dec0fd2``). The flow's final timing of the same layout meets their 50 ps of input hold, and hold
+over the whole block at every corner, the worst by 0.1 ps at the fast corner
+(``reports/final_timing.rpt`` of ``make layout LAYOUT=eco``). ``rst_n`` is active low and
+synchronous and must come from the chip's reset synchronizer. It is sampled at every edge by one
+register that drives every internal reset, and by the three input ``tready`` registers directly.
+How the streams behave across a reset is given in the Echidna-ME interface specification, section
+Reset.
 
-The insertion delay below comes from ``make handoff-clock`` on the routed design of commit
-``a86cf83``, one session a corner, with the extracted parasitics and the functional constraints
-without port drivers (an ideal edge at ``clk``). Arrivals are rise, with the block's 5% derates.
+The insertion delay below comes from ``make handoff-clock LAYOUT=eco`` on the routed design of
+commit ``dec0fd2``, one session a corner, with the extracted parasitics and the functional
+constraints without port drivers (an ideal edge at ``clk``). Arrivals are rise, with the block's
+5% derates.
 
 .. list-table:: Clock arrival in ps
    :header-rows: 1
@@ -239,23 +248,24 @@ without port drivers (an ideal edge at ``clk``). Arrivals are rise, with the blo
      - Registers, latest
      - SRAM clock pins, mean
    * - slow
-     - 320.2
-     - 375.5
-     - 382.2
-     - 306.8
+     - 369.2
+     - 430.7
+     - 440.1
+     - 373.4
    * - typical
-     - 237.2
-     - 278.0
-     - 285.2
-     - 227.4
+     - 274.2
+     - 320.8
+     - 327.0
+     - 277.8
    * - fast
-     - 188.6
-     - 221.7
-     - 228.9
-     - 181.7
+     - 218.4
+     - 257.5
+     - 264.1
+     - 222.4
 
 The earliest figure is the early arrival (derated by 0.95) and the others are late arrivals
-(1.05).
+(1.05). The 32 spare flops have their clock pins tied low and are not counted, which leaves
+9,784 registers.
 
 Timing models
 =============
@@ -273,12 +283,11 @@ Each model is one cell, ``echidna_me``, and contains:
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs;
 * pin capacitances and transition limits.
 
-Because the models hold ``scan_en`` low, ``scan_en`` has no arcs, only its capacitance (4.1 fF in
-the fast model of ``a86cf83``, the input of its port buffer). The pixel streams' ``tlast`` has
-none either, because the block
-does not use it. The SRAMs have a typical-only timing view, which is read at every corner with a
-10% derate in place of the cells' 5%. Arcs through the SRAMs are therefore estimates at every
-corner.
+Because the models hold ``scan_en`` low, ``scan_en`` has no arcs, only its capacitance (6.7 fF in
+the fast model of ``dec0fd2``, the inputs of three buffers and one scan flop). The pixel streams'
+``tlast`` has none either, because the block does not use it. The SRAMs have a typical-only timing
+view, which is read at every corner with a 10% derate in place of the cells' 5%. Arcs through the
+SRAMs are therefore estimates at every corner.
 
 The models' insertion arcs equal the design's insertion delay without derates. At 0 ps slew on
 ``clk`` they read:
@@ -293,30 +302,30 @@ The models' insertion arcs equal the design's insertion delay without derates. A
      - Design, latest sink
      - Minimum period
    * - slow (0.63 V, 100 C)
-     - 281.7
-     - 281.7
-     - 364.0
-     - 364.0
-     - 947.0
+     - 342.9
+     - 342.9
+     - 419.1
+     - 419.1
+     - 964.7
    * - typical (0.70 V, 25 C)
-     - 208.1
-     - 208.0
-     - 271.6
-     - 271.5
-     - 659.6
+     - 254.9
+     - 254.9
+     - 311.5
+     - 311.5
+     - 665.2
    * - fast (0.77 V, 0 C)
-     - 164.6
-     - 164.6
-     - 218.0
-     - 218.0
-     - 596.7
+     - 203.2
+     - 203.2
+     - 251.5
+     - 251.5
+     - 598.2
 
-The model figures are from ``make handoff`` and the design figures from ``make handoff-clock``,
-both on the routed design of commit ``a86cf83``. The setup and hold checks are taken at the
-block's ``clk`` pin, so they contain the insertion delay. At the fast corner the inputs' hold
-checks read 80 to 185 ps at the smallest slews of their tables. The chip's clock tree should therefore take ``clk`` as a
-sink with the model's insertion delay, so that the chip's registers on the streams are clocked
-about as late as the block's own.
+The model figures are from ``make handoff LAYOUT=eco`` and the design figures from
+``make handoff-clock LAYOUT=eco``, both on the routed design of commit ``dec0fd2``. The setup and
+hold checks are taken at the block's ``clk`` pin, so they contain the insertion delay. At the fast
+corner the inputs' hold checks read 129 to 219 ps at the smallest slews of their tables. The
+chip's clock tree should therefore take ``clk`` as a sink with the model's insertion delay, so that
+the chip's registers on the streams are clocked about as late as the block's own.
 
 Constraints by mode
 ===================
@@ -340,10 +349,46 @@ Scan
 ====
 
 The design has full scan in 16 chains, stitched by location after the first global placement and
-stitched again in clock order after the clock tree. ``make check-scan`` on the routed netlist of
-``a86cf83`` shifted every chain at 100 MHz and found 611 to 612 flops each. Chain ``i`` runs
-from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is active
-high and must be low in functional operation, and it also opens every clock gate.
+stitched again in clock order after the clock tree. On the base layout of ``dec0fd2`` the second
+stitching made 16 chains of 611 to 612 flops, 9,784 in all (``reports/scan_chains_cts.txt`` of
+``make layout``), and the metal-only change adds, removes and moves no cell. The 32 spare scan
+flops are in no chain, because their scan input, scan enable and clock are tied low. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is active high and must be low in
+functional operation, and it also opens every clock gate.
+
+Spare cells
+===========
+
+The base layers carry 32 groups of spare cells, so that a later change to the block can be made in
+metal alone. Each group holds one cell of each kind listed in the Echidna-ME specification, section
+Spare cells, with every input tied low by the group's own tie cell and every output open. The
+cells are named ``spare_NN_KIND``, where NN is the group's number (``spare_05_xnor2``, for
+example). The groups are spread in proportion to the logic, weighted toward the candidate and match
+units, and none stands in a bank channel. On the layout of ``dec0fd2``
+(``make check-spares LAYOUT=eco``) they are placed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Groups
+   * - southeast arm, x 222 to 268 um, y 14 to 77 um
+     - ``spare_00``, ``spare_02``, ``spare_04`` to ``spare_11``, ``spare_13``
+   * - band between the bank rows, x 131 to 194 um, y 97 to 141 um
+     - ``spare_14`` to ``spare_27``
+   * - along the west edge, x 10 to 18 um, y 15 to 226 um
+     - ``spare_01``, ``spare_03``, ``spare_12``, ``spare_28`` to ``spare_31``
+
+Release 1.1's change uses 12 of the 512 spares, the inverter, NOR2 and XNOR2 of groups
+``spare_04`` to ``spare_07``, and leaves 500 free: 28 each of those three kinds and 32 of each
+other kind. Every logic cell lies within 104.2 um of a group, and the farthest from a free spare
+of a given kind is 103.8 to 104.8 um away, depending on the kind. That cell is at the north edge
+(183.1, 238.5 um), and a change there would need a buffer on the way.
+
+A later metal-only change is made in the same way as release 1.1's, with a change list that names
+the nets and the spares and the change stage that applies it to the base, both described in the
+Echidna-ME specification, section Spare cells. The hand-off views are then made again from the
+changed layout.
 
 Power
 =====
@@ -401,9 +446,9 @@ sign-off configuration, which now holds 26 VDD bumps with 78 feed points and 19 
 The chip's bump map must put its bumps at the same places, or the drop must be analysed again.
 
 The limit of 2% static drop on each rail was given to the block alone, measured from its M9 straps
-with a fixed source at each feed point. The whole sign-off run on the layout of ``a86cf83`` read
-0.74% on VDD (5.2 mV) and 1.63% on VSS (11.4 mV) of 0.7 V, and 140.9 mW on the sustained workload
-at the typical corner. A chip whose bumps, package or redistribution layer drop voltage of their
+with a fixed source at each feed point. The whole sign-off run on the layout of ``dec0fd2`` read
+0.74% on VDD (5.2 mV) and 1.67% on VSS (11.7 mV) of 0.7 V, and 142.3 mW on the sustained workload
+at the typical corner (release 1.0: 0.74%, 1.63% and 140.9 mW). A chip whose bumps, package or redistribution layer drop voltage of their
 own must share the 2% out between them and the block.
 
 Fetch-path slack
@@ -411,11 +456,11 @@ Fetch-path slack
 
 The window fetch runs four register stages from the candidate address register (T) to the match
 input, from each of the 16 banks. The table below is copied from the output of
-``make fetch-slack`` (``build/echidna_me/reports/fetch_slack.rst``) on the layout of commit
-``a86cf83``, setup slack at the slow corner with extracted parasitics. It must be copied again
-whenever the layout changes.
+``make fetch-slack LAYOUT=eco`` (``build/echidna_me_eco/reports/fetch_slack.rst``) on the layout
+of commit ``dec0fd2``, setup slack at the slow corner with extracted parasitics. It must be copied
+again whenever the layout changes.
 
-.. list-table:: Fetch-path setup slack in ps, slow corner, layout of ``a86cf83``
+.. list-table:: Fetch-path setup slack in ps, slow corner, layout of ``dec0fd2``
    :header-rows: 1
 
    * - Frame
@@ -427,125 +472,132 @@ whenever the layout changes.
      - Worst
    * - prev
      - 0
-     - 282.0
-     - 554.3
-     - 386.6
-     - 430.4
-     - 282.0
+     - 243.7
+     - 577.1
+     - 355.1
+     - 455.2
+     - 243.7
    * - prev
      - 1
-     - 288.2
-     - 542.9
-     - 390.9
-     - 430.4
-     - 288.2
+     - 207.3
+     - 535.7
+     - 367.8
+     - 455.2
+     - 207.3
    * - prev
      - 2
-     - 261.4
-     - 582.1
-     - 449.2
-     - 430.4
-     - 261.4
+     - 236.4
+     - 613.0
+     - 423.0
+     - 455.2
+     - 236.4
    * - prev
      - 3
-     - 293.2
-     - 591.5
-     - 449.1
-     - 430.4
-     - 293.2
+     - 298.1
+     - 633.1
+     - 468.6
+     - 455.2
+     - 298.1
    * - prev
      - 4
-     - 262.7
-     - 645.8
-     - 481.9
-     - 430.4
-     - 262.7
+     - 286.7
+     - 671.2
+     - 484.2
+     - 455.2
+     - 286.7
    * - prev
      - 5
-     - 265.1
-     - 644.2
-     - 479.1
-     - 430.4
-     - 265.1
+     - 257.8
+     - 641.4
+     - 482.4
+     - 455.2
+     - 257.8
    * - prev
      - 6
-     - 297.8
-     - 597.5
-     - 476.5
-     - 430.4
-     - 297.8
+     - 252.5
+     - 596.4
+     - 415.8
+     - 455.2
+     - 252.5
    * - prev
      - 7
-     - 301.4
-     - 607.5
-     - 451.0
-     - 430.4
-     - 301.4
+     - 315.1
+     - 606.7
+     - 394.3
+     - 455.2
+     - 315.1
    * - next
      - 0
-     - 193.6
-     - 531.2
-     - 273.6
-     - 381.0
-     - 193.6
+     - 229.8
+     - 558.8
+     - 278.5
+     - 356.6
+     - 229.8
    * - next
      - 1
-     - 156.8
+     - 225.6
      - 545.8
-     - 264.5
-     - 381.0
-     - 156.8
+     - 259.7
+     - 356.6
+     - 225.6
    * - next
      - 2
-     - 206.9
-     - 591.7
-     - 330.8
-     - 381.0
-     - 206.9
+     - 244.8
+     - 582.8
+     - 280.4
+     - 356.6
+     - 244.8
    * - next
      - 3
-     - 255.6
-     - 634.7
-     - 352.8
-     - 381.0
-     - 255.6
+     - 282.9
+     - 593.4
+     - 310.9
+     - 356.6
+     - 282.9
    * - next
      - 4
-     - 225.8
-     - 621.7
-     - 425.2
-     - 381.0
-     - 225.8
+     - 270.0
+     - 618.2
+     - 369.1
+     - 356.6
+     - 270.0
    * - next
      - 5
-     - 220.9
-     - 632.0
-     - 442.6
-     - 381.0
-     - 220.9
+     - 222.1
+     - 671.1
+     - 386.6
+     - 356.6
+     - 222.1
    * - next
      - 6
-     - 217.5
-     - 581.3
-     - 431.2
-     - 381.0
-     - 217.5
+     - 254.0
+     - 622.5
+     - 404.4
+     - 356.6
+     - 254.0
    * - next
      - 7
-     - 269.0
-     - 567.2
-     - 449.6
-     - 381.0
-     - 269.0
+     - 320.8
+     - 596.8
+     - 388.5
+     - 356.6
+     - 320.8
 
 What was not checked
 ====================
 
-* DRC ran on 173 of the die's 864 windows in each of five draws of the sign-off command, 865
-  windows read in all without a violation (run record DRC draws); the draws may repeat windows, and
-  no window outside them was checked.
+* On release 1.0 (``a86cf83``), DRC ran on 173 of the die's 864 windows in each of five draws of
+  the sign-off command, 865 windows read in all without a violation (run record DRC draws); the
+  draws may repeat windows, and no window outside them was checked. The layout of ``dec0fd2``
+  differs from its base only on M1 to M6 and V1 to V5 (``make check-layers``), and its DRC rests
+  on the one draw of 173 windows of its whole sign-off run, which found no violation, as did the
+  base's.
+* ``make check-scan`` shifted every chain at 100 MHz on the routed netlists of the base and of
+  the change (``dec0fd2``), with the chains of the stitching report. Capture through the chains
+  was not simulated.
 * The SRAMs are black boxes for DRC and LVS. Their layout is the chip's to merge.
 * SRAM timing rests on a typical-only view at every corner, with a 10% derate.
-* The abstract was read back by the layout tool but not placed or routed in a chip, and the
-  models were not compared with a flat timing run of the block inside a chip.
+* The abstract of release 1.0 was read back by the layout tool and that of ``dec0fd2`` only by the
+  hand-off check. Neither was placed or routed in a chip, and the models were not compared with a
+  flat timing run of the block inside a chip.
 * The bump map is the one assumed for the drop analysis, not the chip's.

@@ -690,6 +690,89 @@ placement the netlist holds about 30,700 cells and 9,800 taps.
 There are more flops than planned, mainly in the window units' address repeat registers and write
 staging and in the refill units' input buffers.
 
+Spare cells
+===========
+
+The base layers carry spare cells, so that a late change can be made in metal alone. They stand in
+32 groups, and each group holds one cell of every kind below, all of whose inputs are tied low by
+the group's own tie cell (``spare_NN_tie``, net ``spare_NN_tie_lo``). Their outputs are open.
+Cells are named ``spare_NN_KIND``, where NN numbers the groups from south to north and west to
+east.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - inverters, two drives
+     - ``INVx1``, ``INVx3`` (LVT)
+   * - buffers, two drives
+     - ``BUFx2``, ``BUFx4`` (LVT)
+   * - two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XNOR2x1`` (LVT)
+   * - three-input gates
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+   * - 2:1 multiplexer
+     - ``AO22x1`` (LVT) with the group's inverter, since the kit has no multiplexer cell
+   * - scan flop
+     - ``SDFHx1`` (RVT, as the design's flops)
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+
+A late change to this block is most likely a table entry, a compare or an enable, some 5 to 30
+gates in one unit. We chose 32 groups, 512 spare cells and 32 tie cells, which is 1.4% of the
+37,455 logic, buffer and clock cells that the base places (``runs/017-spare-base.rst``). That puts
+four or more groups within 20 um of the candidate unit's logic and of the match unit's, and costs
+59 um2, 0.9% of the standard-cell area. Utilization stays at 50.0%.
+
+The groups are spread in proportion to the logic. After global placement the core is cut into
+30 um tiles, and each placed cell adds its weight to its tile: 3 in the candidate and match units,
+where a change to the recursion is likeliest, and 1 elsewhere. The 32 groups go to the tiles by
+the highest quotient (weight over groups already given plus one), and a tile with several groups
+is cut into slices of equal weight from west to east, each group at its slice's weighted centre. A
+group that would fall into a bank channel or onto a macro moves sideways out of it, so no spare
+stands in a channel. Detailed placement then legalizes the groups with the rest.
+
+.. list-table:: Reach of the spares on the base layout (``make check-spares``)
+   :header-rows: 1
+
+   * - Cells
+     - Largest distance to the nearest group
+   * - candidate unit
+     - 20 um
+   * - match unit
+     - 18 um
+   * - every logic cell
+     - 104 um, a previous-frame crossbar cell at the north edge (x = 183 um)
+
+Every group holds every kind, so each kind reaches as far as the groups do (103.8 to 104.8 um for
+the free spares of each kind after the change below). The sparse edges of the banks are the far
+places, and there a change would need a buffer on the way.
+
+The spares are kept through every later step. Cells and tie nets are set dont_touch, which repair,
+resizing and hold repair respect, and the scan restitch at the clock tree leaves them alone when it
+removes unloaded buffers. The spare flops have their clock, data, scan input and scan enable tied
+low, so they are neither sinks of the clock tree nor members of a scan chain. None of the sign-off
+checks needs them listed. ``make check-spares`` holds all of this on a final layout, and on the
+changed layout it also checks each spare in use against the change list.
+
+Base and change
+---------------
+
+The base is built from the same RTL as the design, with the macro ``ME_VERTICAL_UPDATE_STEP=2``,
+which gives release 1.0's update table. The RTL keeps the four updates' vertical steps as named
+nets (``u_candidate.update_dy_*``), so that the table can be changed on them. A parameter of one
+RTL keeps base and design in step, where a second copy of the candidate unit could drift from it.
+``make layout`` builds the base, with its own synthesis in ``build/synth_base``, and
+``make layout LAYOUT=eco`` makes the change on the base's final database.
+
+The change to U[6] = (0, +3) and U[7] = (0, -3) alters only bits 0 and 1 of each vertical step.
+For a pick p, bit 0 becomes p[1] and bit 1 becomes p[1] and (p[0] xor p[2]). The pick flops have only
+an inverted output, so each update takes an inverter, an XNOR2 and a NOR2 from the group next to
+it, 12 spares in all. The change list ``flow/eco/vertical_update_step.txt`` names the nets and the
+spares, and the stage applies it, routes only the nets whose pins changed and stops if any cell of
+the base was added, removed, moved or resized.
+
 RTL freeze
 ==========
 
@@ -698,6 +781,11 @@ passes all twelve runs on the RTL and on the synthesized and routed netlists, co
 99.8% of lines and 99.5% of branches, the mutant check passes, the routed design meets setup
 and hold at both corners, and the equivalence, RTL and structure checks pass on the routed
 netlist. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.0 (commit ``f532723``) was built from the frozen RTL. The one change since is the
+vertical update step (Candidates), which came after release 1.0 and is made in metal on the spare
+cells of release 1.1's base layers (Spare cells). The base layers are built from the changed RTL
+with release 1.0's step, so their logic is release 1.0's.
 
 The outline at freeze:
 

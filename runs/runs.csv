@@ -31,3 +31,8 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 030,2026-12-20,a86cf83,drc draws,,,,,0,,,four more DRC draws of 173 windows each (seeds 1 to 4) on the signed-off layout: no violation; 865 windows read in all (record 015-drc-draws)
 031,2026-12-20,ebdab3d,release,53.0,0,19.1,13,0,35487,6531,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF FAIL on the hand-off fault alone (no views before the command); own checks passed (record 016-release)
 032,2026-12-20,f532723,release,53.0,0,19.1,13,0,35487,6531,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS with 30 checks under the release bars; record check 15 of 15; own checks and hand-off check passed (record 016-release)
+033,2026-12-21,dec0fd2,route,21.1,0,10.4,22,0,37999,6779,base with release 1.0's update table and 32 spare groups; whole sign-off SIGNOFF PASS with 28 checks (setup +22.3 ps SS and hold +0.18 ps FF by sign-off); 1319 clock and 2847 hold buffers (record 017-spare-base)
+034,2026-12-21,dec0fd2,route,81.6,0,29.7,,,35407,,scratch trial: the base's netlist with SPARE_GROUPS=0; 517 clock and 1580 hold buffers; hold +8.8 ps FF by the flow (record 017-spare-base)
+035,2026-12-21,dec0fd2,global route,,,,34,,,,scratch trial: the tree's leaf clusters bounded to 24 sinks within 40 um; 1226 clock buffers; stopped at 34 gcell edges over the reserve (record 017-spare-base)
+036,2026-12-21,f532723,route,53.0,0,19.1,13,0,35487,6531,release 1.0 rebuilt with make layout from its own commit in a separate work tree: the figures of runs 029 and 032 (record 017-spare-base)
+037,2026-12-21,dec0fd2,eco,22.0,0,11.0,,0,37999,6779,vertical update step changed in metal on 12 spares and 28 nets; router DRC 0; whole sign-off SIGNOFF PASS with 30 checks including frozen (setup +22.8 ps SS and hold +0.07 ps FF by sign-off) (record 018-eco-change)

@@ -1,14 +1,27 @@
 name,figure,value
 echidna_me,bench_cycles_per_block,20
-echidna_me,cell_area_um2,6245.18
+echidna_me,cell_area_um2,6492.84
 echidna_me,core_area_um2,85014.2
 echidna_me,die_area_um2,86400
 echidna_me,excepted_endpoints,0
 echidna_me,exceptions,2
-echidna_me,hold_slack_ns,0.006259
+echidna_me,hold_slack_ns,7.3e-05
 echidna_me,period_ns,1
-echidna_me,power_mw,140.861
-echidna_me,setup_slack_ns,0.053056
-echidna_me,synth_cells,27094
+echidna_me,power_mw,142.273
+echidna_me,setup_slack_ns,0.022837
+echidna_me,synth_cells,26482
 echidna_me,timed_endpoints,44346
-echidna_me,wire_length_um,849534
+echidna_me,wire_length_um,888684
+echidna_me_base,bench_cycles_per_block,20
+echidna_me_base,cell_area_um2,6492.84
+echidna_me_base,core_area_um2,85014.2
+echidna_me_base,die_area_um2,86400
+echidna_me_base,excepted_endpoints,0
+echidna_me_base,exceptions,2
+echidna_me_base,hold_slack_ns,0.00018
+echidna_me_base,period_ns,1
+echidna_me_base,power_mw,142.296
+echidna_me_base,setup_slack_ns,0.022257
+echidna_me_base,synth_cells,27159
+echidna_me_base,timed_endpoints,44346
+echidna_me_base,wire_length_um,888500
