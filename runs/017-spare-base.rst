@@ -133,4 +133,9 @@ Open
 
 - The clock tree's size follows small placement changes (517 to 1,319 buffers here), and with it
   the hold buffers and the slack. No setting tried steadies it.
-- Hold at the fast corner is met by 0.2 ps on the base and by a similar figure on the change.
+- Hold at the fast corner is met by 0.2 ps on the base and by 0.07 ps on the change. A scratch
+  trial of the base with the routed hold repair aimed at 3 ps in place of 1 (``ECO_HOLD_MARGIN=3``)
+  added 1,102 hold cells in that stage, against 884, and ended at -0.4 ps of hold at the fast
+  corner and +8.7 ps of setup by the flow, so it was not kept: the slew repair and fill after the
+  hold repair move the same few port paths. A last hold pass at the fast corner alone, after the
+  slew repair, is the next thing to try.

@@ -63,7 +63,8 @@ Open, or seen and left alone:
   release 1.0), on the path from `scan_in[15]` into a scan input. The clock
   tree's size follows small placement changes: the base's netlist built 517 clock buffers without
   the spares and 1,319 with them, and the hold buffers and slack followed
-  (`runs/017-spare-base.rst`). No setting tried steadies it.
+  (`runs/017-spare-base.rst`). No setting tried steadies it, and a routed hold repair aimed at
+  3 ps in place of 1 ended at -0.4 ps, because the slew repair after it moves the same port paths.
 - The global router ends with 22 gcell edges one track over its 15% reserve (13 in release 1.0,
   over the east end of next-frame bank 7; `runs/013-closure.rst`, The bank channels). Detailed
   routing is clean.
