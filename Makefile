@@ -265,9 +265,11 @@ SIGNOFF_RUNS ?= 2
 SCAN_CHAIN_REPORT := $(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
 
 .PHONY: layouts signoff signoff-base signoff-eco
+# The change's sign-off compares its netlist with the design's own synthesis.
 layouts:
 	$(MAKE) LAYOUT=base layout
 	$(MAKE) LAYOUT=eco layout
+	$(MAKE) synth
 
 signoff: layouts
 	status=0; \
