@@ -37,3 +37,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 036,2026-12-21,f532723,route,53.0,0,19.1,13,0,35487,6531,release 1.0 rebuilt with make layout from its own commit in a separate work tree: the figures of runs 029 and 032 (record 017-spare-base)
 037,2026-12-21,dec0fd2,eco,22.0,0,11.0,,0,37999,6779,vertical update step changed in metal on 12 spares and 28 nets; router DRC 0; whole sign-off SIGNOFF PASS with 30 checks including frozen (setup +22.8 ps SS and hold +0.07 ps FF by sign-off) (record 018-eco-change)
 038,2026-12-21,dec0fd2,route,8.7,0,10.0,,,38217,,scratch trial of the base with the routed hold repair aimed at 3 ps (ECO_HOLD_MARGIN=3): 1102 hold cells in that stage; hold -0.4 ps FF and setup +8.7 ps by the flow; not kept (record 017-spare-base)
+039,2026-12-21,543f9cd,release,22.0,0,11.0,22,0,37999,6779,make signoff SIGNOFF_ARGS=--release from a clean checkout: the change's sign-off stopped with no design netlist (build/synth was never made); stopped (record 019-release-1-1)
+040,2026-12-21,8d386b7,release,22.0,0,11.0,22,0,37999,6779,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30 checks) and change (31 checks) under the release bars; record 15 of 15 each; own checks and hand-off check passed (record 019-release-1-1)

@@ -20,7 +20,8 @@ cells.
 The design is **signed off** as release 1.1. Its layout is made in two steps: the base layers,
 built with release 1.0's update table and 32 groups of spare cells, and the change of the update
 table to vertical steps of 3, made in metal alone on 12 of the spares. Both layouts passed their
-whole sign-off runs on commit `dec0fd2`, with the project's own checks (records
+whole sign-off runs on commit `dec0fd2`, with the project's own checks, and again under the
+release bars from a clean checkout of the release commit `8d386b7` (records
 `runs/017-spare-base.rst`, `runs/018-eco-change.rst` and `runs/019-release-1-1.rst`):
 
     SIGNOFF PASS echidna_me_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -82,12 +83,18 @@ Open, or seen and left alone:
 
 ## Release 1.1
 
-Release 1.1 of `echidna_me` is made from a clean checkout, with `build/` empty, by
+Release 1.1 of `echidna_me` is commit `8d386b7`. From a clean checkout of it, with `build/` empty,
 
     make signoff SIGNOFF_ARGS=--release
 
-which builds the base and the change to GDS, makes the hand-off views from the change, and runs
-both sign-off runs under the release bars, each followed by the project's own checks.
+built the base and the change to GDS, made the hand-off views from the change (hand-off check
+PASS), and ran both sign-off runs under the release bars side by side, which ended
+`SIGNOFF PASS echidna_me_base: 30 passed` and `SIGNOFF PASS echidna_me: 31 passed`, each with its
+record check 15 of 15 against `runs/signoff.csv`. The project's own checks passed on both, and make
+exited 0 after 62 minutes (record `runs/019-release-1-1.rst`). The layouts it built are
+byte-identical to those of `dec0fd2` whose figures stand above. A first attempt on `543f9cd`
+stopped because `make signoff` did not synthesize the design, which the change's sign-off compares
+with; `8d386b7` mends that.
 
 Since release 1.0:
 
