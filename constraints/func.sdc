@@ -1,7 +1,18 @@
 # Echidna-ME functional mode (times in ps, loads in fF)
 
 # Clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The period is the one input that differs between the grades: 1000 ps for the 1.0 GHz grade (the
+# default) and 833 ps for the 1.2 GHz grade, given as CLOCK_PERIOD (ps) by the flow and by each sign-off
+# mode (Echidna-ME plan, Clocking), in whole ps. The port budgets are shares of it, rounded up to whole ps.
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set clock_period $::env(CLOCK_PERIOD)
+} else {
+  set clock_period 1000
+}
+set budget_50 [expr {(50 * $clock_period + 99) / 100}]
+set budget_45 [expr {(45 * $clock_period + 99) / 100}]
+set budget_35 [expr {(35 * $clock_period + 99) / 100}]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -32,34 +43,34 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Pixel streams (previous and next frame)
+# Pixel streams (previous and next frame): 50% of the cycle
 set pixel_inputs [get_ports -filter "direction == input" {pix_prev_* pix_next_*}]
 set pixel_outputs [get_ports -filter "direction == output" {pix_prev_* pix_next_*}]
-set_input_delay {*}$outside -max 500 $pixel_inputs
+set_input_delay {*}$outside -max $budget_50 $pixel_inputs
 set_input_delay {*}$outside -min 0 $pixel_inputs
-set_output_delay {*}$outside -max 500 $pixel_outputs
+set_output_delay {*}$outside -max $budget_50 $pixel_outputs
 set_output_delay {*}$outside -min 0 $pixel_outputs
 
-# Vector input stream
+# Vector input stream: 45% of the cycle
 set vin_inputs [get_ports -filter "direction == input" vin_*]
 set vin_outputs [get_ports -filter "direction == output" vin_*]
-set_input_delay {*}$outside -max 450 $vin_inputs
+set_input_delay {*}$outside -max $budget_45 $vin_inputs
 set_input_delay {*}$outside -min 0 $vin_inputs
-set_output_delay {*}$outside -max 450 $vin_outputs
+set_output_delay {*}$outside -max $budget_45 $vin_outputs
 set_output_delay {*}$outside -min 0 $vin_outputs
 
-# Vector output stream
+# Vector output stream: 35% of the cycle
 set vout_inputs [get_ports -filter "direction == input" vout_*]
 set vout_outputs [get_ports -filter "direction == output" vout_*]
-set_input_delay {*}$outside -max 350 $vout_inputs
+set_input_delay {*}$outside -max $budget_35 $vout_inputs
 set_input_delay {*}$outside -min 0 $vout_inputs
-set_output_delay {*}$outside -max 350 $vout_outputs
+set_output_delay {*}$outside -max $budget_35 $vout_outputs
 set_output_delay {*}$outside -min 0 $vout_outputs
 
-# Reset and scan
+# Reset and scan: 50% of the cycle
 set other_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set other_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 500 $other_inputs
+set_input_delay {*}$outside -max $budget_50 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max 500 $other_outputs
+set_output_delay {*}$outside -max $budget_50 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
