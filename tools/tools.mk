@@ -40,13 +40,18 @@ BASE_DEFINES ?= ME_VERTICAL_UPDATE_STEP=2
 BASE_SYNTH_DIR = $(BUILD)/synth_base
 BASE_SYNTH_NETLIST = $(BASE_SYNTH_DIR)/$(TOP).v
 
+# Clock period (ps) at which both netlists are made; the 1.2 GHz grade is laid out from the design's
+# netlist (Echidna-ME plan, The 1.2 GHz grade).
+DESIGN_PERIOD ?= 1000
+
 # Synthesis
-#   $(1) folder  $(2) defines
+#   $(1) folder  $(2) defines  $(3) period (ps)
+# The period is given, so that a grade's CLOCK_PERIOD in the environment never reaches synthesis.
 define synthesis
 $(1)/$(TOP).v: $(SYNTH_SCRIPT) $(RTL_FILES) $(FUNC_SDC)
 	rm -rf $(1)
 	mkdir -p $(1)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(2)" \
+	CLOCK_PERIOD=$(3) SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(2)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF="$(TECH_LEF)" SYNTH_CELL_LEFS="$(CELL_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" \
@@ -55,8 +60,8 @@ $(1)/$(TOP).v: $(SYNTH_SCRIPT) $(RTL_FILES) $(FUNC_SDC)
 		|| { tail -40 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
 endef
-$(eval $(call synthesis,$(SYNTH_DIR),))
-$(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_DEFINES)))
+$(eval $(call synthesis,$(SYNTH_DIR),,$(DESIGN_PERIOD)))
+$(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_DEFINES),$(DESIGN_PERIOD)))
 
 .PHONY: synth synth-base
 synth: $(SYNTH_NETLIST)
