@@ -15,20 +15,32 @@ export DESIGN_NAME := $(TOP)
 # The base is the full flow, spare cells included. The change is made on the
 # base's final database in metal alone (LAYOUT=eco), and every step after the
 # final database (GDS, extraction, timing, hand-off views) serves both.
+# The 1.2 GHz grade (LAYOUT=1200) is a layout of its own from the design's netlist, at its own period,
+# with the settings of flow/settings_1200.mk over the base's.
 LAYOUT ?= base
 BASE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
 ECO_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_eco
+GRADE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_1200
 ifeq ($(LAYOUT),eco)
 export RESULTS_DIR := $(ECO_RESULTS_DIR)
 else ifeq ($(LAYOUT),base)
 export RESULTS_DIR := $(BASE_RESULTS_DIR)
+else ifeq ($(LAYOUT),1200)
+export RESULTS_DIR := $(GRADE_RESULTS_DIR)
+include flow/settings_1200.mk
 else
-$(error LAYOUT is base or eco)
+$(error LAYOUT is base, eco or 1200)
 endif
 export BASE_RESULTS_DIR
 export ECO_CHANGES := flow/eco/vertical_update_step.txt
 export REPORTS_DIR := $(RESULTS_DIR)/reports
+ifeq ($(LAYOUT),1200)
+export CLOCK_PERIOD := $(GRADE_PERIOD)
+export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+else
+export CLOCK_PERIOD := $(DESIGN_PERIOD)
 export SYNTH_NETLIST_FILES ?= $(BASE_SYNTH_NETLIST)
+endif
 export SDC_FILE ?= $(FUNC_SDC)
 export POWER_SOURCES := signoff/echidna_me.sources.toml
 LOG_DIR := $(RESULTS_DIR)/logs
@@ -42,13 +54,14 @@ FORCE:
 
 # Stages
 # A stage runs again only when the content of its inputs changes: its script,
-# the settings it reads, the netlist or constraints, or the stamp of the stage
-# before it. Each stamp holds a hash and is rewritten only when that differs.
+# the settings it reads, the netlist or constraints and their period, or the
+# stamp of the stage before it. Each stamp holds a hash and is rewritten only when that differs.
 #   $(1) stage  $(2) script  $(3) stage before  $(4) input files  $(5) settings
 define stage
 $(STAMP_DIR)/$(1).sum: $(if $(3),$(STAMP_DIR)/$(3).sum) $(4) FORCE | $(STAMP_DIR)
 	@scripts/stage_stamp.sh $$@ flow/$(2).tcl flow/common.tcl $(if $(3),$(STAMP_DIR)/$(3).sum) $(4) \
-		$(foreach setting,$(5),'$(setting)=$(strip $($(setting)))')
+		$(foreach setting,$(5),'$(setting)=$(strip $($(setting)))') \
+		$(if $(filter $(SDC_FILE),$(4)),'CLOCK_PERIOD=$(CLOCK_PERIOD)')
 
 $(RESULTS_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(if $(3),$(RESULTS_DIR)/$(3).odb) $(LOG_DIR) $(REPORTS_DIR)
 	@echo "$(1)"
@@ -84,15 +97,15 @@ $(eval $(call stage,2_pdn,pdn,1_floorplan,, \
   $(GRID_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
 $(eval $(call stage,3_scan_swap,scan_swap,2_pdn,,))
 $(eval $(call stage,4_place_global,place_global,3_scan_swap,$(SDC_FILE), \
-  PLACE_DENSITY DONT_USE_CELLS SET_RC_TCL))
+  PLACE_DENSITY DONT_USE_CELLS SET_RC_TCL GLOBAL_PLACEMENT_ARGS))
 $(eval $(call stage,5_scan_stitch,scan_stitch,4_place_global,,))
 SPARE_SETTINGS := SPARE_GROUPS SPARE_TILE SPARE_DENSE_UNITS SPARE_DENSE_WEIGHT SPARE_TIE_CELL SPARE_CELLS
 $(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE) flow/spares.tcl, \
   DONT_USE_CELLS SET_RC_TCL PIXEL_INPUT_BUFFER $(SPARE_SETTINGS)))
 
-$(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE), \
+$(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE) flow/$(CLOCK_TREE_TCL), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD CTS_TOOL_ARGS \
-  HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN))
+  HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN CLOCK_TREE_TCL $(GRADE_CTS_SETTINGS)))
 
 $(eval $(call stage,8_route,route,7_cts,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \

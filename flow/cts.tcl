@@ -6,24 +6,6 @@ open_stage 6_place_detail {slow fast}
 read_constraints
 estimate_parasitics -placement
 
-# SRAM clocks ahead of the mean
-# Each SRAM is clocked SRAM_CLOCK_LEAD ahead of the registers, which covers its
-# 50 ps of input hold at every corner without delay cells. The tree builder
-# makes that latency as skew and removes it from the pins.
-set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
-if {[llength $sram_clocks] != 20} {
-  utl::error FLW 60 "[llength $sram_clocks] SRAM clock pins, expected 20"
-}
-set_clock_latency -$::env(SRAM_CLOCK_LEAD) $sram_clocks
-
-clock_tree_synthesis -root_buf $::env(CTS_BUF_CELL) -buf_list $::env(CTS_BUF_LIST) \
-  -max_skew $::env(CTS_MAX_SKEW) {*}$::env(CTS_TOOL_ARGS)
-unset_clock_latency $sram_clocks
-
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_constraints
-
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -31,6 +13,13 @@ proc clock_arrival {pin} {
 proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
+
+# The tree itself, by grade: CLOCK_TREE_TCL names the script that builds it.
+source [file join [file dirname [info script]] $::env(CLOCK_TREE_TCL)]
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]

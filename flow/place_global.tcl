@@ -10,6 +10,8 @@ read_constraints
 # eight free sites on each side.
 set_placement_padding -instances [get_cells u_match.*] -left 8 -right 8
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# GLOBAL_PLACEMENT_ARGS adds a layout's own options (flow/settings_1200.mk).
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+  {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
 save_stage 4_place_global

@@ -55,6 +55,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
+export GLOBAL_PLACEMENT_ARGS =
 # Port buffer of each pixel input, a delay cell that covers its hold
 export PIXEL_INPUT_BUFFER = HB2xp67_ASAP7_75t_R
 
@@ -83,6 +84,8 @@ export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
                       BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export SRAM_CLOCK_LEAD = 60
+# The script that builds the tree (flow/cts.tcl sources it)
+export CLOCK_TREE_TCL = clock_tree_1000.tcl
 # The tree and route stages repair only the hold misses of their estimates:
 # a margin just under 0 also stops the repair from padding ends that meet hold
 # narrowly. The margin that counts is ECO_HOLD_MARGIN, on the extracted wires.

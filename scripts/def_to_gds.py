@@ -58,6 +58,8 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that a rebuild of the same layout gives the same bytes
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"{args.out}: {len(masters)} masters, {top.child_instances()} instances")

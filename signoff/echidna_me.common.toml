@@ -1,4 +1,5 @@
-# Parts that the base and the changed layout share: macros, modes, scan and allowances
+# Parts that every layout shares: macros, scan and allowances. The modes are each grade's own, since
+# the functional constraints take the grade's period.
 
 [[macro]]
 name = "fakeram_256x128"
@@ -7,14 +8,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

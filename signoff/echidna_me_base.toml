@@ -1,5 +1,5 @@
 include = ["signoff/echidna_me.limits.toml", "signoff/echidna_me.sources.toml", "signoff/echidna_me.common.toml",
-           "signoff/echidna_me.faults.toml"]
+           "signoff/echidna_me.modes.toml", "signoff/echidna_me.faults.toml"]
 design = "design_base.json"
 patience = 2
 

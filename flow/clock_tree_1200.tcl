@@ -1,0 +1,357 @@
+# Clock tree of the 1.2 GHz grade, sourced by the tree stage (flow/cts.tcl)
+# The distribution is set by the Echidna-ME plan (Clocking, The 1.2 GHz grade's
+# tree): one tree from clk for the registers and clock gates, with a fixed leaf
+# cluster, buffer spacing, cell list and non-default rule on its upper half, and
+# the SRAM clock pins hung on it afterwards through buffers of their own, each
+# from the tree net whose arrival gives the lead. The tree is then kept: no
+# repair sizes, moves out or adds to it.
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# Left on, they would be balanced with the registers and their lead made as
+# skew by the builder, which reshapes the whole tree with each placement.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set clock_net [$clock_pin getNet]
+  if {$clock_net eq "NULL"} {
+    utl::error FLW 160 "[$inst getName] has no clock"
+  }
+  lappend macro_pins [list $inst $clock_pin $clock_net]
+  $clock_pin disconnect
+}
+if {[llength $macro_pins] != 20} {
+  utl::error FLW 161 "[llength $macro_pins] SRAM clock pins, expected 20"
+}
+
+# The register tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr $::env(CTS_NDR) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Insertion delay
+# The block presents a fixed insertion delay to the chip: the registers' mean
+# clock arrival at the slow corner is brought to CLOCK_INSERTION_TARGET by a
+# delay line between the clk port and the root buffer. The builder's own tree
+# comes out some tens of ps apart from one placement to the next; the line
+# takes up the difference, and since it is common to every register it costs
+# no setup or hold between them. Cells are added while the mean stays within
+# 2 ps past the target, the slower cells first.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] ne "BLOCK" && ![string match spare_* [$inst getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_register_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set register_pins [register_clock_pins]
+set tree_mean [mean_register_arrival $register_pins]
+set target $::env(CLOCK_INSERTION_TARGET)
+if {$tree_mean > $target} {
+  utl::error FLW 168 [format "the tree's mean insertion delay, %.1f ps, is over its target of %.1f ps" $tree_mean $target]
+}
+set clock_port_net [[$block findBTerm clk] getNet]
+set line_cells 0
+set line_masters {}
+set mean $tree_mean
+foreach master_name $::env(CLOCK_DELAY_CELLS) {
+  while {1} {
+    set loads {}
+    foreach iterm [$clock_port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 169 "the clk port drives [llength $loads] pins, expected the root buffer alone"
+    }
+    set load [lindex $loads 0]
+    set load_pin [sta_pin $load]
+    lassign [$load getAvgXY] found x y
+    set cell [insert_buffer -buffer_cell $master_name -load_pins $load_pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_delay -net_name clknet_delay]
+    estimate_parasitics -placement
+    set after [mean_register_arrival $register_pins]
+    if {$after > $target + 2.0} {
+      # Too long: the cell comes out again and the next, faster cell is tried.
+      set db_cell [sta::sta_to_db_inst $cell]
+      set input_net [[$db_cell findITerm A] getNet]
+      set output_net [[$db_cell findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $db_cell
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      break
+    }
+    set mean $after
+    incr line_cells
+    lappend line_masters $master_name
+  }
+}
+# The last cell of the line then takes the cell of CLOCK_TRIM_CELLS that brings
+# the mean nearest the target, for steps finer than whole cells.
+if {$line_cells > 0} {
+  set loads {}
+  foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set last [[lindex $loads 0] getInst]
+  set db [ord::get_db]
+  set best [list [[$last getMaster] getName] [expr {abs($mean - $target)}] $mean]
+  foreach master_name [concat $::env(CLOCK_DELAY_CELLS) $::env(CLOCK_TRIM_CELLS)] {
+    $last swapMaster [$db findMaster $master_name]
+    set trial [mean_register_arrival $register_pins]
+    if {$trial <= $target + 2.0 && abs($trial - $target) < [lindex $best 1]} {
+      set best [list $master_name [expr {abs($trial - $target)}] $trial]
+    }
+  }
+  $last swapMaster [$db findMaster [lindex $best 0]]
+  set mean [lindex $best 2]
+  set line_masters [lreplace $line_masters end end [lindex $best 0]]
+}
+utl::info FLW 170 [format "insertion delay at the slow corner: tree %.1f ps, with a delay line of %d cells (%s) %.1f ps, target %.1f ps" \
+  $tree_mean $line_cells [join $line_masters { }] $mean $target]
+
+# SRAM clock taps
+# Each SRAM is clocked SRAM_CLOCK_LEAD ahead of the registers that drive its
+# inputs, which covers its 50 ps of input hold at every corner without delay
+# cells. It gets a buffer of its own beside its clock pin, fed from the tree
+# net, within SRAM_TAP_REACH of the pin, whose arrival there is nearest the
+# lead plus the delay to the pin. That delay is first a guess and then
+# measured, and a tap more than 10 ps off is moved, for up to six rounds.
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || !([string match BUF* $master_name] || [string match HB* $master_name])} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc best_tap {candidates target} {
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net iterm
+    set error [expr {abs([clock_arrival [sta_pin $iterm]] - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $candidate $error]
+    }
+  }
+  return [lindex $best 0]
+}
+
+set lead $::env(SRAM_CLOCK_LEAD)
+set reach [ord::microns_to_dbu $::env(SRAM_TAP_REACH)]
+set taps {}
+set sram_buffers {}
+foreach entry $macro_pins {
+  lassign $entry inst clock_pin clock_net
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [sta::find_instance $name] -filter "direction == input && name != clk"]
+  set register_clocks {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      lappend register_clocks $pin
+    }
+  }
+  if {[llength $register_clocks] == 0} {
+    utl::error FLW 162 "$name: no register drives its inputs"
+  }
+  set total 0.0
+  foreach pin $register_clocks {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  set register_arrival [expr {$total / [llength $register_clocks]}]
+
+  # The pin of each tree net nearest the SRAM's clock pin
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set within {}
+  set nearest {}
+  foreach net [tree_nets $clock_net] {
+    set closest {}
+    set has_driver 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set has_driver 1
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$closest eq "" || $distance < [lindex $closest 2]} {
+        set closest [list $net $iterm $distance]
+      }
+    }
+    if {!$has_driver || $closest eq ""} {
+      continue
+    }
+    if {$nearest eq "" || [lindex $closest 2] < [lindex $nearest 2]} {
+      set nearest $closest
+    }
+    if {[lindex $closest 2] <= $reach} {
+      lappend within $closest
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 171 "$name: no net of its clock's tree found"
+  }
+  if {[llength $within] == 0} {
+    utl::warn FLW 163 "$name: no clock net within reach, the nearest taken"
+    set within [list $nearest]
+  }
+
+  set tap [best_tap $within [expr {$register_arrival - $lead - 25.0}]]
+  $clock_pin connect [lindex $tap 0]
+  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [sta::find_pin "$name/clk"] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock]
+  set buffer_input [[sta::sta_to_db_inst $buffer] findITerm A]
+  lappend taps [list $name $register_arrival $within $tap $buffer_input {}]
+  lappend sram_buffers $buffer
+}
+
+proc lead_error {name register_arrival} {
+  return [expr {abs($register_arrival - [clock_arrival [sta::find_pin "$name/clk"]] - $::lead)}]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set updated {}
+  foreach entry $taps {
+    lassign $entry name register_arrival within tap buffer_input best
+    set error [lead_error $name $register_arrival]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $tap $error]
+    }
+    if {$error > 10.0} {
+      set delay [expr {[clock_arrival [sta::find_pin "$name/clk"]] - [clock_arrival [sta_pin [lindex $tap 1]]]}]
+      set better [best_tap $within [expr {$register_arrival - $lead - $delay}]]
+      if {[lindex $better 0] ne [lindex $tap 0]} {
+        $buffer_input disconnect
+        $buffer_input connect [lindex $better 0]
+        set tap $better
+        incr moved
+      }
+    }
+    lappend updated [list $name $register_arrival $within $tap $buffer_input $best]
+  }
+  set taps $updated
+  utl::info FLW 164 "SRAM clock taps, round [expr {$round + 1}]: $moved moved"
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Where a later round did worse, the best tap seen is taken back.
+estimate_parasitics -placement
+set updated {}
+foreach entry $taps {
+  lassign $entry name register_arrival within tap buffer_input best
+  if {[lead_error $name $register_arrival] > [lindex $best 1] + 2.0} {
+    $buffer_input disconnect
+    $buffer_input connect [lindex $best 0 0]
+    set entry [lreplace $entry 3 3 [lindex $best 0]]
+  }
+  lappend updated $entry
+}
+set taps $updated
+
+# Each SRAM buffer then takes the cell of SRAM_CLOCK_BUFFERS (drive and Vt)
+# whose lead is nearest the aim, which trims what the taps' steps leave.
+set db [ord::get_db]
+foreach entry $taps {
+  lassign $entry name register_arrival within tap buffer_input
+  set buffer [$buffer_input getInst]
+  set best [list [[$buffer getMaster] getName] [lead_error $name $register_arrival]]
+  foreach master_name $::env(SRAM_CLOCK_BUFFERS) {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 167 "no cell $master_name"
+    }
+    $buffer swapMaster $master
+    set error [lead_error $name $register_arrival]
+    if {$error < [lindex $best 1]} {
+      set best [list $master_name $error]
+    }
+  }
+  $buffer swapMaster [$db findMaster [lindex $best 0]]
+}
+
+foreach entry $macro_pins {
+  lassign $entry inst clock_pin
+  if {[$clock_pin getNet] eq "NULL"} {
+    utl::error FLW 165 "[$inst getName] is left without a clock"
+  }
+}
+
+estimate_parasitics -placement
+file mkdir $::env(REPORTS_DIR)
+set report [open [file join $::env(REPORTS_DIR) sram_clock_taps.txt] w]
+puts $report [format "%-46s %-22s %-20s %9s %9s %11s %9s %7s" macro tap_net buffer drivers tap_pin distance_um sram_clk lead]
+foreach entry $taps {
+  lassign $entry name drivers within tap
+  lassign $tap net iterm distance
+  set sram_clock [clock_arrival [sta::find_pin "$name/clk"]]
+  set buffer [[lindex $entry 4] getInst]
+  puts $report [format "%-46s %-22s %-20s %9.1f %9.1f %11.1f %9.1f %7.1f" $name [$net getName] \
+    [[$buffer getMaster] getName] $drivers \
+    [clock_arrival [sta_pin $iterm]] [ord::dbu_to_microns $distance] $sram_clock [expr {$drivers - $sram_clock}]]
+}
+close $report
+
+# The tree is kept as built: its buffers, the SRAM buffers and the clock gates
+# are held from sizing and removal by every later repair.
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match sram_clock_buffer* $name]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 166 "clock tree kept: $kept cells"
