@@ -41,7 +41,7 @@ BASE_SYNTH_DIR = $(BUILD)/synth_base
 BASE_SYNTH_NETLIST = $(BASE_SYNTH_DIR)/$(TOP).v
 
 # Clock period (ps) at which both netlists are made; the 1.2 GHz grade is laid out from the design's
-# netlist (Echidna-ME plan, The 1.2 GHz grade).
+# netlist (Echidna-ME specification, The 1.2 GHz grade).
 DESIGN_PERIOD ?= 1000
 
 # Synthesis
