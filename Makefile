@@ -105,20 +105,23 @@ $(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE) flow/s
 
 $(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE) flow/$(CLOCK_TREE_TCL), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD CTS_TOOL_ARGS \
-  HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN CLOCK_TREE_TCL $(GRADE_CTS_SETTINGS)))
+  HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN HOLD_REPAIR_APART CLOCK_TREE_TCL $(GRADE_CTS_SETTINGS)))
 
 $(eval $(call stage,8_route,route,7_cts,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  ROUTING_LAYER_ADJUSTMENT HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT \
+  ROUTING_LAYER_ADJUSTMENT HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN HOLD_REPAIR_APART ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT \
   ROUTE_OVERFLOW_EDGES))
-$(eval $(call stage,8_eco,eco,8_route,$(SDC_FILE), \
-  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_MARGIN))
+ifeq ($(LAYOUT),1200)
+$(eval $(call stage,8_eco_setup,eco_setup,8_route,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL RCX_RULES ECO_SETUP_MARGIN))
+endif
+$(eval $(call stage,8_eco,eco,$(ECO_HOLD_FROM),$(SDC_FILE), \
+  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_MARGIN ECO_HOLD_FROM))
 $(eval $(call stage,8_eco_slew,eco_slew,8_eco,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES))
 $(eval $(call stage,final,finish,8_eco_slew,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
 endif
 
 # The router runs on eight threads, every other stage on the default.
-$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco_slew.odb: private PNR_THREADS := 8
+$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco_setup.odb $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco_slew.odb: private PNR_THREADS := 8
 
 $(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE) $(POWER_SOURCES),DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
@@ -142,6 +145,14 @@ clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb $(if $(filter final,$(CLOCK_STAG
 		$(call pnr_run,flow/report_clock.tcl,$(LOG_DIR)/clock_$(CLOCK_STAGE)_$$corner.log); \
 	done
 	cat $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_slow.rpt $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_fast.rpt
+
+# Hold buffers by where they sit (SRAM, pixel, vector and scan inputs, scan links, the rest) on a stage
+HOLD_STAGE ?= final
+
+.PHONY: hold-buffers
+hold-buffers: $(RESULTS_DIR)/$(HOLD_STAGE).odb | $(LOG_DIR)
+	HOLD_STAGE=$(HOLD_STAGE) $(call pnr_run,flow/report_hold_buffers.tcl,$(LOG_DIR)/hold_buffers_$(HOLD_STAGE).log)
+	cat $(REPORTS_DIR)/hold_buffers_$(HOLD_STAGE).rpt
 
 # Fetch-path slack of each bank, for the hand-off
 $(REPORTS_DIR)/fetch_slack.rst: $(RESULTS_DIR)/final.spef flow/report_fetch.tcl flow/common.tcl $(SDC_FILE) | $(LOG_DIR)
@@ -237,12 +248,14 @@ check-floorplan: $(RESULTS_DIR)/6_place_detail.odb
 power-sources: $(RESULTS_DIR)/2_pdn.odb
 	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(POWER_SOURCES)
 
-# CI: the flow through global placement and scan, with its checks
+# CI: the flow through global placement and scan, with its checks; every layout's grid feeds from the
+# committed supply sources (their first line names the DEF they were read from).
 .PHONY: ci-flow
 ci-flow: $(REPORTS_DIR)/ci_checks.done
 	$(call check_floorplan,$(RESULTS_DIR)/5_scan_stitch.def) --global
-	python3 scripts/bump_sources.py $(BUILD)/$(DESIGN_NAME)/2_pdn.def $(RESULTS_DIR)/sources.toml
-	diff $(POWER_SOURCES) $(RESULTS_DIR)/sources.toml || { echo "$(POWER_SOURCES) is stale: make power-sources"; exit 1; }
+	python3 scripts/bump_sources.py $(BUILD)/$(notdir $(RESULTS_DIR))/2_pdn.def $(RESULTS_DIR)/sources.toml
+	diff <(sed 1d $(POWER_SOURCES)) <(sed 1d $(RESULTS_DIR)/sources.toml) \
+		|| { echo "$(POWER_SOURCES) is stale: make power-sources"; exit 1; }
 
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
@@ -255,11 +268,13 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 6
 
-# Constraints and taps on the placed base, before routing
+# Constraints and taps on the placed layout, before routing (the base, or LAYOUT=1200)
+EARLY_SIGNOFF_CONFIG = $(if $(filter 1200,$(LAYOUT)),$(GRADE_SIGNOFF_CONFIG),$(BASE_SIGNOFF_CONFIG))
+
 .PHONY: signoff-early
 signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
-	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
-		--out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(EARLY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
+		--out $(BUILD)/signoff/early$(if $(filter 1200,$(LAYOUT)),_1200)
 
 # Equivalence of the last netlist of the CI flow with the RTL
 .PHONY: equivalence-ci
@@ -267,27 +282,33 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) equivalence-placed
 
 # Whole sign-off from a clean checkout
-# Both layouts are built to GDS, and the hand-off views are made from the changed layout first,
-# because the command's planted faults check them. Each layout then gets the sign-off command and the
-# project's own checks, which run whether or not the command passes, on its routed netlist (the scan
-# chains are stitched again in clock order at the tree, so their report comes from the base). The two
-# runs go side by side (SIGNOFF_RUNS=1 for one at a time); together they took about 25 GB.
+# The three layouts are built to GDS: the 1.0 GHz base and change, and the 1.2 GHz grade. The hand-off
+# views are made from the change first, because the command's planted faults check them, and from the
+# grade into a folder of its own. Each layout then gets the sign-off command and the project's own
+# checks, which run whether or not the command passes, on its routed netlist (the scan chains are
+# stitched again in clock order at the tree, so the change's report comes from the base). Two runs go
+# side by side and the third when one ends (SIGNOFF_RUNS=1 for one at a time); two together took about
+# 25 GB of the machine's 47.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
 BASE_SIGNOFF_CONFIG := signoff/$(TOP)_base.toml
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
 SIGNOFF_RUNS ?= 2
 SCAN_CHAIN_REPORT := $(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
 
-.PHONY: layouts signoff signoff-base signoff-eco
-# The change's sign-off compares its netlist with the design's own synthesis.
+.PHONY: layouts signoff signoff-base signoff-eco signoff-1200
+# The change's sign-off compares its netlist with the design's own synthesis, from which the grade is
+# also laid out.
 layouts:
 	$(MAKE) LAYOUT=base layout
 	$(MAKE) LAYOUT=eco layout
 	$(MAKE) synth
+	$(MAKE) LAYOUT=1200 layout
 
 signoff: layouts
 	status=0; \
 	$(MAKE) LAYOUT=eco handoff || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco || status=1; \
+	$(MAKE) LAYOUT=1200 handoff || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco signoff-1200 || status=1; \
 	exit $$status
 
 signoff-base:
@@ -306,6 +327,32 @@ signoff-eco:
 	$(MAKE) -j1 LAYOUT=eco -k check-targets check-scan check-spares check-layers fetch-slack \
 		SLVT_NETLIST=$(ECO_RESULTS_DIR)/final.v SCAN_NETLIST=$(ECO_RESULTS_DIR)/final.v \
 		SCAN_REPORT=$(SCAN_CHAIN_REPORT) || status=1; \
+	exit $$status
+
+signoff-1200:
+	status=0; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_1200 \
+		|| status=1; \
+	$(MAKE) -j1 LAYOUT=1200 -k check-targets check-floorplan check-scan check-spares fetch-slack \
+		CHECKS_DIR=$(BUILD)/checks_1200 UTILIZATION_DEF=$(GRADE_RESULTS_DIR)/6_place_detail.def \
+		SLVT_NETLIST=$(GRADE_RESULTS_DIR)/final.v SCAN_NETLIST=$(GRADE_RESULTS_DIR)/final.v \
+		SCAN_REPORT=$(GRADE_RESULTS_DIR)/reports/scan_chains_cts.txt || status=1; \
+	exit $$status
+
+# Release 1.1's tape-out data rebuilt: the base's and the change's DEF byte for byte, and their GDS
+# record for record but for the time stamps, against another build folder, such as one made from
+# release 1.1's own commit (make compare-release RELEASE_BUILD=FOLDER)
+.PHONY: compare-release
+compare-release:
+	@test -n "$(RELEASE_BUILD)" || { echo "FAIL release no RELEASE_BUILD given"; exit 1; }
+	@status=0; \
+	for layout in $(DESIGN_NAME) $(DESIGN_NAME)_eco; do \
+		cmp $(RELEASE_BUILD)/$$layout/final.def $(BUILD)/$$layout/final.def \
+			&& echo "same: $$layout/final.def" || status=1; \
+		python3 scripts/compare_gds.py $(RELEASE_BUILD)/$$layout/final.gds $(BUILD)/$$layout/final.gds || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS release base and change as released"; \
+	else echo "FAIL release base or change differs"; fi; \
 	exit $$status
 
 # Checks run on every landing

@@ -146,3 +146,14 @@ proc eco_end {before name} {
   detailed_route -output_drc [file join $reports ${name}_drc.rpt] -droute_end_iter 64 -verbose 1
   check_placement -verbose
 }
+
+# Setup, then hold (HOLD_REPAIR_APART = 1, the 1.2 GHz grade)
+# Setup is repaired with the delay cells barred, so that no setup move drives a
+# wire with a delay cell, and hold after it with them free. With 0 the tree and
+# route stages repair both in one call, as the 1.0 GHz layouts were built.
+proc repair_setup_then_hold {} {
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -setup
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+}

@@ -180,8 +180,12 @@ estimate_parasitics -placement
 
 # Timing repair at both corners
 read_constraints
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+if {$::env(HOLD_REPAIR_APART)} {
+  repair_setup_then_hold
+} else {
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+}
 # Weak hold cells can be left driving long wires: slew is mended after them,
 # and the hold that this sizing takes is repaired once more.
 repair_design

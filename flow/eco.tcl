@@ -7,11 +7,12 @@
 # and the pixel inputs' hold read up to 13 ps off.
 source [file join [file dirname [info script]] common.tcl]
 
+# ECO_HOLD_FROM names the stage before: the route, or the grade's setup ECO.
 set corners {fast}
-open_stage 8_route $corners
+open_stage $::env(ECO_HOLD_FROM) $corners
 set block [ord::get_db_block]
 
-set parasitics [file join $::env(RESULTS_DIR) 8_route.spef]
+set parasitics [file join $::env(RESULTS_DIR) $::env(ECO_HOLD_FROM).spef]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $parasitics
 read_spef $parasitics

@@ -2,7 +2,8 @@
 # Included after the settings and the stage rules, whose RESULTS_DIR, LIB_FILES,
 # FUNC_SDC, KLAYOUT_TECH_FILE, PYTHON_EXE and pnr_run it uses.
 
-HANDOFF_DIR := $(BUILD)/handoff
+# The 1.2 GHz grade's views have a folder of their own.
+HANDOFF_DIR := $(BUILD)/handoff$(if $(filter 1200,$(LAYOUT)),_1200)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 

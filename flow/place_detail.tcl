@@ -14,21 +14,25 @@ buffer_ports -inputs -outputs
 # uncertainty, the scan flop's hold time and the early derate on the clock.
 # Their port buffers are therefore delay cells, one for each bit ahead of both
 # refill entries, in place of hold cells added later.
-unset_dont_use $::env(PIXEL_INPUT_BUFFER)
-set delay_master [[ord::get_db] findMaster $::env(PIXEL_INPUT_BUFFER)]
-set swapped 0
-foreach port [get_ports -filter "direction == input" {pix_prev_* pix_next_*}] {
-  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      $inst swapMaster $delay_master
-      incr swapped
+# With PIXEL_INPUT_BUFFER empty (the 1.2 GHz grade) the port buffers stay
+# buffers, and hold repair puts the delay beside each register instead.
+if {$::env(PIXEL_INPUT_BUFFER) ne ""} {
+  unset_dont_use $::env(PIXEL_INPUT_BUFFER)
+  set delay_master [[ord::get_db] findMaster $::env(PIXEL_INPUT_BUFFER)]
+  set swapped 0
+  foreach port [get_ports -filter "direction == input" {pix_prev_* pix_next_*}] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $delay_master
+        incr swapped
+      }
     }
   }
+  utl::info FLW 40 "$swapped pixel port buffers made $::env(PIXEL_INPUT_BUFFER)"
+  set_dont_use $::env(PIXEL_INPUT_BUFFER)
 }
-utl::info FLW 40 "$swapped pixel port buffers made $::env(PIXEL_INPUT_BUFFER)"
-set_dont_use $::env(PIXEL_INPUT_BUFFER)
 
 # scan_en is held by case analysis in the functional constraints, so its net
 # is buffered only when case ports are asked for; it reaches every scan flop.

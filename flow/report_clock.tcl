@@ -76,4 +76,95 @@ foreach entry [lsort -index 0 $leads] {
   lassign $entry name arrival drivers
   puts $report [format "%-48s %8.1f %10.1f %8.1f" $name $arrival $drivers [expr {$drivers - $arrival}]]
 }
+
+# Top of the tree: each cell of the first levels below the clk port, where it
+# stands, and the register and SRAM clock pins below it, by region of the
+# floorplan (Echidna-ME specification, Floorplan)
+proc region {x y} {
+  if {$x >= 216.0} {
+    return east_arm
+  } elseif {$y >= 156.0} {
+    return north_row
+  } elseif {$y < 84.0} {
+    return south_row
+  }
+  return band
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Sinks below a net: clock pins of cells that are not buffers or delay cells
+proc sinks_below {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend sinks $iterm
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+set block [ord::get_db_block]
+set top_levels 5
+puts $report ""
+puts $report "# Top of the tree, $top_levels levels of cells from the clk port; sinks below each by region"
+puts $report [format "%-5s %-28s %-22s %8s %8s %8s  %s" level cell master x_um y_um arrival sinks]
+set level_nets [list [[$block findBTerm clk] getNet]]
+for {set level 0} {$level < $top_levels} {incr level} {
+  set next_nets {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {!([string match BUF* $master] || [string match HB* $master])} {
+        continue
+      }
+      set out [output_net $inst]
+      lassign [$inst getLocation] x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      set by_region [dict create]
+      foreach sink [sinks_below $out] {
+        lassign [[$sink getInst] getLocation] sx sy
+        dict incr by_region [region [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy]]
+      }
+      set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise]
+      puts $report [format "%-5d %-28s %-22s %8.1f %8.1f %8.1f  %s" $level [$inst getName] $master $x $y $arrival \
+        [join [lmap {key value} [lsort -stride 2 -index 0 $by_region] {string cat $key " " $value}] ", "]]
+      lappend next_nets $out
+    }
+  }
+  set level_nets $next_nets
+}
 close $report

@@ -102,7 +102,8 @@ proc load_kind {net} {
 
 # Scan shift links are told apart from functional paths by their load, the
 # SI pin of the next register in the chain.
-set counts [dict create sram_inputs 0 pixel_inputs 0 other_inputs 0 scan_shift 0 register_to_register 0]
+set counts [dict create sram_inputs 0 pixel_inputs 0 vector_inputs 0 scan_inputs 0 other_inputs 0 scan_shift 0 \
+  register_to_register 0]
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
     continue
@@ -115,6 +116,10 @@ foreach inst [$block getInsts] {
     dict incr counts scan_shift
   } elseif {[string match pix_* $source]} {
     dict incr counts pixel_inputs
+  } elseif {[string match vin_* $source] || [string match vout_* $source]} {
+    dict incr counts vector_inputs
+  } elseif {[string match scan_* $source]} {
+    dict incr counts scan_inputs
   } elseif {$source ni {macro register logic none}} {
     dict incr counts other_inputs
   } else {

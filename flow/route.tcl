@@ -30,7 +30,11 @@ write_timing_summary [file join $reports route_global_before_repair.rpt] $corner
 # repaired with 10% in hand, because sign-off's extraction read three clock-gate
 # SE pins on that tree 11 ps over the limit that these estimates had met.
 repair_design -case_ports -slew_margin 10
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+if {$::env(HOLD_REPAIR_APART)} {
+  repair_setup_then_hold
+} else {
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+}
 # Weak hold cells can be left driving long wires: slew is mended after them,
 # and the hold that this sizing takes is repaired once more.
 repair_design -case_ports -slew_margin 10

@@ -93,6 +93,8 @@ export HOLD_SLACK_MARGIN = -0.1
 # The platform bars the HB delay cells along with its other xp cells. Hold
 # repair may use them from the tree on.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# 0: the tree and route stages repair setup and hold in one call
+export HOLD_REPAIR_APART = 0
 
 # Routing
 # Global route keeps 15% of each layer's tracks in hand. Detailed routing
@@ -110,6 +112,8 @@ export ROUTE_OVERFLOW_EDGES = 30
 # margin (ps). The flow's final hold reads within 0.5 ps of sign-off's at every
 # mode and corner.
 export ECO_HOLD_MARGIN = 1
+# The stage that the routed hold repair starts from
+export ECO_HOLD_FROM = 8_route
 
 # Finish
 # Each threshold flavour in use needs fill of its own implant.

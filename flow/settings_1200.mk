@@ -3,7 +3,7 @@
 # Clock period (ps), the one input of the functional constraints that differs
 GRADE_PERIOD = 833
 # The grade shares the base's outline, pins, grid and spare plan; what differs is
-# set here, with its reason (Echidna-ME plan, Clocking and Vt mix).
+# set here, with its reason (Echidna-ME specification, Clocking and Vt mix).
 
 # Vt mix
 # SLVT cells join the choices of every repair, which takes them by slack; their
@@ -12,13 +12,13 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*
 export FILL_CELLS = $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                       DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-# Clock tree (Echidna-ME plan, Clocking, The 1.2 GHz grade's tree)
+# Clock tree (Echidna-ME specification, Clocking, The 1.2 GHz grade's tree)
 # The register tree is built once from these and kept; the SRAM clock pins are
 # hung on it afterwards, each through its own buffer from the tree net whose
 # arrival gives the lead. Sizes in um, times in ps.
 export CLOCK_TREE_TCL = clock_tree_1200.tcl
-export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_BUF_DISTANCE = 80
@@ -27,7 +27,7 @@ export CTS_MAX_SKEW = 20
 # Mean register clock arrival at the slow corner that the delay line at the
 # root brings the tree to, the cells of that line, slowest first, and those that
 # its last cell may become for a finer step
-export CLOCK_INSERTION_TARGET = 450
+export CLOCK_INSERTION_TARGET = 345
 export CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
                            BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
 export CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L \
@@ -39,3 +39,20 @@ export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_
                             BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 GRADE_CTS_SETTINGS := CLOCK_INSERTION_TARGET CLOCK_DELAY_CELLS CLOCK_TRIM_CELLS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_NDR \
                       SRAM_TAP_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS
+
+# Repair
+# Setup is repaired before hold at the tree and route stages, with the delay
+# cells barred from setup moves. After detailed routing, setup is repaired once
+# on the extracted wires at the slow corner by threshold and size alone, to this
+# margin (ps), and hold after it.
+export HOLD_REPAIR_APART = 1
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_FROM = 8_eco_setup
+
+# Pixel inputs
+# Their port buffers stay buffers, which drive the long wires from the west
+# edge at full speed; the hold delay that the pixel registers need is put
+# beside each register by the hold repair. A delay cell at the port drove those
+# wires at up to 150 ps at the slow corner and, with a hold cell near the
+# register, left the pixel inputs 3 ps short of the 50% budget.
+export PIXEL_INPUT_BUFFER =

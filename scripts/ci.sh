@@ -31,6 +31,10 @@ step model_selftest python3 -m pytest -q model/test_model.py
 step cases_current python3 model/echidna_me_model.py tests/cases/*/
 step cases_base_table python3 model/echidna_me_model.py --vertical-step 2 tests/cases/*/
 
+# Release checks: design descriptions of the base and the grade, GDS comparison
+step design_variants python3 scripts/check_design_variants.py
+step release_checks python3 -m pytest -q tests/test_release_checks.py
+
 # Function: bench on the RTL, with coverage and mutants
 step signoff_function signoff run signoff/echidna_me.toml --only lock,design,bench,coverage,mutants --out "$build/ci/function"
 step signoff_base_bench signoff run signoff/echidna_me_base.toml --only design,bench --out "$build/ci/base_bench"
@@ -41,6 +45,10 @@ step equivalence make equivalence-ci
 step signoff_early make signoff-early
 step floorplan_rules make check-floorplan
 step own_targets make check-targets
+
+# The 1.2 GHz grade through global placement and its early sign-off
+step grade_global_place make LAYOUT=1200 ci-flow
+step grade_signoff_early make LAYOUT=1200 signoff-early
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
