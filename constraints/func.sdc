@@ -3,7 +3,7 @@
 # Clock
 # The period is the one input that differs between the grades: 1000 ps for the 1.0 GHz grade (the
 # default) and 833 ps for the 1.2 GHz grade, given as CLOCK_PERIOD (ps) by the flow and by each sign-off
-# mode (Echidna-ME plan, Clocking), in whole ps. The port budgets are shares of it, rounded up to whole ps.
+# mode (Echidna-ME specification, Clocking), in whole ps. The port budgets are shares of it, rounded up to whole ps.
 if {[info exists ::env(CLOCK_PERIOD)]} {
   set clock_period $::env(CLOCK_PERIOD)
 } else {
