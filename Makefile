@@ -116,12 +116,26 @@ $(eval $(call stage,8_eco_setup,eco_setup,8_route,$(SDC_FILE),DONT_USE_CELLS SET
 endif
 $(eval $(call stage,8_eco,eco,$(ECO_HOLD_FROM),$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_MARGIN ECO_HOLD_FROM))
-$(eval $(call stage,8_eco_slew,eco_slew,8_eco,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES))
-$(eval $(call stage,final,finish,8_eco_slew,$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS RCX_RULES))
+$(RESULTS_DIR)/8_eco.odb: export ECO_FROM := $(ECO_HOLD_FROM)
+$(RESULTS_DIR)/8_eco.odb: export ECO_STAGE := 8_eco
+$(RESULTS_DIR)/8_eco.odb: export ECO_MARGIN := $(ECO_HOLD_MARGIN)
+ifeq ($(LAYOUT),1200)
+# The grade's last hold repair, after the slew repair, of misses alone
+$(eval $(call stage,8_eco_hold,eco,8_eco_slew,$(SDC_FILE), \
+  FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_LAST_MARGIN))
+$(RESULTS_DIR)/8_eco_hold.odb: export ECO_FROM := 8_eco_slew
+$(RESULTS_DIR)/8_eco_hold.odb: export ECO_STAGE := 8_eco_hold
+$(RESULTS_DIR)/8_eco_hold.odb: export ECO_MARGIN := $(ECO_HOLD_LAST_MARGIN)
+endif
+$(eval $(call stage,8_eco_slew,eco_slew,$(ECO_SLEW_FROM),$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL \
+  RCX_RULES ECO_SLEW_FREE_CASE ECO_SLEW_FROM))
+$(eval $(call stage,final,finish,$(FINISH_FROM),$(SDC_FILE),FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL FILL_CELLS \
+  RCX_RULES FINISH_FROM))
 endif
 
 # The router runs on eight threads, every other stage on the default.
-$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco_setup.odb $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco_slew.odb: private PNR_THREADS := 8
+$(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/8_eco_setup.odb $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco_slew.odb \
+  $(RESULTS_DIR)/8_eco_hold.odb: private PNR_THREADS := 8
 
 $(eval $(call check,placed_report,report_placed,6_place_detail,$(SDC_FILE) $(POWER_SOURCES),DONT_USE_CELLS SET_RC_TCL))
 $(eval $(call check,ci_checks,check_design,5_scan_stitch,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL))
@@ -132,7 +146,7 @@ pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(REPORTS_DIR)/placed_report.done
 cts: $(RESULTS_DIR)/7_cts.odb
 route: $(RESULTS_DIR)/8_route.odb
-eco: $(RESULTS_DIR)/8_eco_slew.odb
+eco: $(RESULTS_DIR)/$(FINISH_FROM).odb
 finish: $(RESULTS_DIR)/final.odb
 
 # Clock report at each corner of a stage with a tree (make clock-report CLOCK_STAGE=final)

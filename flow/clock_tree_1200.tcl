@@ -3,8 +3,8 @@
 # tree): one tree from clk for the registers and clock gates, with a fixed leaf
 # cluster, buffer spacing, cell list and non-default rule on its upper half, and
 # the SRAM clock pins hung on it afterwards through buffers of their own, each
-# from the tree net whose arrival gives the lead. The tree is then kept: no
-# repair sizes, moves out or adds to it.
+# from the tree net whose arrival gives the lead. The tree's buffers are then
+# kept: no repair sizes or removes them.
 
 set block [ord::get_db_block]
 
@@ -115,8 +115,28 @@ foreach master_name [expr {$tree_mean < $target ? $::env(CLOCK_DELAY_CELLS) : {}
     lappend line_masters $master_name
   }
 }
+# Where even the fastest line cell would overshoot, one cell of
+# CLOCK_TRIM_CELLS is tried instead, and kept if it brings the mean nearer the
+# target without passing it by more than 2 ps.
+if {$line_cells == 0 && $tree_mean < $target} {
+  set loads {}
+  foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set cell [insert_buffer -buffer_cell [lindex $::env(CLOCK_TRIM_CELLS) 0] -load_pins [sta_pin [lindex $loads 0]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_delay -net_name clknet_delay]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $register_pins]
+  set line_cells 1
+  set line_masters [list [lindex $::env(CLOCK_TRIM_CELLS) 0]]
+}
+
 # The last cell of the line then takes the cell of CLOCK_TRIM_CELLS that brings
-# the mean nearest the target, for steps finer than whole cells.
+# the mean nearest the target, for steps finer than whole cells; a single cell
+# that still overshoots comes out again.
 if {$line_cells > 0} {
   set loads {}
   foreach iterm [$clock_port_net getITerms] {
@@ -126,7 +146,7 @@ if {$line_cells > 0} {
   }
   set last [[lindex $loads 0] getInst]
   set db [ord::get_db]
-  set best [list [[$last getMaster] getName] [expr {abs($mean - $target)}] $mean]
+  set best [list [[$last getMaster] getName] [expr {$mean > $target + 2.0 ? 1e9 : abs($mean - $target)}] $mean]
   foreach master_name [concat $::env(CLOCK_DELAY_CELLS) $::env(CLOCK_TRIM_CELLS)] {
     $last swapMaster [$db findMaster $master_name]
     set trial [mean_register_arrival $register_pins]
@@ -137,6 +157,22 @@ if {$line_cells > 0} {
   $last swapMaster [$db findMaster [lindex $best 0]]
   set mean [lindex $best 2]
   set line_masters [lreplace $line_masters end end [lindex $best 0]]
+  if {$mean > $target + 2.0} {
+    set input_net [[$last findITerm A] getNet]
+    set output_net [[$last findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $register_pins]
+    incr line_cells -1
+    set line_masters [lrange $line_masters 0 end-1]
+  }
 }
 utl::info FLW 170 [format "insertion delay at the slow corner: tree %.1f ps, with a delay line of %d cells (%s) %.1f ps, target %.1f ps" \
   $tree_mean $line_cells [join $line_masters { }] $mean $target]
@@ -350,8 +386,9 @@ foreach entry $taps {
 }
 close $report
 
-# The tree is kept as built: its buffers, the SRAM buffers and the clock gates
-# are held from sizing and removal by every later repair.
+# The tree is kept as built: its buffers, the delay line and the SRAM buffers
+# are held from sizing and removal by every later repair. The clock gates stay
+# free, since their enables are timed against the tree and repair may size them.
 set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

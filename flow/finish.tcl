@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corners {slow fast}
-open_stage 8_eco_slew $corners
+# FINISH_FROM names the last repair stage: the slew repair, or the grade's hold repair.
+open_stage $::env(FINISH_FROM) $corners
 
 filler_placement $::env(FILL_CELLS)
 global_connect

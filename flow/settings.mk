@@ -112,8 +112,12 @@ export ROUTE_OVERFLOW_EDGES = 30
 # margin (ps). The flow's final hold reads within 0.5 ps of sign-off's at every
 # mode and corner.
 export ECO_HOLD_MARGIN = 1
-# The stage that the routed hold repair starts from
+# Order of the routed repairs: the stage that each starts from, and the last
 export ECO_HOLD_FROM = 8_route
+export ECO_SLEW_FROM = 8_eco
+export FINISH_FROM = 8_eco_slew
+# 1: the routed slew repair times the scan enable tree too
+export ECO_SLEW_FREE_CASE = 0
 
 # Finish
 # Each threshold flavour in use needs fill of its own implant.
