@@ -82,8 +82,8 @@ export ECO_SLEW_FREE_CASE = 1
 # Power grid
 # At 1.2 GHz the currents are a fifth higher than at 1.0 GHz, and the VSS drop
 # at the west edge of the south row, 42 um from the nearest VSS bump column,
-# read 2.02% on the 1.0 GHz grid. The M8 and M9 straps take the layers' largest
-# width, 2.0 um, on the same centres and pitch, so the bumps and the supply
-# sources stay those of the 1.0 GHz layouts.
+# read 2.02% on the 1.0 GHz grid. The M8 straps, which carry the current east
+# and west, take the layer's largest width, 2.0 um, on the same centres and
+# pitch. M9 stays as it is: its straps are the block's supply pins, which the
+# chip's bumps land on and which the abstract shares with the 1.0 GHz grade.
 export PDN_M8_STRAPS = 2.0 1.125 6.25 2.045
-export PDN_M9_STRAPS = 2.0 1.125 6.25 3.6075
