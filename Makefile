@@ -34,12 +34,14 @@ endif
 export BASE_RESULTS_DIR
 export ECO_CHANGES := flow/eco/vertical_update_step.txt
 export REPORTS_DIR := $(RESULTS_DIR)/reports
+# Set here, not taken from the environment: a make for one layout that calls make for another
+# passes its own netlist down in the environment.
 ifeq ($(LAYOUT),1200)
 export CLOCK_PERIOD := $(GRADE_PERIOD)
-export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+export SYNTH_NETLIST_FILES := $(SYNTH_NETLIST)
 else
 export CLOCK_PERIOD := $(DESIGN_PERIOD)
-export SYNTH_NETLIST_FILES ?= $(BASE_SYNTH_NETLIST)
+export SYNTH_NETLIST_FILES := $(BASE_SYNTH_NETLIST)
 endif
 export SDC_FILE ?= $(FUNC_SDC)
 export POWER_SOURCES := signoff/echidna_me.sources.toml

@@ -2,10 +2,10 @@
 Echidna-ME integration notes
 =============================
 
-Echidna-ME (``echidna_me``) is a flat ASAP7 block on one clock, ``clk`` at 1.0 GHz, with an
-L-shaped outline. The chip places the interpolator in the notch at the northeast of the block's
-bounding box. These notes give what the chip team needs to place, route, time and power the
-block. The ports and their protocol are described in the Echidna-ME interface specification.
+Echidna-ME (``echidna_me``) is a flat ASAP7 block on one clock, ``clk`` at 1.0 GHz (1.2 GHz in its
+faster grade, section The 1.2 GHz grade), with an L-shaped outline. The chip places the
+interpolator in the notch at the northeast of the block's bounding box. These notes give what the
+chip team needs to place, route, time and power the block. The ports and their protocol are described in the Echidna-ME interface specification.
 
 ``make handoff LAYOUT=eco`` writes the hand-off set into ``build/handoff/`` from the routed database
 of the changed layout and checks it. Every figure below names the run that made it. Figures from
@@ -582,6 +582,219 @@ again whenever the layout changes.
      - 388.5
      - 356.6
      - 320.8
+
+The 1.2 GHz grade
+=================
+
+The chip's fast bin takes the block's 1.2 GHz grade (``clk`` at 833 ps). It is the same design
+(release 1.1's RTL with the vertical update step of 3), on the same outline and pins, with the same
+ports, protocol, scan chains, reset and spare groups, so that the chip's floorplan takes either
+grade. Its hand-off views are made by ``make handoff LAYOUT=1200`` into ``build/handoff_1200/``:
+abstract, Liberty at the three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock
+report, checked as above (hand-off check PASS on the layout of commit ``e2d9c28``). Its abstract's
+outline, 1,205 pins and their order equal release 1.0's (``make compare-pins``). Only the grid
+differs inside the block: its M8 straps are 2.0 um wide where the 1.0 GHz grade's are 1.6, on the
+same centres; the M9 straps, which are the supply pins, are the same.
+
+Port budgets are the same shares of the cycle as at 1.0 GHz, in the grade's
+``constraints/func.sdc`` with ``CLOCK_PERIOD`` = 833 (the hand-off's ``echidna_me.func.sdc``
+resolves them against the layout):
+
+.. list-table:: Port budgets at 833 ps, from the mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Ports
+     - Input and output budget
+   * - ``pix_prev_*``, ``pix_next_*``
+     - 417 ps (50%)
+   * - ``vin_*``
+     - 375 ps (45%)
+   * - ``vout_*``
+     - 292 ps (35%)
+   * - ``rst_n``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - 417 ps (50%); 3 ns in ``shift`` at 100 MHz, as in the 1.0 GHz grade
+
+Insertion delay, from ``make handoff-clock LAYOUT=1200`` on the layout of ``e2d9c28`` (one session a
+corner, extracted parasitics, functional constraints without port drivers):
+
+.. list-table:: Clock arrival in ps, 1.2 GHz grade
+   :header-rows: 1
+
+   * - Corner
+     - Registers, earliest
+     - Registers, mean
+     - Registers, latest
+     - SRAM clock pins, mean
+   * - slow
+     - 283.2
+     - 342.0
+     - 371.4
+     - 259.4
+   * - typical
+     - 215.4
+     - 261.5
+     - 286.1
+     - 194.8
+   * - fast
+     - 178.6
+     - 217.7
+     - 241.1
+     - 159.2
+
+The grade's tree presents about 90 ps less insertion delay at the slow corner than the 1.0 GHz
+change (mean 342.0 against 430.7 ps), and its delay line holds the mean there from one build to the
+next (Echidna-ME specification, Clocking). A chip that takes both grades must balance its side of
+each interface to the grade it builds. The models' clock-to-output and minimum period read
+650.6 and 810.7 ps at the slow corner, 468.4 and 584.6 ps at the typical one and 365.8 and 540.3
+ps at the fast one (hand-off check).
+
+Fetch-path slack at 833 ps, from ``make fetch-slack LAYOUT=1200`` on the layout of ``e2d9c28``,
+beside the worst figure of each bank at 1.0 GHz from the table above:
+
+.. list-table:: Fetch-path setup slack in ps, slow corner, 1.2 GHz grade (layout of ``e2d9c28``) beside the 1.0 GHz change (``dec0fd2``)
+   :header-rows: 1
+
+   * - Frame
+     - Bank
+     - T to T+1
+     - T+1 to T+2
+     - T+2 to T+3
+     - T+3 to T+4
+     - worst at 833 ps
+     - worst at 1.0 GHz
+   * - prev
+     - 0
+     - 148.4
+     - 359.0
+     - 334.6
+     - 352.7
+     - 148.4
+     - 243.7
+   * - prev
+     - 1
+     - 158.5
+     - 396.1
+     - 327.2
+     - 352.7
+     - 158.5
+     - 207.3
+   * - prev
+     - 2
+     - 156.2
+     - 419.5
+     - 344.7
+     - 352.7
+     - 156.2
+     - 236.4
+   * - prev
+     - 3
+     - 139.9
+     - 437.0
+     - 350.7
+     - 352.7
+     - 139.9
+     - 298.1
+   * - prev
+     - 4
+     - 148.4
+     - 441.3
+     - 357.7
+     - 352.7
+     - 148.4
+     - 286.7
+   * - prev
+     - 5
+     - 140.3
+     - 434.3
+     - 384.8
+     - 352.7
+     - 140.3
+     - 257.8
+   * - prev
+     - 6
+     - 163.4
+     - 425.1
+     - 357.9
+     - 352.7
+     - 163.4
+     - 252.5
+   * - prev
+     - 7
+     - 143.6
+     - 392.1
+     - 358.7
+     - 352.7
+     - 143.6
+     - 315.1
+   * - next
+     - 0
+     - 190.6
+     - 317.0
+     - 162.0
+     - 161.1
+     - 161.1
+     - 229.8
+   * - next
+     - 1
+     - 144.8
+     - 337.4
+     - 223.6
+     - 161.1
+     - 144.8
+     - 225.6
+   * - next
+     - 2
+     - 191.5
+     - 401.4
+     - 216.5
+     - 161.1
+     - 161.1
+     - 244.8
+   * - next
+     - 3
+     - 188.4
+     - 422.0
+     - 210.1
+     - 161.1
+     - 161.1
+     - 282.9
+   * - next
+     - 4
+     - 214.1
+     - 408.6
+     - 301.1
+     - 161.1
+     - 161.1
+     - 270.0
+   * - next
+     - 5
+     - 166.4
+     - 455.1
+     - 303.2
+     - 161.1
+     - 161.1
+     - 222.1
+   * - next
+     - 6
+     - 219.4
+     - 414.0
+     - 358.5
+     - 161.1
+     - 161.1
+     - 254.0
+   * - next
+     - 7
+     - 203.0
+     - 431.1
+     - 314.1
+     - 161.1
+     - 161.1
+     - 320.8
+
+The grade draws 169.0 mW on the sustained workload at the typical corner (sign-off power on the
+layout of ``e2d9c28``), of which the SRAMs 138.9 mW with 3.6 and 1.8 mW per macro taken for the
+analysis, against 142.3 mW at 1.0 GHz. Its static drop reads 0.86% on VDD and 1.78% on VSS with the
+bumps assumed above; its M8 straps are 2.0 um wide where the 1.0 GHz grade's are 1.6.
 
 What was not checked
 ====================

@@ -11,8 +11,8 @@ are displaced around the interpolated instant, follow "A 27 mW 1.1 mm2 Motion Es
 Picture-Rate Up-converter", section 2. The datapath is our own, a fixed pipeline that starts one
 candidate every two cycles.
 
-The block is flat, has one clock (``clk``, 1.0 GHz) and one reset, and is implemented in ASAP7 as
-the single level ``echidna_me``. It contains 16 window SRAMs (``fakeram_256x128``) behind two
+The block is flat, has one clock (``clk``, 1.0 GHz, and 1.2 GHz in its faster grade) and one reset,
+and is implemented in ASAP7 as the single level ``echidna_me``. It contains 16 window SRAMs (``fakeram_256x128``) behind two
 crossbars, four vector SRAMs (``fakeram_256x64``) and about 47,000 standard cells in an L-shaped
 outline. Ports, packet formats and every outcome seen at the ports are given in the Echidna-ME
 interface specification.
@@ -33,6 +33,9 @@ beat of the previous one and then for its first seven window strips.
 The sizing parameter ``MATCH_PIXELS`` (pixels matched per cycle) is 32, so each candidate takes two
 cycles and a block takes 20. At 16 a block would take 40 cycles and the product would become 4K
 120 Hz. Only 32 is built and verified.
+
+The chip's fast bin clocks the block at 1.2 GHz (833 ps, the 1.2 GHz grade below). At 20 cycles per
+block that gives 1000 / (0.833 x 20) = 60.0 M blocks/s, with 28% in hand over the 46.7 M needed.
 
 The throughput figure is measured on the sustained run with a 512x128 picture (64 x 16 blocks,
 512 output beats), all streams always valid and always ready:
@@ -541,8 +544,82 @@ cells (LEF class ``CORE SPACER``). ``make check-utilization`` and the floorplan 
 the same way and hold it within 40 to 60%. On the placed design of the base layout with spare cells
 (commit ``a26d1b6``) it is (6,417 + 25,281) / 63,441 = 50.0%.
 
-Clock
-=====
+The 1.2 GHz grade
+=================
+
+The grade is the same design at 833 ps: release 1.1's RTL with the vertical update step of 3 built
+in, the same memories, outline, pins, power grid and spare plan, so that the chip's floorplan takes
+either grade. It is laid out from the design's own netlist, the one that the 1.0 GHz change is
+proved against, and made by its clock tree, its Vt mix and its repair (``make layout LAYOUT=1200``,
+settings in ``flow/settings_1200.mk``). A netlist synthesized at 833 ps was tried first: its
+timing-driven placement pulled the candidate unit against the east end of the next-frame bank row,
+and global routing read 603 gcell edges over the 15% track reserve there before any repair,
+against 22 for the design's netlist at the same period (trial rows 041 to 043).
+
+Both latency bounds are counted in cycles and hold at either period: fetch 4 cycles from every
+bank, the candidate loop at most 10 cycles, and 20.00 cycles per block on the 512x128 run.
+
+The functional constraints are one file for both grades, ``constraints/func.sdc``, whose one input
+is the period (``CLOCK_PERIOD``, in ps, 1000 unless given; the flow and each sign-off mode set it).
+The port budgets are the chip's shares of the cycle, as at 1.0 GHz, rounded up to whole ps.
+Uncertainty, derates, port drivers and loads are those of the 1.0 GHz grade, and at 1000 ps the
+file gives the same constraints and the same netlists as before it took the period.
+
+.. list-table:: Budgets at 833 ps (``func`` mode; ``shift`` stays at 100 MHz with 3 ns at every port)
+   :header-rows: 1
+
+   * - Item
+     - Share
+     - 833 ps grade
+     - 1.0 GHz
+     - Why
+   * - pixel streams, in and out
+     - 50%
+     - 417 ps
+     - 500 ps
+     - the frame-fetch DMA sits across the die (the requirements' budget, kept as a share)
+   * - vector input ``vin_*``
+     - 45%
+     - 375 ps
+     - 450 ps
+     - the requirements' budget, kept as a share
+   * - vector output ``vout_*``
+     - 35%
+     - 292 ps
+     - 350 ps
+     - the interpolator adjoins the block (the requirements' budget, kept as a share)
+   * - reset, scan enable, scan data
+     - 50%
+     - 417 ps
+     - 500 ps
+     - the other ports' budget of the plan, kept as a share
+   * - uncertainty, setup and hold
+     -
+     - 30 ps and 10 ps
+     - 30 ps and 10 ps
+     - jitter and the margin of the clock's source, which do not scale with the period
+   * - derates
+     -
+     - 5% (SRAMs 10%)
+     - 5% (SRAMs 10%)
+     - on-chip variation; the SRAMs have a typical view only
+   * - macro power for the drop analysis
+     -
+     - 3.6 and 1.8 mW
+     - 3.0 and 1.5 mW
+     - each ``fakeram_256x128`` and ``fakeram_256x64``, scaled with the clock
+
+Repair and hold. At the tree and route stages setup is repaired first, with the delay cells
+barred from setup moves, and hold after it. The pixel inputs' port buffers stay buffers, which
+drive the long wires from the west edge at full speed, and the hold repair puts each pixel
+register's delay beside the register. After detailed routing the grade repairs, on the extracted
+wires: setup at the slow corner by threshold and size alone (no cell added or removed); hold at the
+fast corner alone, to a margin of 1 ps; slew and capacitance at both corners, with the scan enable
+tree timed and the delay cells held at their size, so that a slow edge behind one gets a buffer
+after it; and hold once more, of misses alone (run record The 1.2 GHz grade, Repairs).
+
+Clocking
+========
 
 One clock tree is built from ``clk`` on the west edge in the middle band, close to the banks,
 crossbars and match unit, which hold most of the sinks. There is no second domain and no
@@ -559,6 +636,75 @@ the repeat-register-to-SRAM path, which is short because the registers sit at th
 The reads lose nothing, since the SRAM launches its data 60 ps earlier.
 
 Clock gates are placed on the tree like registers and balanced with the rest.
+
+The 1.2 GHz grade's tree
+------------------------
+
+The grade's tree is built once, to the plan below, and then kept: every buffer of it is marked
+``dont_touch``, so that no repair sizes or removes it; the clock gates stay free, and repair may
+size them for their enable paths (``flow/clock_tree_1200.tcl``, with its settings in
+``flow/settings_1200.mk``). In the 1.0 GHz layouts the tree builder also made the
+SRAMs' lead as skew, and the whole tree followed each placement: the same netlist gave 517 clock
+buffers without the spare groups and 1,319 with them, and 342 to 446 ps of insertion delay at SS.
+
+Top. ``clk`` enters on the west edge in the middle band (x = 0, y = 122 um). The delay line and
+the root buffer (``BUFx16f``) stand at the pin. The root drives a trunk east along the band, a
+``BUFx12`` at x = 60 um and a ``BUFx16f`` at x = 109 um, which splits into a west branch (a
+``BUFx12`` at x = 99 um: the band's west part, the north row with the previous-frame banks and the
+pixel registers at the west edge, and the south row) and an east branch (a ``BUFx12`` at
+x = 138 um: the band's east part with the match unit, and the southeast arm with the candidate
+unit, sequencer, vector store and output logic). Below that the tree splits by halves of its
+sinks' area down to the leaves. On the layout of commit ``e2d9c28`` (run record The 1.2 GHz
+grade) the west branch serves 3,675 band, 1,356 north-row and 1,361 south-row sinks, and the east
+branch 1,593 band, 13 south-row and all 1,845 east-arm sinks; ``make clock-report`` prints these
+levels.
+
+Cells. Every buffer of the tree is SLVT: ``BUFx16f`` at the root and on the trunk, and ``BUFx4``,
+``BUFx8`` and ``BUFx12`` below. An LVT tree of the same plan read 403 to 430 ps at SS; the SLVT
+tree reads 304 to 331 ps, and each 10 ps of insertion costs about 1 ps on every port path, in
+setup and in hold alike, because the port budgets count from the mean arrival and the 5% derates
+act on the two clock paths of a port path (that of the register the budget counts from, late, and
+that of the capturing register, early), which share only the trunk.
+
+Layers. The clock nets route on M4 to M7, and the flow prices their wires at M5's values. The nets
+of the upper half of the levels (eleven nets, the trunk and its first branches) carry a
+non-default rule of double width and spacing; the nets at the registers have the default rule.
+
+Spacing and leaves. No wire of the tree runs more than 80 um between two cells. Each leaf buffer
+drives a cluster of at most 20 sinks within 40 um; the 9,784 registers and 39 clock gates take
+about 580 leaves, and the tree 664 buffers in all. Clock gates are sinks of the tree like
+registers, and the tree below each gate is balanced with the rest.
+
+Insertion delay. The registers' mean clock arrival at SS is brought to 345 ps by a delay line
+between the ``clk`` port and the root buffer: delay cells and buffers are added, the slower first,
+while the mean stays within 2 ps past the target, and the last cell then takes the size or
+threshold that comes nearest. The line is common to every register, so it costs no setup or hold
+between them. The tree below the root reads 304 to 331 ps at SS from one placement to the next,
+and the line takes up the difference, so the block shows the chip the same latency however its
+cells move. The target sits 14 ps above the slowest tree seen.
+
+Skew. The tree builder is held to 50 ps of skew, its allowance for routing included, and builds
+16 to 19 ps of its own; at 20 ps it balanced with extra levels of delay buffers whose number
+followed the placement. On the routed design the registers' arrivals at SS spread over 48 ps from the earliest to the
+latest (``make clock-report CLOCK_STAGE=final``). The budget
+of a register-to-register path at SS is then 833 ps less 30 ps of uncertainty, about 25 ps of
+skew between the two registers of a path, about 30 ps of setup time and about 10 ps of derate
+on the paths' own branches below their common point: about 740 ps for the clock-to-output and the
+logic.
+
+SRAM lead. The SRAM clock pins are taken off the tree before it is built. Each is then fed by a
+buffer of its own beside its clock pin, from the tree net whose driver lies within 60 um (120 um
+where none nearer serves within 20 ps) and whose arrival gives the SRAM a lead of 70 ps at SS over
+the registers that drive its inputs; the buffer's size and threshold then trim the lead. On the
+layout of ``e2d9c28`` the 16 window banks' leads read 62 to 73 ps at SS when the tree was built
+(``reports/sram_clock_taps.txt``). Three of the four vector store macros in the southeast arm
+found no net early enough within reach and read 3 to 27 ps; their inputs' hold is met with one
+hold cell. The lead covers the SRAMs' 50 ps of input hold at every corner, and costs setup only on
+the short repeat-register-to-SRAM paths.
+
+Steadiness. The same netlist placed with and without the 32 spare groups gave 664 and 666 clock
+buffers and a mean insertion delay at SS of 344.0 and 346.5 ps at the tree stage (run record The
+1.2 GHz grade, rows 052 and 053).
 
 Hold
 ----
@@ -593,11 +739,28 @@ about 85 mW for the whole block (an estimate until the power report from the sus
 That is about 120 mA at 0.7 V, under 5 mA per bump, and the plan's estimate of the static drop is
 about 1.6%. The limit is 2% per rail. The block is flat, so the whole 2% is its own share.
 
-Threshold voltages
-==================
+The 1.2 GHz grade draws about a fifth more current, with 3.6 and 1.8 mW per macro for the
+analysis, and on the 1.0 GHz grid its VSS drop read 2.02% at the west edge of the south row, the
+point farthest from a VSS bump column. Its M8 straps, which carry the current east and west, are
+2.0 um wide, the layer's largest width, in place of 1.6, on the same centres; the drop then read
+1.78% on VSS and 0.86% on VDD (run record The 1.2 GHz grade). The M9 straps, which are the
+block's supply pins and take the bumps, are those of the 1.0 GHz grade.
 
-Cells are RVT and LVT. SLVT is used on critical paths only and must stay at or below 35% of the
-cells. The T+5 stage takes about 1.0 ns in RVT and needs LVT.
+Vt mix
+======
+
+Cells are RVT and LVT in the 1.0 GHz layouts, and SLVT stays at or below 35% of the cells
+(``make check-slvt``). The T+5 stage takes about 1.0 ns in RVT and needs LVT.
+
+In the 1.2 GHz grade a cell may be SLVT by its slack, not by its unit. Synthesis maps the netlist
+in RVT and LVT at 1.0 GHz, and the grade's layout lifts the bar on SLVT for every repair. Setup
+repair at the tree and route stages, and the routed setup repair by threshold and size, then take
+SLVT only for cells on paths that miss the period, since a slower cell that meets costs less
+leakage. The clock tree is SLVT by design (Clocking). The plan expects about a tenth of the cells in
+SLVT: the tree's about 700 cells and the cells of the paths through the match unit's adder tree,
+the crossbar selection and the port paths, which are the ones that miss 833 ps in RVT and LVT. SLVT cells leak several times as
+much as LVT ones; the grade's leakage and SLVT share stand beside its power in the run record The
+1.2 GHz grade.
 
 Cell budget
 ===========

@@ -39,3 +39,18 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 038,2026-12-21,dec0fd2,route,8.7,0,10.0,,,38217,,scratch trial of the base with the routed hold repair aimed at 3 ps (ECO_HOLD_MARGIN=3): 1102 hold cells in that stage; hold -0.4 ps FF and setup +8.7 ps by the flow; not kept (record 017-spare-base)
 039,2026-12-21,543f9cd,release,22.0,0,11.0,22,0,37999,6779,make signoff SIGNOFF_ARGS=--release from a clean checkout: the change's sign-off stopped with no design netlist (build/synth was never made); stopped (record 019-release-1-1)
 040,2026-12-21,8d386b7,release,22.0,0,11.0,22,0,37999,6779,make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30 checks) and change (31 checks) under the release bars; record 15 of 15 each; own checks and hand-off check passed (record 019-release-1-1)
+041,2026-12-21,6a5f8a8,cts,-9.3,-33.9,7.7,,,,,1.2 GHz trial (uncommitted settings): a netlist synthesized at 833 ps with SLVT allowed and the 1.0 GHz flow's tree: 1276 clock buffers; setup after the tree's repair -9.3 ps on 10 ends (record 020-grade-1200)
+042,2026-12-21,5f6ad2c,route,-65.9,-197.8,7.2,461,,,,1.2 GHz trial: the 833 ps netlist with the first designed tree (LVT; 704 buffers; SRAM taps): setup +17.0 ps after the tree; global route 461 gcell edges over the reserve at the east end of the next-frame bank row; stopped (record 020-grade-1200)
+043,2026-12-21,5f6ad2c,place,-118,,,22,,,,1.2 GHz trial: global route on the placed designs: the design's own netlist 22 edges over the reserve against 603 for the 833 ps netlist; the placer's routability option changed nothing (record 020-grade-1200)
+044,2026-12-21,5f6ad2c,final,-23.2,-24.2,1.7,12,0,,,1.2 GHz: first whole layout from the design's netlist; LVT tree brought to 450 ps; misses on two port paths behind delay cells used as setup buffers (record 020-grade-1200)
+045,2026-12-21,5f6ad2c,final,-2.7,-4.8,3.7,20,0,,,1.2 GHz (uncommitted settings of 8a049a3): setup repaired before hold with the delay cells barred; routed setup repair; SRAM taps by driver distance; the routed hold repair took the pixel and vin paths to -2.7 ps (record 020-grade-1200)
+046,2026-12-21,8a049a3,cts,,,,,,,,1.2 GHz trials at the tree on one placement: an SLVT tree 315 ps at SS against 403 ps in LVT; clusters of 30 gave 573 buffers and the same depth (record 020-grade-1200)
+047,2026-12-21,8a049a3,final,26.1,0,1.0,27,0,35525,,1.2 GHz: SLVT tree brought to 345 ps; pixel port buffers kept buffers; flow final setup +26.1 ps and hold +1.0 ps (record 020-grade-1200)
+048,2026-12-21,8a049a3,signoff,,,,27,,35525,,1.2 GHz whole run (--record) on row 047: electrical failed (28 scan enable pins at 0.40 ns of slew) and ir failed (VSS 2.02% at the west edge); slack and the rest passed; stopped in drc (record 020-grade-1200)
+049,2026-12-21,8a049a3,final,1.8,,6.7,27,0,,,1.2 GHz trials of the routed repairs' order (uncommitted settings): slew with the scan enable timed after hold: hold -0.9 ps; hold last: six slew misses and setup +1.8 ps; a last hold at margin 1: 142 padding cells and slew misses again (record 020-grade-1200)
+050,2026-12-21,8a049a3,final,31.7,0,6.7,10,0,,,1.2 GHz (uncommitted settings of eb89cc8 but the tree's skew limit of 20 ps): repairs in the order setup-hold-slew-hold; M8 and M9 straps 2.0 um; 822 clock buffers against 686 without spares; whole run stopped after slack and electrical passed (record 020-grade-1200)
+051,2026-12-21,eb89cc8,signoff,9.4,0,7.1,6,0,,,1.2 GHz with the tree's skew limit of 50 ps (664 clock buffers; 666 without spares in a tree-stage trial): flow setup +9.4 ps and hold +7.1 ps; whole run: ir passed (VSS 1.59%) and every check through power; stopped: the wider M9 straps changed the abstract's supply pins (make compare-pins FAIL) (record 020-grade-1200)
+052,2026-12-21,e2d9c28,cts,,,,,,,,1.2 GHz: the same netlist placed without the spare groups: 666 clock buffers and 346.5 ps mean insertion at SS, against 664 and 344.0 ps with them (record 020-grade-1200)
+053,2026-12-21,e2d9c28,final,7.5,0,7.1,6,0,36204,6578,1.2 GHz: M8 alone at 2.0 um; flow final setup +7.5 ps and hold +7.1 ps; ir alone (signoff --only ir) VSS 1.78% and VDD 0.86%; hand-off check PASS; pins and outline equal release 1.0's (record 020-grade-1200)
+054,2026-12-21,e2d9c28,signoff,8.5,0,7.1,6,0,36204,6578,1.2 GHz whole run --record on row 053: 28 checks passed (setup +8.5 ps SS and hold +7.1 ps FF; ir VDD 0.86% and VSS 1.78%; drc 0 on 173 windows; power 169.0 mW); faults failed only because the run was started with BUILD=build/g7 and the planted faults' own checks looked for the base there; the own checks passed (record 020-grade-1200)
+055,2026-12-21,e2d9c28,signoff,,,,,,,,1.2 GHz faults alone (signoff --only faults) on the layout of row 053 with the build folder as the release uses it: 10 of 10 (record 020-grade-1200)

@@ -12,6 +12,20 @@ echidna_me,setup_slack_ns,0.022837
 echidna_me,synth_cells,26482
 echidna_me,timed_endpoints,44346
 echidna_me,wire_length_um,888684
+echidna_me_1200,bench_cycles_per_block,20
+echidna_me_1200,cell_area_um2,6292.7
+echidna_me_1200,core_area_um2,85014.2
+echidna_me_1200,die_area_um2,86400
+echidna_me_1200,excepted_endpoints,0
+echidna_me_1200,exceptions,2
+echidna_me_1200,hold_slack_ns,0.00709
+echidna_me_1200,mblocks_per_s,60.024
+echidna_me_1200,period_ns,0.833
+echidna_me_1200,power_mw,168.971
+echidna_me_1200,setup_slack_ns,0.008493
+echidna_me_1200,synth_cells,26482
+echidna_me_1200,timed_endpoints,44346
+echidna_me_1200,wire_length_um,865306
 echidna_me_base,bench_cycles_per_block,20
 echidna_me_base,cell_area_um2,6492.84
 echidna_me_base,core_area_um2,85014.2

@@ -3,29 +3,57 @@
 Echidna-ME is the motion estimator of a 4K 240 Hz frame-rate-conversion chip. For every 8x8 block
 of a picture at an interpolated instant it finds one motion vector by three-dimensional recursive
 search: ten candidates per block, each matched by the sum of absolute differences between the
-previous and the next frame, one block every 20 cycles at 1.0 GHz. The block is flat, in ASAP7,
+previous and the next frame, one block every 20 cycles at 1.0 GHz, or at 1.2 GHz in its faster
+grade. The block is flat, in ASAP7,
 with 16 search-window SRAM banks behind two crossbars and 4 vector-buffer SRAMs, on an L-shaped
 outline whose northeast notch holds the interpolator.
 
-![Routed layout](runs/layout_final.png)
+![Routed layout, 1.0 GHz](runs/layout_final.png)
 
-The picture shows the routed design of release 1.1 with fill and taps hidden: the previous-frame
-banks along the north edge of the west arm, the next-frame banks along its south edge, pin edges
-facing in pairs around tapped channels, the match unit in the middle band, and the vector store
-along the south edge of the southeast arm. `runs/spares_base.png` marks the 32 groups of spare
-cells.
+![Routed layout, 1.2 GHz grade](runs/layout_final_1200.png)
+
+The pictures show the routed designs of release 1.2, the 1.0 GHz change above and the 1.2 GHz
+grade below, with fill and taps hidden: the previous-frame banks along the north edge of the west
+arm, the next-frame banks along its south edge, pin edges facing in pairs around tapped channels,
+the match unit in the middle band, and the vector store along the south edge of the southeast
+arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 
 ## Status
 
-The design is **signed off** as release 1.1. Its layout is made in two steps: the base layers,
-built with release 1.0's update table and 32 groups of spare cells, and the change of the update
-table to vertical steps of 3, made in metal alone on 12 of the spares. Both layouts passed their
-whole sign-off runs on commit `dec0fd2`, with the project's own checks, and again under the
-release bars from a clean checkout of the release commit `8d386b7` (records
-`runs/017-spare-base.rst`, `runs/018-eco-change.rst` and `runs/019-release-1-1.rst`):
+The design is **signed off** as release 1.2, in two grades on one outline and one set of pins:
+
+- 1.0 GHz, in two steps: the base layers, built with release 1.0's update table and 32 groups of
+  spare cells, and the change of the update table to vertical steps of 3, made in metal alone on
+  12 of the spares. These are release 1.1's tape-out data, rebuilt byte for byte.
+- 1.2 GHz (833 ps), the grade for the chip's fast bin: the design's own netlist laid out with a
+  designed clock tree, SLVT by slack and its own repairs (`doc/plan.rst`, The 1.2 GHz grade).
+
+The three layouts passed their whole sign-off runs with the project's own checks: the 1.0 GHz
+layouts on commit `dec0fd2` (records `runs/017-spare-base.rst`, `runs/018-eco-change.rst`), and
+the grade on commit `e2d9c28` (record `runs/020-grade-1200.rst`), where the planted faults, which
+the run's make command line had pointed at the wrong build folder, passed in a run of their own:
 
     SIGNOFF PASS echidna_me_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS echidna_me: 30 passed; not applicable: antenna, rebuilt, levels, record
+    echidna_me_1200: 28 passed; faults 10 of 10 on their own; not applicable: frozen, antenna, rebuilt, levels, record
+
+The release run of all three under the release bars from a clean checkout is recorded in section
+Release 1.2.
+
+| Grade | 1.0 GHz (change; base) | 1.2 GHz |
+|---|---|---|
+| Period | 1,000 ps | 833 ps |
+| Setup, worst mode and corner (SS) | +22.8 ps (base +22.3 ps) | +8.5 ps (`vin_tvalid` into `u_vector_in.beat_data[37]`) |
+| Hold, worst mode and corner (FF) | +0.07 ps (base +0.18 ps) | +7.1 ps |
+| Power on the workload, typical corner | 142.3 mW (SRAMs 116.2 mW); cells' leakage 0.012 mW | 169.0 mW (SRAMs 138.9 mW); cells' leakage 0.057 mW, 0.049 of it in SLVT |
+| SLVT share of the routed netlist | 0% (LVT 14.1%) | 9.8% (LVT 9.4%) |
+| Clock buffers; mean insertion delay at SS | 1,319 (the base's; the change adds none); 430.7 ps | 685 with the delay line and the 20 SRAM buffers; 342.0 ps |
+| Hold buffers: pixel, vector, scan inputs; all | 1,926, 25, 0; 2,847 (and 1,028 pixel port delay cells) | 2,165, 21, 0; 2,361 (no port delay cells) |
+| Static IR drop VDD, VSS | 0.74%, 1.67% | 0.86%, 1.78% |
+| Throughput | 20.00 cycles per block, 50.0 M blocks/s | 20.00 cycles per block, 60.0 M blocks/s |
+| Run | sign-off, dec0fd2 (record 017, 018); hold and clock `make hold-buffers`, `make handoff-clock` | sign-off, e2d9c28 (record 020); `make check-slvt`, `make hold-buffers`, `make handoff-clock` |
+
+### The 1.0 GHz grade
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze). Its one change since release 1.0 is the update
 table, and the base layers hold release 1.0's logic. The block is flat, so flat timing across a
@@ -44,7 +72,7 @@ a row names the base.
 | SLVT share | at most 35% | 0% (LVT 14.1% of the routed netlist) | `make check-slvt`, dec0fd2 |
 | Utilization over the L core | starting 50%, band 40 to 60% | 50.0% (49.9% on release 1.0's placement) | `make check-utilization`, dec0fd2 |
 | Outline | 360 x 240 um box (86,400 um2) | 86,400 um2, L core 63,441 um2; pins and outline equal release 1.0's | sign-off goals and `make compare-pins`, dec0fd2 |
-| Cells | planned 47,000; ceiling 94,000 | 26,465 synthesized (base 27,142); 37,999 placed (taps and fill aside), 544 of them spares and their ties, 2,847 hold buffers | sign-off size and placement, dec0fd2 |
+| Cells | planned 47,000; ceiling 94,000 | 26,482 synthesized (base 27,159), the `synth_cells` of `runs/signoff.csv`; the sign-off's size check counts 26,465 (base 27,142) in the same run, 17 fewer, the number of tie cells in each netlist; 37,999 placed (taps and fill aside), 544 of them spares and their ties, 2,847 hold buffers | sign-off size and record, dec0fd2; placed cells `reports/final_cells.rpt` of `make layout` |
 | Line and branch coverage | 90% | 99.8% lines, 99.5% branches | sign-off coverage, dec0fd2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | sign-off mutants, dec0fd2 |
 | Power on the workload (typical corner) | none | 142.3 mW, of which SRAMs 116.2 mW (base 142.3 mW) | sign-off power, dec0fd2 |
@@ -58,14 +86,36 @@ can reach and two are equivalent by the specification (`doc/verification.rst`). 
 stays below the planned 47,000 even at the largest accepted `MATCH_PIXELS` of 32, and nothing was
 added to reach a size (`doc/plan.rst`, Cell budget).
 
+### The 1.2 GHz grade
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | at most 20 cycles per block; at least 60 M blocks/s | 20.00 cycles per block; 60.0 M blocks/s | sign-off bench and goals, e2d9c28 |
+| Fetch latency, candidate loop | 4 cycles from every bank; at most 10 cycles | 4 from all 16 banks; 10 in all 1,282 block pairs (same RTL as the change) | `make check-fetch-latency`, `make check-loop-latency`, e2d9c28 |
+| Setup and hold | 0 at 833 ps | setup +8.5 ps (SS), hold +7.1 ps (FF) (flow final timing +7.5 ps and +7.1 ps) | sign-off slack, e2d9c28 |
+| Fetch-path slack at 833 ps | none | worst 139.9 ps (previous-frame bank 3, address to first read stage) against 207.3 ps at 1.0 GHz | `make fetch-slack LAYOUT=1200`, e2d9c28 (`doc/integration.rst`) |
+| Static IR drop | 2% per rail | VDD 0.86%, VSS 1.78% (M8 straps 2.0 um; 2.02% on the 1.0 GHz grid) | sign-off ir, e2d9c28 |
+| SLVT share | at most 35% | 9.8% of 36,204 cells (LVT 9.4%) | `make check-slvt`, e2d9c28 |
+| Clock tree | steady: buffers within 10%, mean insertion at SS within 10 ps | 664 and 666 clock buffers, 344.0 and 346.5 ps, with and without the spare groups | tree stage, e2d9c28 (record 020, rows 052 and 053) |
+| Utilization, outline, pins | as the 1.0 GHz grade | 49.9% over the L core; 86,400 um2; 1,205 pins and the outline equal release 1.0's | `make check-utilization`, sign-off goals, `make compare-pins`, e2d9c28 |
+| Cells | ceiling 94,000 | 26,482 synthesized (the design's netlist); 36,204 placed (taps and fill aside), 544 spares and ties, 2,361 hold buffers, 685 clock buffers | sign-off size, `reports/final_cells.rpt`, e2d9c28 |
+| Power on the workload (typical corner) | none | 169.0 mW, of which SRAMs 138.9 mW (3.6 and 1.8 mW a macro for the analysis) and clock 4.5 mW; cells' leakage 0.057 mW (SLVT 0.049, LVT 0.004, RVT 0.004) against 0.012 mW at 1.0 GHz | sign-off power, e2d9c28; `scripts/power_by_vt.py` |
+| Spare cells | the plan's | 512 spares in 32 groups, none in use; every logic cell within 93.2 um of a group | `make check-spares LAYOUT=1200`, e2d9c28 |
+
 Open, or seen and left alone:
 
-- Hold at the fast corner is met by only 0.18 ps on the base and 0.07 ps on the change (6.3 ps in
-  release 1.0), on the path from `scan_in[15]` into a scan input. The clock
-  tree's size follows small placement changes: the base's netlist built 517 clock buffers without
-  the spares and 1,319 with them, and the hold buffers and slack followed
-  (`runs/017-spare-base.rst`). No setting tried steadies it, and a routed hold repair aimed at
-  3 ps in place of 1 ended at -0.4 ps, because the slew repair after it moves the same port paths.
+- 1.0 GHz: hold at the fast corner is met by only 0.18 ps on the base and 0.07 ps on the change
+  (6.3 ps in release 1.0), on the path from `scan_in[15]` into a scan input, and their clock tree
+  is the builder's response to the placement (517 clock buffers without the spares, 1,319 with
+  them; `runs/017-spare-base.rst`). These layouts are release 1.1's tape-out data and stay as they
+  are; the 1.2 GHz grade's designed tree is the remedy, and a 1.0 GHz layout on it is not built.
+- 1.2 GHz: setup is met by 8.5 ps at sign-off, on `vin_tvalid` into `u_vector_in.beat_data[37]`, a port path that carries four hold cells (172 ps at SS): its register is clocked at the mean, but the routed hold repair padded the register's D input, which its short path from `vin_tdata[37]` shares, to 42 ps of hold slack at FF. Hold delay on that short branch alone would free the setup; it was not tried. Three of the four vector store SRAMs found no tree
+  net early enough within reach of their clock pins and lead their drivers by 3 to 27 ps in place
+  of 70 at the tree stage; their inputs' hold is met with one hold cell.
+- 1.2 GHz: the VSS drop reads 1.78% against 2%, with the chip's bumps as assumed; the M9
+  straps, which are the supply pins, could not widen without changing the abstract.
+- 1.2 GHz: the pixel inputs take 2,165 hold cells, each beside its register; the 1.0 GHz grade's
+  port delay cells would have driven the long wires from the west edge too slowly.
 - The global router ends with 22 gcell edges one track over its 15% reserve (13 in release 1.0,
   over the east end of next-frame bank 7; `runs/013-closure.rst`, The bank channels). Detailed
   routing is clean.
@@ -80,6 +130,54 @@ Open, or seen and left alone:
   group. A change there would need a buffer on the way.
 - The layer comparison and the outline comparison are the project's own checks. The sign-off
   command's frozen check holds the base layers, pins and outline on its own.
+
+## Release 1.2
+
+Release 1.2 of `echidna_me` is made from a clean checkout of its commit, with `build/` empty, by
+
+    make signoff SIGNOFF_ARGS=--release
+
+which builds the three layouts, makes the hand-off views of the change and of the grade, and runs
+the three sign-off runs under the release bars, two at a time, each with the project's own checks.
+The run and its outcome are recorded in `runs/021-release-1-2.rst`, with the comparison of the
+rebuilt 1.0 GHz layouts against release 1.1's (`make compare-release`).
+
+Since release 1.1:
+
+- The 1.2 GHz grade (`make layout LAYOUT=1200`, settings in `flow/settings_1200.mk`), its
+  sign-off configuration `signoff/echidna_me_1200.toml` with the locked limits
+  `signoff/echidna_me_1200.limits.toml`, its design file `design_1200.json`, and its hand-off
+  views in `build/handoff_1200/` (`make handoff LAYOUT=1200`; `doc/integration.rst`, The 1.2 GHz
+  grade). Its abstract's outline and pins equal release 1.0's.
+- The functional constraints take the period as their one input (`CLOCK_PERIOD`, 1000 ps unless
+  given), with the port budgets as shares of it; at 1000 ps they give the same constraints and the
+  same netlists as before.
+- A designed clock tree for the grade (`doc/plan.rst`, Clocking): an SLVT tree kept from repair,
+  a delay line at its root to 345 ps of mean insertion delay at SS, and the SRAMs hung on it
+  through buffers of their own for their lead. The same netlist with and without the spare groups
+  gave 664 and 666 clock buffers and 344.0 and 346.5 ps.
+- The grade's Vt mix by slack (`doc/plan.rst`, Vt mix), its routed repairs in the order setup,
+  hold, slew, hold, and its M8 straps at 2.0 um for the drop at 1.2 GHz.
+- The GDS is written without time stamps, and `make compare-release RELEASE_BUILD=FOLDER` compares
+  the base's and the change's DEF byte for byte and their GDS record for record but for the time
+  stamps. The design files of the base and the grade are held to `design.json`
+  (`scripts/check_design_variants.py`, in CI).
+- CI also takes the grade through global placement and its early sign-off.
+
+Closed in this release: the 1.2 GHz grade signed off, its designed and steady clock tree, the
+single source of the constraints, release 1.1's layouts rebuilt unchanged. Open: the items under
+Status above.
+
+How earlier releases are rebuilt: release 1.1 is commit `8d386b7` and release 1.0 is commit
+`f532723`. Each is rebuilt from its own commit in a work tree of its own, so that this checkout's
+`build/` stays apart:
+
+    git worktree add ../echidna_me-1.1 8d386b7
+    cd ../echidna_me-1.1
+    make signoff SIGNOFF_ARGS=--release
+
+and likewise for `f532723`. Release 1.2's own `make signoff` rebuilds release 1.1's two layouts
+too, and `make compare-release RELEASE_BUILD=../echidna_me-1.1/build` shows them unchanged.
 
 ## Release 1.1
 
@@ -144,10 +242,10 @@ such a work tree with `make layout` for release 1.1's comparison and came out th
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `tests/faults/` | the faults planted to see each of the project's own checks fail |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review and verification notes |
-| `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
-| `flow/` | the layout flow, one Tcl script per stage, its settings by stage, the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
+| `constraints/` | SDC by mode: `func.sdc`, whose one input is the period, and `shift.sdc` |
+| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk` over them for the grade), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
 | `scripts/` | stage stamps, floorplan rules, supply sources, the project's own target checks |
-| `signoff/` | the sign-off configurations of the design and of the base, their shared part, the locked limits and the supply sources |
+| `signoff/` | the sign-off configurations of the design, the base and the 1.2 GHz grade, their shared parts and modes, the locked limits and the supply sources |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, equivalence job, versions |
 | `runs/` | the runs table, a record of each deciding run, sign-off figures and the layout picture |
 
@@ -162,11 +260,14 @@ inputs changes. The main targets:
 | `make place` | floorplan, grid, scan, placement and the placed reports |
 | `make layout` | the base: spare cells, clock tree, routing, the repairs on the extracted routed design, fill, the GDS (`build/echidna_me/final.gds`) and the final timing of each mode and corner |
 | `make layout LAYOUT=eco` | the change in metal on the base's final database, its GDS and final timing (`build/echidna_me_eco/`) |
-| `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`) |
-| `make fetch-slack LAYOUT=eco` | the per-bank fetch-path slack table |
+| `make layout LAYOUT=1200` | the 1.2 GHz grade from the design's netlist, to GDS and final timing (`build/echidna_me_1200/`) |
+| `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`); `LAYOUT=1200` makes the grade's in `build/handoff_1200/` |
+| `make fetch-slack LAYOUT=eco` | the per-bank fetch-path slack table (`LAYOUT=1200` for the grade) |
 | `make check-spares`, `make check-layers`, `make eco-paths LAYOUT=eco` | the spare cells and their use, the mask layers that the change alters, the slack through the changed nets |
-| `make clock-report CLOCK_STAGE=final` | clock arrival and each SRAM's lead at both corners |
-| `make signoff` | everything above, and for each layout the whole sign-off run and the project's own checks |
+| `make clock-report CLOCK_STAGE=final` | clock arrival, each SRAM's lead and the top of the tree at both corners |
+| `make hold-buffers` | hold cells by where they sit: SRAM, pixel, vector and scan inputs, scan links, the rest |
+| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER` | outline and pins against another build or abstract; the base's and the change's DEF and GDS against another build |
+| `make signoff` | the three layouts, the hand-off views of the change and of the grade, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
 
 The tests are run by
 
@@ -175,8 +276,10 @@ The tests are run by
 which runs the model's self-test, checks the committed cases of both tables against the model,
 runs the bench on the RTL with coverage and mutants and on the base's RTL against release 1.0's
 table, takes the base's flow through global placement and scan stitching, proves that netlist
-equal to the base's RTL, runs the early sign-off on the placed base, and checks the floorplan rules
-and the targets that sign-off does not measure.
+equal to the base's RTL, runs the early sign-off on the placed base, checks the floorplan rules
+and the targets that sign-off does not measure, checks the design files of the base and the grade
+and the GDS comparison, and takes the 1.2 GHz grade through global placement and its early
+sign-off.
 
 ## Tools
 
