@@ -112,6 +112,12 @@ hand-off check before the sign-off command and the others after it).
    * - mask layers of the change
      - the changed layout's GDS against the base's, layer by layer; only metal and via layers may
        differ
+   * - release 1.1's layouts rebuilt
+     - the base's and the change's final DEF byte for byte, and their GDS record for record but for
+       the time stamps, against another build (``make compare-release``)
+   * - design files of the base and the grade
+     - ``design_base.json`` and ``design_1200.json`` differ from ``design.json`` only in their own
+       entries (``scripts/check_design_variants.py``, in CI)
 
 The faults that the checks are seen to fail on are ``[[fault]]`` entries of the sign-off
 configuration, run by ``signoff run signoff/echidna_me.toml --only faults``. Each is planted in a
@@ -129,6 +135,13 @@ core's rows removed, which puts the same cells at 68.1% of a smaller core agains
 on a final DEF in which a free spare inverter's output is joined to ``scan_en``. The layer check was
 seen to fail by hand, on a copy of the base GDS with one box added on the active layer and on one
 with a cell moved.
+
+The GDS comparison and the design-file check are seen to fail in ``tests/test_release_checks.py``
+(in CI): on a GDS with one shape moved or cut off, and on a design file with another entry changed
+or missing.
+
+The 1.2 GHz grade is judged by ``signoff/echidna_me_1200.toml`` with the same faults, and its own
+checks run on its routed netlist (``make signoff-1200``). Its RTL and bench are the design's.
 
 The base is judged by ``signoff/echidna_me_base.toml``, whose ``design_base.json`` sets
 ``ME_VERTICAL_UPDATE_STEP=2`` for the RTL and the bench. The bench then compares against

@@ -51,7 +51,7 @@ Release 1.2.
 | Hold buffers: pixel, vector, scan inputs; all | 1,926, 25, 0; 2,847 (and 1,028 pixel port delay cells) | 2,165, 21, 0; 2,361 (no port delay cells) |
 | Static IR drop VDD, VSS | 0.74%, 1.67% | 0.86%, 1.78% |
 | Throughput | 20.00 cycles per block, 50.0 M blocks/s | 20.00 cycles per block, 60.0 M blocks/s |
-| Run | sign-off, dec0fd2 (record 017, 018); hold and clock `make hold-buffers`, `make handoff-clock` | sign-off, e2d9c28 (record 020); `make check-slvt`, `make hold-buffers`, `make handoff-clock` |
+| Run | sign-off, dec0fd2 (record 017, 018); hold and clock `make hold-buffers`, `make handoff-clock`; leakage `scripts/power_by_vt.py` on the instance table of release 1.1's release run (8d386b7, same layout) | sign-off, e2d9c28 (record 020); `make check-slvt`, `make hold-buffers`, `make handoff-clock`, `scripts/power_by_vt.py` |
 
 ### The 1.0 GHz grade
 
