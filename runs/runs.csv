@@ -54,3 +54,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 053,2026-12-21,e2d9c28,final,7.5,0,7.1,6,0,36204,6578,1.2 GHz: M8 alone at 2.0 um; flow final setup +7.5 ps and hold +7.1 ps; ir alone (signoff --only ir) VSS 1.78% and VDD 0.86%; hand-off check PASS; pins and outline equal release 1.0's (record 020-grade-1200)
 054,2026-12-21,e2d9c28,signoff,8.5,0,7.1,6,0,36204,6578,1.2 GHz whole run --record on row 053: 28 checks passed (setup +8.5 ps SS and hold +7.1 ps FF; ir VDD 0.86% and VSS 1.78%; drc 0 on 173 windows; power 169.0 mW); faults failed only because the run was started with BUILD=build/g7 and the planted faults' own checks looked for the base there; the own checks passed (record 020-grade-1200)
 055,2026-12-21,e2d9c28,signoff,,,,,,,,1.2 GHz faults alone (signoff --only faults) on the layout of row 053 with the build folder as the release uses it: 10 of 10 (record 020-grade-1200)
+056,2026-12-21,325484c,release,8.5,0,0.07,6,0,,,worst setup and hold of the three layouts; make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30), change (31) and 1.2 GHz grade (30) under the release bars; records 15/15/16; own checks and both hand-off checks passed; base and change DEF byte-identical to release 1.1's and GDS the same but for time stamps; the grade identical to e2d9c28's; 125 minutes (record 021-release-1-2)

@@ -28,17 +28,17 @@ The design is **signed off** as release 1.2, in two grades on one outline and on
 - 1.2 GHz (833 ps), the grade for the chip's fast bin: the design's own netlist laid out with a
   designed clock tree, SLVT by slack and its own repairs (`doc/plan.rst`, The 1.2 GHz grade).
 
-The three layouts passed their whole sign-off runs with the project's own checks: the 1.0 GHz
-layouts on commit `dec0fd2` (records `runs/017-spare-base.rst`, `runs/018-eco-change.rst`), and
-the grade on commit `e2d9c28` (record `runs/020-grade-1200.rst`), where the planted faults, which
-the run's make command line had pointed at the wrong build folder, passed in a run of their own:
+All three passed their whole sign-off runs under the release bars, with the project's own checks,
+from a clean checkout of the release commit `325484c` (record `runs/021-release-1-2.rst`):
 
-    SIGNOFF PASS echidna_me_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS echidna_me: 30 passed; not applicable: antenna, rebuilt, levels, record
-    echidna_me_1200: 28 passed; faults 10 of 10 on their own; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The release run of all three under the release bars from a clean checkout is recorded in section
-Release 1.2.
+The layouts of that run are byte-identical to those whose figures stand below: the 1.0 GHz base
+and change of commit `dec0fd2` (records `runs/017-spare-base.rst`, `runs/018-eco-change.rst`; the
+GDS the same but for time stamps) and the grade of commit `e2d9c28` (record
+`runs/020-grade-1200.rst`).
 
 | Grade | 1.0 GHz (change; base) | 1.2 GHz |
 |---|---|---|
@@ -133,14 +133,19 @@ Open, or seen and left alone:
 
 ## Release 1.2
 
-Release 1.2 of `echidna_me` is made from a clean checkout of its commit, with `build/` empty, by
+Release 1.2 of `echidna_me` is commit `325484c`. From a clean checkout of it, with `build/` empty,
 
     make signoff SIGNOFF_ARGS=--release
 
-which builds the three layouts, makes the hand-off views of the change and of the grade, and runs
-the three sign-off runs under the release bars, two at a time, each with the project's own checks.
-The run and its outcome are recorded in `runs/021-release-1-2.rst`, with the comparison of the
-rebuilt 1.0 GHz layouts against release 1.1's (`make compare-release`).
+built the base, the change and the 1.2 GHz grade to GDS, made the hand-off views of the change and
+of the grade (both hand-off checks PASS), and ran the three sign-off runs under the release bars,
+two at a time. They ended `SIGNOFF PASS echidna_me_base: 30 passed`, `SIGNOFF PASS echidna_me: 31
+passed` and `SIGNOFF PASS echidna_me_1200: 30 passed`, each with its record check (15, 15 and 16
+figures) against `runs/signoff.csv`. The project's own checks passed on all three, and make exited
+0 after 125 minutes. The base's and the change's DEF are byte-identical to release 1.1's, and
+their GDS the same but for time stamps (`make compare-release` against release 1.1's own release
+build); the grade's DEF and GDS are byte-identical to those of `e2d9c28` (record
+`runs/021-release-1-2.rst`).
 
 Since release 1.1:
 
