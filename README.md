@@ -109,7 +109,7 @@ Open, or seen and left alone:
   is the builder's response to the placement (517 clock buffers without the spares, 1,319 with
   them; `runs/017-spare-base.rst`). These layouts are release 1.1's tape-out data and stay as they
   are; the 1.2 GHz grade's designed tree is the remedy, and a 1.0 GHz layout on it is not built.
-- 1.2 GHz: setup is met by 8.5 ps at sign-off, on `vin_tvalid` into `u_vector_in.beat_data[37]`, a port path that carries four hold cells (172 ps at SS): its register is clocked at the mean, but the routed hold repair padded the register's D input, which its short path from `vin_tdata[37]` shares, to 42 ps of hold slack at FF. Hold delay on that short branch alone would free the setup; it was not tried. Three of the four vector store SRAMs found no tree
+- 1.2 GHz: setup is met by 8.5 ps at sign-off, on `vin_tvalid` into `u_vector_in.beat_data[37]`, a port path that carries four hold cells (172 ps at SS): its register is clocked at the mean, but the routed hold repair padded the register's D input, which its short path from `vin_tdata[37]` shares, to 42 ps of hold slack at FF. The aim that no hold cell sits on a setup-critical port path is therefore not met on the vector input. Hold delay on that short branch alone would free the setup; it was not tried. Three of the four vector store SRAMs found no tree
   net early enough within reach of their clock pins and lead their drivers by 3 to 27 ps in place
   of 70 at the tree stage; their inputs' hold is met with one hold cell.
 - 1.2 GHz: the VSS drop reads 1.78% against 2%, with the chip's bumps as assumed; the M9
