@@ -124,3 +124,79 @@ row of 480 blocks fits the 512-block vector macros. The T+2 stage from the farth
 about 560 to 610 ps of the 1,000 ps. The estimated 85 mW (54 mW in SRAMs) gives about 1.6% static
 drop with the bump plan, and the stall margin is 6.7%. The T+5 stage takes about 1.0 ns in RVT,
 so it needs LVT.
+
+The 4K 120 Hz derivative
+========================
+
+The plan's section on the derivative at 16 pixels per cycle was reviewed by reading it against the
+requirements and the rest of the plan, for faults in normal operation, at limits and mode changes,
+and against the budgets. Its findings continue the numbering above (the plan's review numbers them
+9 to 12). The runs named here are those
+of the derivative's own build (``design_m16.json``, ``ME_MATCH_PIXELS=16``) unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The loop bound was met only by moving its reference edge. Slot 9 loads the address register
+       at T (cycle 36), its quarter 3 at T+3 and the winner at T+10, and the next block's
+       winner-dependent addresses were ready at T+12. That is 12 cycles from the edge that the
+       32-pixel check counts from, and the plan reported 9 by counting from T+3.
+     - serious
+     - One reference edge for both builds, the last candidate's first address load. At 16 the
+       candidate unit computes the next block's slot-4 addresses ahead for both possible winners
+       (the best of slots 0 to 8, known at T+6, and slot 9's vector), and slot 9's compare selects
+       between them, so they are ready at T+10.
+     - ``make check-loop-latency`` at 16, measuring address readiness from T for every pair of
+       back-to-back blocks of the ``workload`` run; bench cases at 16 in which slot 9 wins and in
+       which an earlier slot wins, both checked against the model
+   * - 12
+     - A reset near a picture boundary could leave the pixel streams a picture ahead of ``vin``.
+       At 16 refill can take the first pixel beats of picture P+1 about 770 cycles before P's
+       last ``vout`` beat releases P+1's configuration. A reset in that gap makes the pixel
+       streams discard up to P+2 while ``vin`` restarts at P+1.
+     - serious in the plan, already met by the specification
+     - None to the design. The picture-number rule (Echidna-ME specification, Reset and picture
+       restart) drops a configuration that is behind a pixel stream, so the streams realign on
+       P+2. The plan's text did not state the rule. The case must still be run at 16, where the
+       gap is longest.
+     - a bench run at 16 with the reset inside that gap, the next complete picture checked
+       against the model
+   * - 13
+     - The released layouts could stop being rebuildable from the new release's checkout. If the
+       parameterized RTL changed their netlists, the plan built the three released layouts from
+       release 1.2's commit, so the new checkout would not carry the RTL of three of its four
+       layouts.
+     - serious
+     - At 32 the parameterized RTL must give byte-identical netlists of the design and the base.
+       Otherwise the frozen RTL stays unchanged and the derivative's changes are a patch that
+       make applies to a copy for ``echidna_me_m16`` alone.
+     - a make target that compares the synthesized netlists of the design and the base with
+       release 1.2's; ``make compare-release`` over the three released layouts in the release
+       run
+   * - 14
+     - Utilization on the kept outline was given as 48 to 49% and a fresh 50% outline as
+       356 x 237 um, while the plan's own figures give about 48.5% over the L core (47.5% over
+       the L outline) and about 355 x 237 um.
+     - minor
+     - The figures are corrected. The outline stays, because the west arm's width is set by the bank row
+       and its channels and a fresh outline would save under 3% of the box. The specification
+       gives the figure and its reason.
+     - ``make check-utilization`` on the derivative's placement, its figure in the
+       specification (The 4K 120 Hz derivative, Floorplan)
+
+The review also checked points that hold at 16. Quarter q reads window rows w0+2q and w0+2q+1,
+always two different banks, and each bank is read once per slot, which leaves 30 free cycles per
+block for its nine writes. The last read of a block falls one cycle into the next, as at 32. The
+SAD of 64 differences stays within 16,320 and its 14-bit field. Slot 4 of the next block issues at
+T+20, after its addresses are ready. Refill brings 2.2 strips per block against the one used, so
+rows do not stall. The 25.0 M blocks/s against the 23.3 M needed leave 6.7% for stalls. The vector
+store's row-above pairs are written behind the next read, fetches stay within 48 columns and 24
+rows of their block, and the cells stay far under the 84,000 ceiling.

@@ -31,8 +31,8 @@ between pictures. The gap is a few hundred cycles, because a new picture waits f
 beat of the previous one and then for its first seven window strips.
 
 The sizing parameter ``MATCH_PIXELS`` (pixels matched per cycle) is 32, so each candidate takes two
-cycles and a block takes 20. At 16 a block would take 40 cycles and the product would become 4K
-120 Hz. Only 32 is built and verified.
+cycles and a block takes 20. At 16 a block takes 40 cycles, which serves 4K at 120 Hz. The chip's
+4K 120 Hz product uses that build (The 4K 120 Hz derivative, below).
 
 The chip's fast bin clocks the block at 1.2 GHz (833 ps, the 1.2 GHz grade below). At 20 cycles per
 block that gives 1000 / (0.833 x 20) = 60.0 M blocks/s, with 28% in hand over the 46.7 M needed.
@@ -618,6 +618,231 @@ fast corner alone, to a margin of 1 ps; slew and capacitance at both corners, wi
 tree timed and the delay cells held at their size, so that a slow edge behind one gets a buffer
 after it; and hold once more, of misses alone (run record The 1.2 GHz grade, Repairs).
 
+The 4K 120 Hz derivative
+========================
+
+The chip's 4K 120 Hz product carries this estimator at 16 pixels matched per cycle. It is a build
+of the same RTL with ``MATCH_PIXELS`` = 16, not a second design, and everything in this
+specification holds for it except what this section gives. A block takes 40 cycles at 1.0 GHz.
+The ports, constraints, packet formats, memories, outline and pins are those of the 1.0 GHz
+layouts.
+
+Build
+-----
+
+The define ``ME_MATCH_PIXELS`` (16 or 32, and 32 when it is not set) sets the top parameter
+``MATCH_PIXELS``. Any other value stops elaboration with a message. The design file and the bench
+both carry the define, because the bench cannot override a parameter of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - level (top module ``echidna_me``)
+     - ``echidna_me_m16``
+   * - design file
+     - ``design_m16.json`` (``ME_MATCH_PIXELS=16`` for the design and the bench)
+   * - sign-off configuration
+     - ``signoff/echidna_me_m16.toml``
+   * - layout
+     - ``make layout LAYOUT=m16``
+   * - hand-off views
+     - ``build/handoff_m16/``
+   * - clock, modes, port budgets
+     - as ``echidna_me``: ``clk`` at 1.0 ns in ``func`` and 10 ns in ``shift``, the same
+       constraint file
+
+At 32 the parameterized RTL must elaborate to the same logic under the same names, and the
+synthesized netlists of the design and of the base must stay byte-identical to release 1.2's. One
+checkout then rebuilds the base, its metal-only change and the 1.2 GHz grade as released, and the
+derivative beside them. If that cannot be reached, the frozen RTL files stay as they are, and the
+derivative's changes are a patch that make applies to a copy of the RTL for ``echidna_me_m16``
+alone.
+
+Datapath at 16
+--------------
+
+A candidate holds the fetch address register for four edges, quarters 0 to 3. Quarter q reads
+window rows w0+2q and w0+2q+1 of each frame, which always lie in two different banks, so a
+candidate still reads every bank of its frame exactly once. Each crossbar picks two of its eight
+banks per cycle, rotates them into row order and shifts each row, so 512 bits of read data reach
+the crossbars per cycle in place of 1,024. The match unit takes 16 absolute differences per cycle
+(two rows of eight pixels) and sums a candidate over four cycles before it adds the penalty and
+compares. Slots issue at cycles 0, 4, ... 36 of the 40-cycle block, in the same order as at 32.
+
+In the example of Fetch addressing (w0 = 34, slot 21) quarter 0 reads banks 2 and 3, quarter 1
+banks 4 and 5 and quarter 2 banks 6 and 7, all at address 133, and quarter 3 reads banks 0 and 1
+at address 161.
+
+Fetch pipeline and loop at 16
+-----------------------------
+
+T is the edge at which a candidate's address register first loads, with quarter 0, which is also
+its issue. Quarters 1 to 3 load at T+1 to T+3 and run one edge apart through every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Register
+     - Unit
+   * - T
+     - candidate fetch address per frame, quarter 0 (quarters 1 to 3 at T+1 to T+3)
+     - ``me_candidate``
+   * - T+1
+     - per-bank repeat registers (quarter 0 reads, or staged writes)
+     - ``me_window``
+   * - T+2
+     - SRAM captures the address
+     - macro
+   * - T+3
+     - bank select, 2 x 128 bits per frame in row order
+     - ``me_crossbar``
+   * - T+4
+     - row shift, 2 x 64 bits per frame (match-unit input), quarter q at T+4+q
+     - ``me_crossbar``
+   * - T+5 to T+8
+     - absolute differences and row sums of quarters 0 to 3
+     - ``me_match``
+   * - T+6 to T+8
+     - running sum of quarter 0, quarters 0 and 1, quarters 0 to 2
+     - ``me_match``
+   * - T+9
+     - SAD plus penalty, saturated
+     - ``me_match``
+   * - T+10
+     - compare and winner register
+     - ``me_match``
+   * - T+10
+     - next block's slot-4 fetch addresses, selected by the compare
+     - ``me_candidate``
+
+The fetch keeps its three register stages, 4 cycles from the address register to the match input
+from every bank. The loop is counted from the same edge as at 32, the last candidate's first
+address load (T). Through the 32-pixel stages alone, slot 9's winner would load at T+10 and the
+next block's winner-dependent addresses would be ready at T+12, two cycles over the bound.
+
+The candidate unit therefore computes the next block's left-spatial (slot 4) addresses ahead for
+both possible winners. One is the best of slots 0 to 8, which is known after slot 8's compare at
+T+6. The other is slot 9's own vector, which is known at T. Slot 9's compare selects between the
+two, and the chosen addresses load into registers of their own at T+10, which meets the bound of
+10 cycles. Note that the T+10 stage then carries the compare and this 2:1 selection in one cycle.
+The addresses wait in their registers until slot 4 issues at T+20, because the address register
+carries the next block's slots 0 to 3 from T+4 until then. The loop check measures when the
+addresses are ready, not when their slot is scheduled. The update candidates on the left vector
+(slots 6 and 7) issue at T+28 and T+32 and are not on the loop.
+
+Both addresses need the next block's window position (its strip and top row). If the next block
+starts late because of a stall, the selection waits for it, so the bound applies to back-to-back
+blocks.
+
+.. list-table:: Latency targets at 16
+   :header-rows: 1
+
+   * - Path
+     - Target
+     - Definition
+   * - window fetch
+     - 4 cycles
+     - address register (T) to match-unit input (T+4), from every bank, without contention
+   * - candidate loop
+     - 10 cycles
+     - last candidate's first address load (T) to the next block's slot-4 addresses in their
+       registers (T+10), for every pair of back-to-back blocks
+
+Banks and streams
+-----------------
+
+Each bank is read once per slot, ten times per block, and takes the nine refill writes of a strip,
+so it is busy 19 of every 40 cycles. Reads win, and a write waits in the two-entry staging until
+its bank has a free cycle, of which there are 30 per block. The last read of a block (quarter 3 of
+slot 9) reaches its SRAM at cycle 1 of the next block, as at 32.
+
+Refill, the vector store, the configuration and the output work as at 32, and every stream runs at
+half the rate. In steady state a block uses one strip of 18 beats per frame, so each pixel stream
+carries 18 / 40 = 0.45 beats per cycle, one beat every 2.2 cycles on average, against 0.9 per
+cycle at 32. Refill takes up to one beat per cycle, which is 40 / 18 = 2.2 strips per block against
+the one used, so rows do not stall. On the sustained run ``vout`` carries one beat every 80 cycles,
+and ``vin`` one previous-field row every 40 x W cycles.
+
+Throughput
+----------
+
+4K at 120 Hz needs half the search rate of 4K at 240 Hz, 3 x 2 x 60 x 129,600 / 2 = 23.3 M
+blocks/s. At 40 cycles per block and 1.0 GHz the block delivers 25.0 M blocks/s. Per picture and
+pass the search takes 129,600 x 40 = 5,184,000 cycles in a slot of 1/180 s, which is 5,555,556
+cycles. The remaining 371,556 cycles (6.7% of the slot) cover stalls and the gap between pictures.
+
+On the sustained 512x128 run an ideal build gives 80 x 511 / (2 x 511) = 40.00 for
+``FIGURE cycles_per_block``, and any stall gives more.
+
+Floorplan
+---------
+
+The derivative keeps the 1.0 GHz outline, pins, power grid and spare plan, so that it drops into
+the chip's floorplan in place of the 32-pixel block. The west arm's width is set by a bank row of
+eight macros and its tapped channels (West arm width), not by utilization, and the macros dominate
+the placed area. A fresh outline at 50% would therefore be about 355 x 237 um, under 3% smaller
+than the 360 x 240 um box.
+
+The match unit and the crossbars are smaller at 16. The band area that they free is left to the
+placer and is not filled. The figures at 16 below are estimates from the plan until the first
+placement of the derivative measures them with ``make check-utilization``.
+
+.. list-table:: Placed area over the L core (63,441 um2)
+   :header-rows: 1
+
+   * - Item
+     - 32 pixels (base, ``a26d1b6``)
+     - 16 pixels (estimated)
+   * - macros
+     - 25,281 um2
+     - 25,281 um2
+   * - standard cells
+     - 6,417 um2
+     - about 5,500 um2
+   * - placed area
+     - 31,698 um2
+     - about 30,800 um2
+   * - utilization over the L core
+     - 50.0%
+     - about 48.5%
+   * - over the 64,800 um2 L outline
+     - 48.9%
+     - about 47.5%
+
+Cells
+-----
+
+The plan estimated about 42,000 placed cells at 16, 5,000 below the 47,000 planned at 32, and the
+sign-off ceiling of 84,000 is twice that estimate. The first synthesis at 16 gives 23,044 cells
+(9,180 registers) against 26,482 (9,784 registers) for the design at 32, so 16 pixels a cycle
+remove 3,438 cells, most of them in the crossbars and the match unit. The 1.2 GHz grade placed
+36,204 cells from the 26,482 with its hold, clock, spare and repair cells, so the derivative is
+expected at about 33,000 placed, well under the planned 42,000. Nothing is added to reach a size.
+
+Clock tree and closure
+----------------------
+
+The derivative is clocked by the 1.2 GHz grade's method at 1.0 GHz (Clocking, The 1.2 GHz grade's
+tree), and not by a tree that follows each placement, as in the 1.0 GHz layouts. The tree is
+planned and then kept. Its cells (SLVT or LVT), cluster size and spacing are set before it is
+built, and no repair sizes or removes its buffers. A delay line at the root brings the registers'
+mean insertion delay at SS to a fixed target, and each SRAM clock pin is fed by a buffer of its
+own that sets its lead over the registers that drive its inputs.
+
+The insertion target is derived from the derivative's own tree, not taken from the grade. It sits
+a margin above the mean insertion delay at SS that the tree below the root reads on placements
+with and without the spare groups, the slower of the two, so that the delay line takes up the
+difference and the block shows the chip the same latency either way.
+
+Cells are RVT and LVT, and a cell becomes SLVT only where its slack needs it. After routing the
+derivative repairs in the grade's order (The 1.2 GHz grade, Repair and hold). The 1.0 GHz layouts
+meet hold at the fast corner by well under 1 ps, and the derivative must not inherit that margin.
+Its aim is at least 5 ps of hold at FF by sign-off.
+
 Clocking
 ========
 
@@ -712,19 +937,29 @@ Hold
 Three kinds of path need hold delay that no clock placement removes. The pixel inputs have a
 minimum input delay of 0 ps counted from the mean clock arrival, and their registers need about
 27 ps more at the fast corner: the 10 ps hold uncertainty, the scan flop's hold time, and the early
-derate on the clock path of the register that the budget counts from. Each pixel input's port
-buffer is therefore a delay cell (``HB2xp67``), one for each bit ahead of both refill entries. A
-clock lead on the 2,136 pixel input registers was tried instead and moved the same hold need onto
-their paths into the window staging (run record Closure at the cause). Scan shift links join
-registers on different leaves of the tree, and the chains are stitched again after the tree, leaf
-by leaf from the latest to the earliest, so that each link runs within a leaf or toward an earlier
-one. The remaining short register-to-register paths get hold cells from the repair.
+derate on the clock path of the register that the budget counts from. Scan shift links join
+registers on different leaves of the tree, and short register-to-register paths remain.
 
-Hold is repaired where the timing is known. The tree and route stages repair only the misses of
-their estimates, and the routed design is repaired once more on its extracted wires at the fast
-corner, to a margin of 1 ps. The flow's final timing reads hold within 0.5 ps of sign-off's at
-every mode and corner, because it extracts with the same engine and reads one corner in each
-session with the constraints after the parasitics, as sign-off does.
+In the 1.0 GHz layouts (the base and its change) each pixel input's port buffer is a delay cell
+(``HB2xp67``), one for each bit ahead of both refill entries. A clock lead on the 2,136 pixel input
+registers was tried instead and moved the same hold need onto their paths into the window staging
+(run record Closure at the cause).
+
+The 1.2 GHz grade keeps plain port buffers on the pixel inputs. A delay cell at the port drove the
+long wires from the west edge slowly and left the pixel inputs 3 ps short of their 417 ps budget,
+so the grade's hold repair puts the delay beside each pixel register instead (The 1.2 GHz grade,
+Repair and hold).
+
+In both grades the scan chains are stitched again after the tree, leaf by leaf from the latest
+to the earliest, so that each shift link runs within a leaf or toward an earlier one. The
+remaining short register-to-register paths get hold cells from the repair.
+
+Hold is repaired where the timing is known. In both grades the tree and route stages repair only
+the misses of their estimates, and the routed design is repaired once more on its extracted wires
+at the fast corner, to a margin of 1 ps. The 1.2 GHz grade adds its own routed repairs around that
+one (The 1.2 GHz grade, Repair and hold). The flow's final timing reads hold within 0.5 ps of
+sign-off's at every mode and corner, because it extracts with the same engine and reads one corner
+in each session with the constraints after the parasitics, as sign-off does.
 
 Power grid and IR drop
 ======================
@@ -785,8 +1020,8 @@ Cell budget
    * - after placement, with repair, clock tree and hold buffers and taps
      - about 47,000
 
-``MATCH_PIXELS`` = 16 would remove only about 5,000 cells for half the throughput, so it stays at 32
-unless synthesis shows otherwise.
+``MATCH_PIXELS`` = 16 removes only about 5,000 cells for half the throughput, so the 4K 240 Hz
+product stays at 32. The 120 Hz derivative's count is given in its own section.
 
 The first synthesis of the full RTL (slow corner, LVT and RVT, registers kept under their names)
 gave 26,480 standard cells, 9,784 flops and 39 clock gates besides the 20 macros. The count is
