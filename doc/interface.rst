@@ -135,7 +135,9 @@ in ``func`` mode (1.0 ns). In ``shift`` mode (10 ns) every port gets 3 ns. Input
      - 500 ps
 
 ``scan_out`` is tied low in the RTL and is connected when the chains are stitched. ``scan_en`` must
-be low in functional operation. The parameter ``MATCH_PIXELS`` is 32, the only value built.
+be low in functional operation. The parameter ``MATCH_PIXELS`` is 32 in this product and 16 in the
+4K 120 Hz derivative (define ``ME_MATCH_PIXELS``). The derivative has the same ports, budgets and
+protocols, and its streams run at half the rate.
 
 Because every ``tready`` is a register, the block commits to accepting a beat before it has seen
 it, so a beat can be taken into an input register and wait there. Where this document says that a stream

@@ -1,8 +1,11 @@
 // Echidna-ME motion estimator, top level
+// Pixels matched per cycle: 32 for the 4K 240 Hz product, 16 for the 4K 120 Hz derivative.
+`ifndef ME_MATCH_PIXELS
+`define ME_MATCH_PIXELS 32
+`endif
+
 module echidna_me #(
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int MATCH_PIXELS = 32
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int MATCH_PIXELS = `ME_MATCH_PIXELS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,6 +42,17 @@ module echidna_me #(
 );
 
   assign scan_out = 16'd0;
+
+  // Size
+  // A candidate's eight rows pass the match unit in parts of ROWS rows, one part a cycle.
+  localparam int ROWS = MATCH_PIXELS / 8;
+  localparam int PART_BITS = (MATCH_PIXELS == 16) ? 2 : 1;
+  localparam int BLOCK_CYCLES = 640 / MATCH_PIXELS;
+
+  if (MATCH_PIXELS != 16 && MATCH_PIXELS != 32) begin : g_size_check
+    $fatal(1, "echidna_me: MATCH_PIXELS is %0d, but only 16 and 32 are built (define ME_MATCH_PIXELS)",
+           MATCH_PIXELS);
+  end
 
   logic rst;
 
@@ -101,9 +115,9 @@ module echidna_me #(
   logic [14:0] upper_vector;
 
   // Search
-  logic [19:0] block_cycle;
+  logic [BLOCK_CYCLES-1:0] block_cycle;
   logic        fetch_valid;
-  logic        fetch_half;
+  logic [PART_BITS-1:0] fetch_half;
   logic [4:0]  prev_fetch_slot;
   logic [5:0]  prev_fetch_row;
   logic [2:0]  prev_fetch_offset;
@@ -118,6 +132,7 @@ module echidna_me #(
   logic        cand_first;
   logic        cand_last;
   logic        win_valid;
+  logic        last_better;
   logic [31:0] win_word;
 
   // Output
@@ -143,26 +158,26 @@ module echidna_me #(
   // Window to crossbar to match, per frame
   logic [1023:0] prev_bank_rdata;
   logic          prev_read_valid;
-  logic          prev_read_half;
+  logic [PART_BITS-1:0] prev_read_half;
   logic [2:0]    prev_read_rotate;
   logic [2:0]    prev_read_offset;
   logic [1023:0] next_bank_rdata;
   logic          next_read_valid;
-  logic          next_read_half;
+  logic [PART_BITS-1:0] next_read_half;
   logic [2:0]    next_read_rotate;
   logic [2:0]    next_read_offset;
-  logic [255:0]  prev_match_rows;
+  logic [64*ROWS-1:0] prev_match_rows;
   logic          prev_match_valid;
-  logic          prev_match_half;
-  logic [255:0]  next_match_rows;
+  logic [PART_BITS-1:0] prev_match_half;
+  logic [64*ROWS-1:0] next_match_rows;
   /* verilator lint_off UNUSEDSIGNAL */
   logic          next_match_valid;
-  logic          next_match_half;
+  logic [PART_BITS-1:0] next_match_half;
   logic          prev_picture_filled;
   logic          next_picture_filled;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  me_sequencer u_sequencer (
+  me_sequencer #(.MATCH_PIXELS(MATCH_PIXELS)) u_sequencer (
     .clk                 (clk),
     .rst_n               (rst_n),
     .rst                 (rst),
@@ -277,7 +292,7 @@ module echidna_me #(
     .upper_vector        (upper_vector)
   );
 
-  me_candidate u_candidate (
+  me_candidate #(.MATCH_PIXELS(MATCH_PIXELS)) u_candidate (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
@@ -305,6 +320,7 @@ module echidna_me #(
     .block_cycle         (block_cycle),
     .win_valid           (win_valid),
     .win_vector          (win_word[14:0]),
+    .last_better         (last_better),
     .fetch_valid         (fetch_valid),
     .fetch_half          (fetch_half),
     .prev_fetch_slot     (prev_fetch_slot),
@@ -374,7 +390,7 @@ module echidna_me #(
     .picture_filled  (next_picture_filled)
   );
 
-  me_window u_window_prev (
+  me_window #(.MATCH_PIXELS(MATCH_PIXELS)) u_window_prev (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -398,7 +414,7 @@ module echidna_me #(
     .read_offset    (prev_read_offset)
   );
 
-  me_window u_window_next (
+  me_window #(.MATCH_PIXELS(MATCH_PIXELS)) u_window_next (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -422,7 +438,7 @@ module echidna_me #(
     .read_offset    (next_read_offset)
   );
 
-  me_crossbar u_crossbar_prev (
+  me_crossbar #(.MATCH_PIXELS(MATCH_PIXELS)) u_crossbar_prev (
     .clk         (clk),
     .scan_en     (scan_en),
     .bank_rdata  (prev_bank_rdata),
@@ -435,7 +451,7 @@ module echidna_me #(
     .match_half  (prev_match_half)
   );
 
-  me_crossbar u_crossbar_next (
+  me_crossbar #(.MATCH_PIXELS(MATCH_PIXELS)) u_crossbar_next (
     .clk         (clk),
     .scan_en     (scan_en),
     .bank_rdata  (next_bank_rdata),
@@ -448,7 +464,7 @@ module echidna_me #(
     .match_half  (next_match_half)
   );
 
-  me_match u_match (
+  me_match #(.MATCH_PIXELS(MATCH_PIXELS)) u_match (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -464,7 +480,8 @@ module echidna_me #(
     .cand_first   (cand_first),
     .cand_last    (cand_last),
     .win_valid    (win_valid),
-    .win_word     (win_word)
+    .win_word     (win_word),
+    .last_better  (last_better)
   );
 
   me_vector_out u_vector_out (

@@ -4,14 +4,20 @@
 // passes the vector register (source select, phase split) and then the fetch address register
 // (fetch clamp, slot, window row, offset), which holds it for both halves. The left candidate comes
 // straight from the winner register, so the loop from the last candidate of one block to slot 4 of
-// the next is ten cycles.
+// the next is ten cycles. At 16 pixels a cycle a candidate holds the address register for four
+// cycles and the winner comes two cycles later, so slot 4's addresses are computed ahead for both
+// possible winners, the best of slots 0 to 8 and slot 9, and picked by slot 9's compare.
 // Vertical step of the update table's entries U[6] = (0, +S) and U[7] = (0, -S). Release 1.0 had 2; the base
 // layers of release 1.1 are built with 2 and the design is 3 (Echidna-ME specification, Candidates and RTL freeze).
 `ifndef ME_VERTICAL_UPDATE_STEP
 `define ME_VERTICAL_UPDATE_STEP 3
 `endif
 
-module me_candidate (
+module me_candidate #(
+  parameter int MATCH_PIXELS = 32,
+  localparam int PART_BITS = (MATCH_PIXELS == 16) ? 2 : 1,
+  localparam int BLOCK_CYCLES = 640 / MATCH_PIXELS
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -43,14 +49,15 @@ module me_candidate (
 
   // block being searched
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0] block_cycle,
+  input  logic [BLOCK_CYCLES-1:0] block_cycle,
+  input  logic        last_better,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        win_valid,
   input  logic [14:0] win_vector,
 
   // fetch address register
   output logic        fetch_valid,
-  output logic        fetch_half,
+  output logic [PART_BITS-1:0] fetch_half,
   output logic [4:0]  prev_fetch_slot,
   output logic [5:0]  prev_fetch_row,
   output logic [2:0]  prev_fetch_offset,
@@ -67,6 +74,7 @@ module me_candidate (
 );
 
   localparam int VERTICAL_UPDATE_STEP = `ME_VERTICAL_UPDATE_STEP;
+  localparam int SLOT_CYCLES = BLOCK_CYCLES / 10;
 
   // Vector helpers
   function automatic logic [14:0] clamp_vector(input logic [7:0] vx, input logic [6:0] vy);
@@ -302,8 +310,10 @@ module me_candidate (
   logic        last_q;
   logic        vector_loaded;
 
-  assign select = {block_cycle[18], block_cycle[16], block_cycle[14], block_cycle[12], block_cycle[10],
-                   block_cycle[8], block_cycle[6], block_cycle[4], block_cycle[2], block_cycle[0]};
+  for (genvar slot = 0; slot < 10; slot++) begin : g_select
+    assign select[slot] = block_cycle[SLOT_CYCLES * slot];
+  end
+
   assign select_any = |select;
 
   assign left_source = current_left_exists ? (win_valid ? win_vector : left_vector) : 15'd0;
@@ -346,20 +356,21 @@ module me_candidate (
     end
   end
 
-  // Update candidates: slot 4 + U[a], U[b] at cycle 9, slot 5 + U[c], U[d] at cycle 11
+  // Update candidates: slot 4 + U[a], U[b] and slot 5 + U[c], U[d], in the cycle after each of these
+  // slots' vectors has loaded (cycles 9 and 11, or 17 and 21 at 16 pixels a cycle)
   logic update_left_clock;
   logic update_upper_clock;
 
   me_clock_gate u_update_left_gate (
     .clk       (clk),
-    .enable    (block_cycle[9]),
+    .enable    (block_cycle[4 * SLOT_CYCLES + 1]),
     .scan_en   (scan_en),
     .gated_clk (update_left_clock)
   );
 
   me_clock_gate u_update_upper_gate (
     .clk       (clk),
-    .enable    (block_cycle[11]),
+    .enable    (block_cycle[5 * SLOT_CYCLES + 1]),
     .scan_en   (scan_en),
     .gated_clk (update_upper_clock)
   );
@@ -442,39 +453,171 @@ module me_candidate (
     next_row_in = row[5:0] + 6'd32;
   end
 
-  // Fetch address register, two cycles per candidate
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_valid <= 1'b0;
-      fetch_half  <= 1'b0;
-    end else if (vector_loaded) begin
-      fetch_valid <= 1'b1;
-      fetch_half  <= 1'b0;
-    end else if (fetch_valid && !fetch_half) begin
-      fetch_half <= 1'b1;
-    end else begin
-      fetch_valid <= 1'b0;
-      fetch_half  <= 1'b0;
-    end
-  end
+  // Window place {slot, row, offset} of a column and row offset, within this block's reach
+  function automatic logic [13:0] place(input logic [6:0] column, input logic [5:0] row_offset);
+    logic [3:0] group;
+    logic       below;
+    logic       beyond;
+    logic [6:0] row;
+    logic [4:0] place_slot;
+    logic [2:0] offset;
+    group      = column[6:3];
+    below      = $signed(group) < $signed(current_group_low);
+    beyond     = ($signed(group) > $signed(current_group_high))
+              || ((group == current_group_high) && (column[2:0] != 3'd0));
+    place_slot = below ? current_slot_low : beyond ? current_slot_high
+               : group_slot(group, current_slot, current_slot_less8);
+    offset     = (below || beyond) ? 3'd0 : column[2:0];
+    row        = {row_offset[5], row_offset};
+    if ($signed(row) < $signed(current_row_low))
+      row = current_row_low;
+    else if ($signed(row) > $signed(current_row_high))
+      row = current_row_high;
+    place = {place_slot, row[5:0] + 6'd32, offset};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (vector_loaded) begin
-      prev_fetch_slot   <= prev_slot_in;
-      prev_fetch_row    <= prev_row_in;
-      prev_fetch_offset <= prev_offset_in;
-      next_fetch_slot   <= next_slot_in;
-      next_fetch_row    <= next_row_in;
-      next_fetch_offset <= next_offset_in;
-      cand_vx           <= vector_q[7:0];
-      cand_vy           <= vector_q[14:8];
-      cand_class        <= class_q;
-      cand_penalty      <= penalty_q;
-      cand_first        <= first_q;
-      cand_last         <= last_q;
+  // Fetch address register, two cycles per candidate at 32 pixels a cycle and four at 16
+  if (MATCH_PIXELS == 32) begin : g_halves
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fetch_valid <= 1'b0;
+        fetch_half  <= 1'b0;
+      end else if (vector_loaded) begin
+        fetch_valid <= 1'b1;
+        fetch_half  <= 1'b0;
+      end else if (fetch_valid && !fetch_half) begin
+        fetch_half <= 1'b1;
+      end else begin
+        fetch_valid <= 1'b0;
+        fetch_half  <= 1'b0;
+      end
     end
-  end
 
-  assign cand_valid = fetch_valid && !fetch_half;
+    always_ff @(posedge clk) begin
+      if (vector_loaded) begin
+        prev_fetch_slot   <= prev_slot_in;
+        prev_fetch_row    <= prev_row_in;
+        prev_fetch_offset <= prev_offset_in;
+        next_fetch_slot   <= next_slot_in;
+        next_fetch_row    <= next_row_in;
+        next_fetch_offset <= next_offset_in;
+        cand_vx           <= vector_q[7:0];
+        cand_vy           <= vector_q[14:8];
+        cand_class        <= class_q;
+        cand_penalty      <= penalty_q;
+        cand_first        <= first_q;
+        cand_last         <= last_q;
+      end
+    end
+
+    assign cand_valid = fetch_valid && !fetch_half;
+  end else begin : g_ahead
+    logic        left_q;
+    logic [14:0] last_vector;
+    logic        last_won;
+    logic        ahead_load;
+    logic        pick_last;
+    logic [13:0] lane_prev [2];
+    logic [13:0] lane_next [2];
+    logic [4:0]  ahead_prev_slot;
+    logic [5:0]  ahead_prev_row;
+    logic [2:0]  ahead_prev_offset;
+    logic [4:0]  ahead_next_slot;
+    logic [5:0]  ahead_next_row;
+    logic [2:0]  ahead_next_offset;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fetch_valid <= 1'b0;
+        fetch_half  <= 2'd0;
+      end else if (vector_loaded) begin
+        fetch_valid <= 1'b1;
+        fetch_half  <= 2'd0;
+      end else if (fetch_valid && (fetch_half != 2'd3)) begin
+        fetch_half <= fetch_half + 2'd1;
+      end else begin
+        fetch_valid <= 1'b0;
+        fetch_half  <= 2'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select_any)
+        left_q <= select[4];
+      if (vector_loaded && last_q)
+        last_vector <= vector_q;
+    end
+
+    // Slot 4 ahead of its issue
+    // Lane 0 takes the winner register, which holds the best of slots 0 to 8 until slot 9's compare,
+    // and lane 1 slot 9's vector. Both are placed with this block's window position, so they start
+    // at its cycle 4 however late the block was issued.
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic [14:0] lane_in;
+      logic [12:0] vector;
+      logic [6:0]  share_column;
+      logic [5:0]  share_row;
+
+      assign lane_in = current_left_exists ? ((lane == 0) ? win_vector : last_vector) : 15'd0;
+
+      always_ff @(posedge clk) begin
+        if (block_cycle[4]) begin
+          vector       <= {lane_in[13:8], lane_in[6:0]};
+          share_column <= share_x(lane_in[7:0], phase);
+          share_row    <= share_y(lane_in[14:8], phase);
+        end
+        if (block_cycle[5]) begin
+          lane_prev[lane] <= place(-share_column, -share_row);
+          lane_next[lane] <= place(vector[6:0] - share_column, vector[12:7] - share_row);
+        end
+      end
+    end
+
+    // Slot 9's compare picks a lane at the edge at which the winner loads. When the block started
+    // late, that compare has already been made and is remembered.
+    assign ahead_load = block_cycle[7];
+    assign pick_last = last_better | last_won;
+
+    always_ff @(posedge clk) begin
+      if (rst || ahead_load)
+        last_won <= 1'b0;
+      else if (last_better)
+        last_won <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (ahead_load) begin
+        {ahead_prev_slot, ahead_prev_row, ahead_prev_offset} <= pick_last ? lane_prev[1] : lane_prev[0];
+        {ahead_next_slot, ahead_next_row, ahead_next_offset} <= pick_last ? lane_next[1] : lane_next[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (vector_loaded) begin
+        prev_fetch_slot   <= left_q ? ahead_prev_slot : prev_slot_in;
+        prev_fetch_row    <= left_q ? ahead_prev_row : prev_row_in;
+        prev_fetch_offset <= left_q ? ahead_prev_offset : prev_offset_in;
+        next_fetch_slot   <= left_q ? ahead_next_slot : next_slot_in;
+        next_fetch_row    <= left_q ? ahead_next_row : next_row_in;
+        next_fetch_offset <= left_q ? ahead_next_offset : next_offset_in;
+        cand_vx           <= vector_q[7:0];
+        cand_vy           <= vector_q[14:8];
+        cand_class        <= class_q;
+        cand_penalty      <= penalty_q;
+        cand_first        <= first_q;
+        cand_last         <= last_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && vector_loaded && left_q)
+        assert ({ahead_prev_slot, ahead_prev_row, ahead_prev_offset, ahead_next_slot, ahead_next_row,
+                 ahead_next_offset} == {prev_slot_in, prev_row_in, prev_offset_in, next_slot_in, next_row_in,
+                                        next_offset_in})
+          else $error("me_candidate: slot 4 addresses computed ahead differ from the winner's");
+    end
+
+    assign cand_valid = fetch_valid && (fetch_half == 2'd0);
+  end
 
 endmodule

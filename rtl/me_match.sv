@@ -2,15 +2,21 @@
 // Each cycle the 32 absolute differences of one half are reduced to a carry-save pair per row. The
 // half-0 pairs and the penalty are summed in the next cycle, the half-1 pairs are added to that sum
 // in the cycle after, and the saturated total is compared with the best of the block so far.
-module me_match (
+// At 16 pixels a cycle a candidate arrives in four quarters of two rows, which are accumulated in
+// the same way over four cycles, so the winner comes two cycles later.
+module me_match #(
+  parameter int MATCH_PIXELS = 32,
+  localparam int ROWS = MATCH_PIXELS / 8,
+  localparam int PART_BITS = (MATCH_PIXELS == 16) ? 2 : 1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
 
-  input  logic [255:0] prev_rows,
-  input  logic [255:0] next_rows,
+  input  logic [64*ROWS-1:0] prev_rows,
+  input  logic [64*ROWS-1:0] next_rows,
   input  logic         rows_valid,
-  input  logic         rows_half,
+  input  logic [PART_BITS-1:0] rows_half,
 
   input  logic         cand_valid,
   input  logic [7:0]   cand_vx,
@@ -21,22 +27,27 @@ module me_match (
   input  logic         cand_last,
 
   output logic         win_valid,
-  output logic [31:0]  win_word
+  output logic [31:0]  win_word,
+  output logic         last_better
 );
 
   // Candidate timing, one bit per edge after the address register
-  logic [7:1] stage_valid;
+  localparam int PARTS = 8 / ROWS;
+  localparam int LAST = PARTS + 5;
+
+  logic [LAST:1] stage_valid;
 
   always_ff @(posedge clk) begin
     if (rst)
-      stage_valid <= 7'd0;
+      stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[6:1], cand_valid};
+      stage_valid <= {stage_valid[LAST-1:1], cand_valid};
   end
 
   // Candidate fields
   // A candidate occupies the address register for two cycles, so each copy below holds for two
-  // cycles and one copy every second edge is enough.
+  // cycles and one copy every second edge is enough. At 16 pixels a cycle it stays four cycles, so
+  // each copy holds for four, and the last one is taken at T+9.
   logic [28:0] field_1;
   logic [28:0] field_3;
   logic [28:0] field_5;
@@ -69,7 +80,7 @@ module me_match (
 
   me_clock_gate u_field_7_gate (
     .clk       (clk),
-    .enable    (stage_valid[6]),
+    .enable    (stage_valid[LAST-1]),
     .scan_en   (scan_en),
     .gated_clk (field_7_clk)
   );
@@ -91,18 +102,18 @@ module me_match (
   end
 
   // Absolute differences and row pairs
-  logic [10:0] row_sum [4];
-  logic [10:0] row_carry [4];
+  logic [10:0] row_sum [ROWS];
+  logic [10:0] row_carry [ROWS];
   logic        rows_clk;
 
   me_clock_gate u_rows_gate (
     .clk       (clk),
-    .enable    (stage_valid[4] | stage_valid[5]),
+    .enable    (|stage_valid[PARTS+3:4]),
     .scan_en   (scan_en),
     .gated_clk (rows_clk)
   );
 
-  for (genvar r = 0; r < 4; r++) begin : g_row
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [7:0][14:0] difference;
     logic [21:0]      pair;
 
@@ -135,37 +146,52 @@ module me_match (
 
   me_clock_gate u_half_gate (
     .clk       (clk),
-    .enable    (stage_valid[5]),
+    .enable    (|stage_valid[LAST-2:5]),
     .scan_en   (scan_en),
     .gated_clk (half_clk)
   );
 
-  assign half_total = 14'(sum_nine({
-    {4'd0, row_sum[0]}, {4'd0, row_carry[0]}, {4'd0, row_sum[1]}, {4'd0, row_carry[1]},
-    {4'd0, row_sum[2]}, {4'd0, row_carry[2]}, {4'd0, row_sum[3]}, {4'd0, row_carry[3]},
-    {5'd0, field_5[26:17]}}));
+  logic [14:0] total_wide;
+
+  if (PARTS == 2) begin : g_sum_halves
+    assign half_total = 14'(sum_nine({
+      {4'd0, row_sum[0]}, {4'd0, row_carry[0]}, {4'd0, row_sum[1]}, {4'd0, row_carry[1]},
+      {4'd0, row_sum[2]}, {4'd0, row_carry[2]}, {4'd0, row_sum[3]}, {4'd0, row_carry[3]},
+      {5'd0, field_5[26:17]}}));
+
+    assign total_wide = sum_nine({
+      {4'd0, row_sum[0]}, {4'd0, row_carry[0]}, {4'd0, row_sum[1]}, {4'd0, row_carry[1]},
+      {4'd0, row_sum[2]}, {4'd0, row_carry[2]}, {4'd0, row_sum[3]}, {4'd0, row_carry[3]},
+      {1'b0, half_sum}});
+  end else begin : g_sum_quarters
+    logic [14:0] carried;
+
+    // Quarter 0 starts the sum with the penalty; quarters 1 and 2 add to it, and quarter 3 gives
+    // the total. Sixty-four differences and the penalty stay below 2^15.
+    assign carried = stage_valid[5] ? {5'd0, field_5[26:17]} : {1'b0, half_sum};
+    assign half_total = 14'(sum_five({
+      {4'd0, row_sum[0]}, {4'd0, row_carry[0]}, {4'd0, row_sum[1]}, {4'd0, row_carry[1]}, carried}));
+
+    assign total_wide = sum_five({
+      {4'd0, row_sum[0]}, {4'd0, row_carry[0]}, {4'd0, row_sum[1]}, {4'd0, row_carry[1]},
+      {1'b0, half_sum}});
+  end
 
   always_ff @(posedge half_clk) begin
     half_sum <= half_total;
   end
 
   // SAD plus penalty, saturated at 16383
-  logic [14:0] total_wide;
   logic [13:0] total;
   logic        saturated;
   logic        total_clk;
 
   me_clock_gate u_total_gate (
     .clk       (clk),
-    .enable    (stage_valid[6]),
+    .enable    (stage_valid[LAST-1]),
     .scan_en   (scan_en),
     .gated_clk (total_clk)
   );
-
-  assign total_wide = sum_nine({
-    {4'd0, row_sum[0]}, {4'd0, row_carry[0]}, {4'd0, row_sum[1]}, {4'd0, row_carry[1]},
-    {4'd0, row_sum[2]}, {4'd0, row_carry[2]}, {4'd0, row_sum[3]}, {4'd0, row_carry[3]},
-    {1'b0, half_sum}});
 
   always_ff @(posedge total_clk) begin
     saturated <= total_wide[14];
@@ -182,7 +208,7 @@ module me_match (
   assign better = field_7_first | (total < win_word[28:15]);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[7] & better)
+    if (stage_valid[LAST] & better)
       win_word <= {saturated, field_7[16:15], total, field_7[14:0]};
   end
 
@@ -190,21 +216,27 @@ module me_match (
     if (rst)
       win_valid <= 1'b0;
     else
-      win_valid <= stage_valid[7] & field_7_last;
+      win_valid <= stage_valid[LAST] & field_7_last;
+  end
+
+  // The last candidate's compare, which picks the next block's precomputed addresses at 16 pixels
+  // a cycle
+  if (PARTS == 4) begin : g_last_quarters
+    assign last_better = stage_valid[LAST] & field_7_last & better;
+  end else begin : g_last_halves
+    assign last_better = 1'b0;
   end
 
   // Row timing from the crossbars
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (stage_valid[4])
-        assert (rows_valid && !rows_half)
-          else $error("me_match: half 0 rows missing at edge T+4");
-      if (stage_valid[5])
-        assert (rows_valid && rows_half)
-          else $error("me_match: half 1 rows missing at edge T+5");
+      for (int part = 0; part < PARTS; part++)
+        if (stage_valid[4 + part])
+          assert (rows_valid && rows_half == PART_BITS'(part))
+            else $error("me_match: part %0d rows missing at edge T+%0d", part, 4 + part);
       if (cand_valid)
-        assert (!stage_valid[1])
-          else $error("me_match: candidates closer than two cycles");
+        assert (stage_valid[PARTS-1:1] == '0)
+          else $error("me_match: candidates closer than %0d cycles", PARTS);
     end
   end
 
@@ -234,6 +266,16 @@ module me_match (
     e = compress(c[29:15], c[14:0], d[29:15]);
     f = compress(e[29:15], e[14:0], d[14:0]);
     return {f[25:15], f[10:0]};
+  endfunction
+
+  function automatic logic [14:0] sum_five(input logic [4:0][14:0] word);
+    logic [29:0] a;
+    logic [29:0] b;
+    logic [29:0] c;
+    a = compress(word[0], word[1], word[2]);
+    b = compress(a[29:15], a[14:0], word[3]);
+    c = compress(b[29:15], b[14:0], word[4]);
+    return c[29:15] + c[14:0];
   endfunction
 
   function automatic logic [14:0] sum_nine(input logic [8:0][14:0] word);

@@ -3,7 +3,10 @@
 // Each block is first committed, which reads its candidate vectors from the vector store
 // (gather), and then issued for its 20-cycle search. A block is committed while the previous one
 // is searched, so consecutive blocks issue back to back whenever strips and output space allow.
-module me_sequencer (
+// A block takes 20 cycles at 32 pixels a cycle and 40 at 16.
+module me_sequencer #(
+  parameter int MATCH_PIXELS = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
   output logic        rst,
@@ -45,8 +48,10 @@ module me_sequencer (
   output logic        gather_upper_bypass,
 
   // block being searched
-  output logic [19:0] block_cycle
+  output logic [640/MATCH_PIXELS-1:0] block_cycle
 );
+
+  localparam int BLOCK_CYCLES = 640 / MATCH_PIXELS;
 
   localparam logic [1:0] PictureIdle  = 2'd0;
   localparam logic [1:0] PictureMatch = 2'd1;
@@ -139,7 +144,7 @@ module me_sequencer (
                     && !next_pending && rows_ready;
 
   assign issue_now = next_ready && strips_ready && (credits != 3'd0)
-                  && (!searching || block_cycle[19]);
+                  && (!searching || block_cycle[BLOCK_CYCLES-1]);
 
   // Picture control
   always_ff @(posedge clk) begin
@@ -275,15 +280,15 @@ module me_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       searching   <= 1'b0;
-      block_cycle <= 20'd0;
+      block_cycle <= '0;
     end else if (issue_now) begin
       searching   <= 1'b1;
-      block_cycle <= 20'd1;
-    end else if (block_cycle[19]) begin
+      block_cycle <= BLOCK_CYCLES'(1);
+    end else if (block_cycle[BLOCK_CYCLES-1]) begin
       searching   <= 1'b0;
-      block_cycle <= 20'd0;
+      block_cycle <= '0;
     end else begin
-      block_cycle <= {block_cycle[18:0], 1'b0};
+      block_cycle <= {block_cycle[BLOCK_CYCLES-2:0], 1'b0};
     end
   end
 

@@ -3,7 +3,12 @@
 // its two-entry staging buffer, through one set of repeat registers in front of the macro. Refill beats
 // enter the staging of their lane (banks 0-3 or 4-7) when all four banks of the lane have room, and a
 // strip counts as written once each bank has passed its last word of that strip to the macro.
-module me_window (
+// A candidate is read in two halves of four rows at 32 pixels a cycle and in four quarters of two
+// rows at 16, each bank once per candidate.
+module me_window #(
+  parameter int MATCH_PIXELS = 32,
+  localparam int PART_BITS = (MATCH_PIXELS == 16) ? 2 : 1
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
@@ -19,14 +24,14 @@ module me_window (
   output logic [17:0]   strips_written,
 
   input  logic          fetch_valid,
-  input  logic          fetch_half,
+  input  logic [PART_BITS-1:0] fetch_half,
   input  logic [4:0]    fetch_slot,
   input  logic [5:0]    fetch_row,
   input  logic [2:0]    fetch_offset,
 
   output logic [1023:0] bank_rdata,
   output logic          read_valid,
-  output logic          read_half,
+  output logic [PART_BITS-1:0] read_half,
   output logic [2:0]    read_rotate,
   output logic [2:0]    read_offset
 );
@@ -105,13 +110,22 @@ module me_window (
   for (genvar b = 0; b < 8; b++) begin : g_bank
     localparam int LANE = b / 4;
     localparam int PART = b % 4;
-    logic         read_upper;
     logic [7:0]   read_addr;
     logic [127:0] write_data;
 
-    // Bank b holds row w0 + ((b - w0) mod 8), which lies in half 1 when that distance is 4 or more
-    assign read_upper = ((3'(b) - row_phase) >= 3'd4);
-    assign bank_read[b] = fetch_valid & (read_upper == fetch_half);
+    // Bank b holds row w0 + ((b - w0) mod 8), which lies in half 1 when that distance is 4 or more,
+    // and in quarter (distance div 2) at 16 pixels a cycle
+    if (MATCH_PIXELS == 16) begin : g_quarter
+      logic [1:0] quarter;
+
+      assign quarter = 2'((3'(b) - row_phase) >> 1);
+      assign bank_read[b] = fetch_valid & (quarter == fetch_half);
+    end else begin : g_half
+      logic read_upper;
+
+      assign read_upper = ((3'(b) - row_phase) >= 3'd4);
+      assign bank_read[b] = fetch_valid & (read_upper == fetch_half);
+    end
     if (b == 7) begin : g_last
       assign read_addr = base_low;
     end else begin : g_other
@@ -185,7 +199,7 @@ module me_window (
 
   // Read info, aligned with the macro outputs
   logic       valid_1;
-  logic       half_1;
+  logic [PART_BITS-1:0] half_1;
   logic [2:0] rotate_1;
   logic [2:0] offset_1;
 
@@ -201,7 +215,7 @@ module me_window (
 
   always_ff @(posedge clk) begin
     half_1 <= fetch_half;
-    rotate_1 <= row_phase + {fetch_half, 2'b00};
+    rotate_1 <= row_phase + 3'({fetch_half, 2'b00} >> (PART_BITS - 1));
     offset_1 <= fetch_offset;
     read_half <= half_1;
     read_rotate <= rotate_1;
