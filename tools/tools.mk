@@ -40,6 +40,12 @@ BASE_DEFINES ?= ME_VERTICAL_UPDATE_STEP=2
 BASE_SYNTH_DIR = $(BUILD)/synth_base
 BASE_SYNTH_NETLIST = $(BASE_SYNTH_DIR)/$(TOP).v
 
+# The 4K 120 Hz derivative's netlist: the same RTL at 16 pixels a cycle (Echidna-ME specification,
+# The 4K 120 Hz derivative).
+M16_DEFINES ?= ME_MATCH_PIXELS=16
+M16_SYNTH_DIR = $(BUILD)/synth_m16
+M16_SYNTH_NETLIST = $(M16_SYNTH_DIR)/$(TOP).v
+
 # Clock period (ps) at which both netlists are made; the 1.2 GHz grade is laid out from the design's
 # netlist (Echidna-ME specification, The 1.2 GHz grade).
 DESIGN_PERIOD ?= 1000
@@ -62,10 +68,12 @@ $(1)/$(TOP).v: $(SYNTH_SCRIPT) $(RTL_FILES) $(FUNC_SDC)
 endef
 $(eval $(call synthesis,$(SYNTH_DIR),,$(DESIGN_PERIOD)))
 $(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_DEFINES),$(DESIGN_PERIOD)))
+$(eval $(call synthesis,$(M16_SYNTH_DIR),$(M16_DEFINES),$(DESIGN_PERIOD)))
 
-.PHONY: synth synth-base
+.PHONY: synth synth-base synth-m16
 synth: $(SYNTH_NETLIST)
 synth-base: $(BASE_SYNTH_NETLIST)
+synth-m16: $(M16_SYNTH_NETLIST)
 
 # Timing of the synthesized netlist with the sign-off SDC (ideal clock, no wires)
 $(SYNTH_DIR)/timing_func.txt: $(SYNTH_NETLIST) scripts/synth_timing.tcl $(FUNC_SDC)
