@@ -16,11 +16,15 @@ export DESIGN_NAME := $(TOP)
 # base's final database in metal alone (LAYOUT=eco), and every step after the
 # final database (GDS, extraction, timing, hand-off views) serves both.
 # The 1.2 GHz grade (LAYOUT=1200) is a layout of its own from the design's netlist, at its own period,
-# with the settings of flow/settings_1200.mk over the base's.
+# with the settings of flow/settings_1200.mk over the base's. The 4K 120 Hz derivative (LAYOUT=m16) is
+# the same RTL at 16 pixels a cycle, at 1.0 GHz, with flow/settings_m16.mk; it and the grade have the
+# designed clock tree and its routed repairs.
 LAYOUT ?= base
 BASE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
 ECO_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_eco
 GRADE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_1200
+M16_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_m16
+DESIGNED_TREE_LAYOUTS := 1200 m16
 ifeq ($(LAYOUT),eco)
 export RESULTS_DIR := $(ECO_RESULTS_DIR)
 else ifeq ($(LAYOUT),base)
@@ -28,8 +32,11 @@ export RESULTS_DIR := $(BASE_RESULTS_DIR)
 else ifeq ($(LAYOUT),1200)
 export RESULTS_DIR := $(GRADE_RESULTS_DIR)
 include flow/settings_1200.mk
+else ifeq ($(LAYOUT),m16)
+export RESULTS_DIR := $(M16_RESULTS_DIR)
+include flow/settings_m16.mk
 else
-$(error LAYOUT is base, eco or 1200)
+$(error LAYOUT is base, eco, 1200 or m16)
 endif
 export BASE_RESULTS_DIR
 export ECO_CHANGES := flow/eco/vertical_update_step.txt
@@ -39,6 +46,9 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 ifeq ($(LAYOUT),1200)
 export CLOCK_PERIOD := $(GRADE_PERIOD)
 export SYNTH_NETLIST_FILES := $(SYNTH_NETLIST)
+else ifeq ($(LAYOUT),m16)
+export CLOCK_PERIOD := $(DESIGN_PERIOD)
+export SYNTH_NETLIST_FILES := $(M16_SYNTH_NETLIST)
 else
 export CLOCK_PERIOD := $(DESIGN_PERIOD)
 export SYNTH_NETLIST_FILES := $(BASE_SYNTH_NETLIST)
@@ -113,7 +123,7 @@ $(eval $(call stage,8_route,route,7_cts,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   ROUTING_LAYER_ADJUSTMENT HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN HOLD_REPAIR_APART ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT \
   ROUTE_OVERFLOW_EDGES))
-ifeq ($(LAYOUT),1200)
+ifneq ($(filter $(LAYOUT),$(DESIGNED_TREE_LAYOUTS)),)
 $(eval $(call stage,8_eco_setup,eco_setup,8_route,$(SDC_FILE),DONT_USE_CELLS SET_RC_TCL RCX_RULES ECO_SETUP_MARGIN))
 endif
 $(eval $(call stage,8_eco,eco,$(ECO_HOLD_FROM),$(SDC_FILE), \
@@ -121,7 +131,7 @@ $(eval $(call stage,8_eco,eco,$(ECO_HOLD_FROM),$(SDC_FILE), \
 $(RESULTS_DIR)/8_eco.odb: export ECO_FROM := $(ECO_HOLD_FROM)
 $(RESULTS_DIR)/8_eco.odb: export ECO_STAGE := 8_eco
 $(RESULTS_DIR)/8_eco.odb: export ECO_MARGIN := $(ECO_HOLD_MARGIN)
-ifeq ($(LAYOUT),1200)
+ifneq ($(filter $(LAYOUT),$(DESIGNED_TREE_LAYOUTS)),)
 # The grade's last hold repair, after the slew repair, of misses alone
 $(eval $(call stage,8_eco_hold,eco,8_eco_slew,$(SDC_FILE), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL RCX_RULES HOLD_BUFFER_CELLS ECO_HOLD_LAST_MARGIN))
@@ -284,13 +294,13 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 6
 
-# Constraints and taps on the placed layout, before routing (the base, or LAYOUT=1200)
-EARLY_SIGNOFF_CONFIG = $(if $(filter 1200,$(LAYOUT)),$(GRADE_SIGNOFF_CONFIG),$(BASE_SIGNOFF_CONFIG))
+# Constraints and taps on the placed layout, before routing (the base, LAYOUT=1200 or LAYOUT=m16)
+EARLY_SIGNOFF_CONFIG = $(if $(filter 1200,$(LAYOUT)),$(GRADE_SIGNOFF_CONFIG),$(if $(filter m16,$(LAYOUT)),$(M16_SIGNOFF_CONFIG),$(BASE_SIGNOFF_CONFIG)))
 
 .PHONY: signoff-early
 signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run $(EARLY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
-		--out $(BUILD)/signoff/early$(if $(filter 1200,$(LAYOUT)),_1200)
+		--out $(BUILD)/signoff/early$(if $(filter 1200 m16,$(LAYOUT)),_$(LAYOUT))
 
 # Equivalence of the last netlist of the CI flow with the RTL
 .PHONY: equivalence-ci
@@ -308,10 +318,11 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
 BASE_SIGNOFF_CONFIG := signoff/$(TOP)_base.toml
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
+M16_SIGNOFF_CONFIG := signoff/$(TOP)_m16.toml
 SIGNOFF_RUNS ?= 2
 SCAN_CHAIN_REPORT := $(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
 
-.PHONY: layouts signoff signoff-base signoff-eco signoff-1200
+.PHONY: layouts signoff signoff-base signoff-eco signoff-1200 signoff-m16
 # The change's sign-off compares its netlist with the design's own synthesis, from which the grade is
 # also laid out.
 layouts:
@@ -319,12 +330,14 @@ layouts:
 	$(MAKE) LAYOUT=eco layout
 	$(MAKE) synth
 	$(MAKE) LAYOUT=1200 layout
+	$(MAKE) LAYOUT=m16 layout
 
 signoff: layouts
 	status=0; \
 	$(MAKE) LAYOUT=eco handoff || status=1; \
 	$(MAKE) LAYOUT=1200 handoff || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco signoff-1200 || status=1; \
+	$(MAKE) LAYOUT=m16 handoff || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco signoff-1200 signoff-m16 || status=1; \
 	exit $$status
 
 signoff-base:
@@ -355,20 +368,50 @@ signoff-1200:
 		SCAN_REPORT=$(GRADE_RESULTS_DIR)/reports/scan_chains_cts.txt || status=1; \
 	exit $$status
 
-# Release 1.1's tape-out data rebuilt: the base's and the change's DEF byte for byte, and their GDS
-# record for record but for the time stamps, against another build folder, such as one made from
-# release 1.1's own commit (make compare-release RELEASE_BUILD=FOLDER)
+signoff-m16:
+	status=0; \
+	$(SIGNOFF) run $(M16_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_m16 \
+		|| status=1; \
+	$(MAKE) -j1 LAYOUT=m16 -k check-targets check-floorplan check-scan check-spares fetch-slack \
+		CHECKS_DIR=$(BUILD)/checks_m16 CHECK_DEFINES=$(M16_DEFINES) \
+		UTILIZATION_DEF=$(M16_RESULTS_DIR)/6_place_detail.def \
+		SLVT_NETLIST=$(M16_RESULTS_DIR)/final.v SCAN_NETLIST=$(M16_RESULTS_DIR)/final.v \
+		SCAN_REPORT=$(M16_RESULTS_DIR)/reports/scan_chains_cts.txt || status=1; \
+	exit $$status
+
+# The released layouts rebuilt: the base's, the change's and the 1.2 GHz grade's DEF byte for byte,
+# and their GDS record for record but for the time stamps, against another build folder, such as one
+# made from release 1.2's own commit (make compare-release RELEASE_BUILD=FOLDER)
 .PHONY: compare-release
 compare-release:
 	@test -n "$(RELEASE_BUILD)" || { echo "FAIL release no RELEASE_BUILD given"; exit 1; }
 	@status=0; \
-	for layout in $(DESIGN_NAME) $(DESIGN_NAME)_eco; do \
+	for layout in $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_1200; do \
 		cmp $(RELEASE_BUILD)/$$layout/final.def $(BUILD)/$$layout/final.def \
 			&& echo "same: $$layout/final.def" || status=1; \
 		python3 scripts/compare_gds.py $(RELEASE_BUILD)/$$layout/final.gds $(BUILD)/$$layout/final.gds || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS release base and change as released"; \
-	else echo "FAIL release base or change differs"; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS release base, change and 1.2 GHz grade as released"; \
+	else echo "FAIL release base, change or 1.2 GHz grade differs"; fi; \
+	exit $$status
+
+# The 32-pixel netlists of the design and the base as released in 1.2: by the SHA-256 recorded from
+# release 1.2's build, or byte for byte against another build folder (RELEASE_BUILD=FOLDER)
+NETLIST_RECORD ?= runs/release-1-2-netlists.sha256
+.PHONY: compare-netlists
+compare-netlists: $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST)
+	@status=0; \
+	if [ -n "$(RELEASE_BUILD)" ]; then \
+		for netlist in $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST); do \
+			cmp $(RELEASE_BUILD)/$${netlist#$(BUILD)/} $$netlist && echo "same: $$netlist" || status=1; \
+		done; \
+	else \
+		test -s $(NETLIST_RECORD) || { echo "FAIL netlists no record $(NETLIST_RECORD)"; exit 1; }; \
+		grep -v '^#' $(NETLIST_RECORD) | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - || status=1; \
+		test $$(grep -vc '^#' $(NETLIST_RECORD)) -eq 2 || { echo "the record names $$(grep -vc '^#' $(NETLIST_RECORD)) netlists, not 2"; status=1; }; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "PASS netlists of the design and the base as released in 1.2"; \
+	else echo "FAIL netlists differ from release 1.2's"; fi; \
 	exit $$status
 
 # Checks run on every landing

@@ -50,6 +50,14 @@ step own_targets make check-targets
 step grade_global_place make LAYOUT=1200 ci-flow
 step grade_signoff_early make LAYOUT=1200 signoff-early
 
+# The 32-pixel netlists of the design and the base as released in 1.2
+step netlists_as_released make compare-netlists
+
+# The 4K 120 Hz derivative: its bench at 16 pixels a cycle, global placement and early sign-off
+step m16_bench signoff run signoff/echidna_me_m16.toml --only lock,design,bench --out "$build/ci/m16_bench"
+step m16_global_place make LAYOUT=m16 ci-flow
+step m16_signoff_early make LAYOUT=m16 signoff-early
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failed_names[*]}"
