@@ -26,6 +26,31 @@ MAX_HEIGHT = 511
 VERTICAL_STEP = 3
 RELEASE_1_0_VERTICAL_STEP = 2
 
+# Pixels matched per cycle: 32 in the design, 16 in the 4K 120 Hz derivative
+MATCH_PIXELS = 32
+MATCH_SIZES = (16, 32)
+CANDIDATES = 10
+
+
+class Timing(NamedTuple):
+    match_pixels: int
+    parts: int
+    rows_per_part: int
+    block_cycles: int
+    fetch_latency: int
+    winner_latency: int
+    loop_latency: int
+
+
+def timing(match_pixels=MATCH_PIXELS):
+    """Cycle counts of the search at one size. The vectors are the same at every size."""
+    if match_pixels not in MATCH_SIZES:
+        raise ValueError("MATCH_PIXELS is 16 or 32, not %s" % match_pixels)
+    parts = BLOCK * BLOCK // match_pixels
+    # The winner register loads two edges after the last part's row sums; the loop stays at ten
+    # cycles because the derivative selects precomputed slot-4 addresses instead of computing them.
+    return Timing(match_pixels, parts, BLOCK // parts, CANDIDATES * parts, 4, 6 + parts, 10)
+
 
 def update_table(vertical_step=VERTICAL_STEP):
     return ((1, 0), (-1, 0), (0, 1), (0, -1), (3, 0), (-3, 0), (0, vertical_step), (0, -vertical_step))
@@ -403,6 +428,14 @@ def search(config, prev_window, next_window, field_vectors, updates=UPDATES):
     return words, slots, totals
 
 
+def loop_pairs(picture):
+    """Blocks whose winner is the next block's left candidate, as (won by slot 9, by slots 0 to 8)."""
+    width = picture.config.width
+    feeding = [slot for index, slot in enumerate(picture.slots) if (index + 1) % width]
+    last = sum(slot == CANDIDATES - 1 for slot in feeding)
+    return last, len(feeding) - last
+
+
 def output_beats(config, words):
     beats = []
     for y in range(config.height):
@@ -545,6 +578,12 @@ def picture_lines(result):
             for picture in result.pictures]
 
 
+def case_folder(root, name, match_pixels=MATCH_PIXELS):
+    """Folder of a run's case; the derivative's cases stand in a folder of their own."""
+    root = Path(root)
+    return root / name if match_pixels == MATCH_PIXELS else root / ("m%d" % match_pixels) / name
+
+
 def expected_names(vertical_step=VERTICAL_STEP):
     """Expected-output files of a table: vout.hex and pictures.hex for the design's own."""
     suffix = "" if vertical_step == VERTICAL_STEP else "_step%d" % vertical_step
@@ -582,9 +621,12 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path)
     parser.add_argument("--vertical-step", type=int, default=VERTICAL_STEP,
                         help="vertical step of the update table's entries 6 and 7 (default %(default)s)")
+    parser.add_argument("--match-pixels", type=int, default=MATCH_PIXELS, choices=MATCH_SIZES,
+                        help="pixels matched per cycle, which sets the cycles per block (default %(default)s)")
     arguments = parser.parse_args()
     if not 1 <= arguments.vertical_step <= RANGE_Y:
         parser.error("the vertical step must lie between 1 and %d" % RANGE_Y)
+    cycles = timing(arguments.match_pixels).block_cycles
     failed = 0
     for folder in arguments.folders:
         if not folder.is_dir():
@@ -593,8 +635,11 @@ def main():
             continue
         result, problems = check_case(folder, arguments.vertical_step)
         state = "MISMATCH " + ", ".join(problems) if problems else "match"
-        print("%s: %d pictures, %d vout beats, vertical step %d, %s" % (
-            folder, len(result.pictures), len(result.vout), arguments.vertical_step, state))
+        pairs = [loop_pairs(picture) for picture in result.pictures]
+        print("%s: %d pictures, %d vout beats, vertical step %d, %s; %d cycles per block at %d pixels; "
+              "left candidate from slot 9 in %d blocks, from slots 0 to 8 in %d" % (
+                  folder, len(result.pictures), len(result.vout), arguments.vertical_step, state, cycles,
+                  arguments.match_pixels, sum(pair[0] for pair in pairs), sum(pair[1] for pair in pairs)))
         failed += bool(problems)
     print("%d passed, %d failed" % (len(arguments.folders) - failed, failed))
     return 1 if failed else 0

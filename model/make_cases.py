@@ -18,6 +18,7 @@ from echidna_me_model import Beat, Config  # noqa: E402
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MARGIN = 96
 RELEASE_STEP = model.RELEASE_1_0_VERTICAL_STEP
+DERIVATIVE_PIXELS = 16
 
 
 # Picture content
@@ -142,7 +143,8 @@ class Picture:
 
 
 def make_picture(rng, number, width, height, phase, pass_number, penalties, pan=(0, 0), movers=(),
-                 flash=None, letterbox=0, boxes=(), extremes=(), rotate_from=None, words=None):
+                 flash=None, letterbox=0, boxes=(), extremes=(), rotate_from=None, words=None, field_exact=0.6,
+                 field_near=0.25):
     config = Config(number, width, height, rng.randint(1, 0xFFFF), phase, pass_number, tuple(penalties))
     if rotate_from is not None:
         prev_frame = np.rot90(rotate_from.prev_frame, 2).copy()
@@ -151,7 +153,7 @@ def make_picture(rng, number, width, height, phase, pass_number, penalties, pan=
         prev_frame, next_frame, truth = make_scene(rng, width, height, pan, movers, flash, letterbox, boxes)
         if pass_number:
             truth = [[(-vx, -vy) for vx, vy in row] for row in truth]
-        words = field_words(rng, previous_field(rng, truth, extremes=extremes))
+        words = field_words(rng, previous_field(rng, truth, field_exact, field_near, extremes))
     if extremes and rotate_from is not None:
         words = [list(row) for row in words]
         for x, y, (vx, vy) in extremes:
@@ -486,6 +488,34 @@ def malformed_case(rng):
     return streams
 
 
+# Pictures that the derivative's cases add after the design's
+
+def loop_picture(rng, streams):
+    # The previous field is noise and only the update class is cheap, so the recursion climbs toward
+    # a large pan one update at a time and slot 9 wins about a quarter of the blocks. The next block's
+    # left candidate then comes from slot 9 rather than from the best of slots 0 to 8.
+    movers = [Mover(8, 72, 40, 48, (52, -27)), Mover(30, 0, 26, 40, (-60, 30))]
+    streams.picture(make_picture(rng, 0x13, 16, 8, 3, 0, (900, 900, 600, 0), pan=(-37, 21), movers=movers,
+                                 field_exact=0.0, field_near=0.0))
+
+
+def gap_pictures(rng, streams):
+    settings = [(0x53, 2, 0, (12, 18, 10, 26), (3, -2)), (0x54, 1, 1, (8, 14, 6, 20), (-4, 1)),
+                (0x55, 3, 0, (16, 10, 12, 24), (2, 3))]
+    for number, phase, pass_number, penalties, pan in settings:
+        picture = make_picture(rng, number, 12, 6, phase, pass_number, penalties, pan=pan, letterbox=8,
+                               boxes=[(8, 48, 16, 32, 60)], movers=random_movers(rng, 12, 6, 2, 24, 12))
+        streams.vectors(picture)
+        streams.pixels(picture, ("next",))
+        # The previous-frame stream of 0x53 lacks its last beat, so the refill takes the tuser beat of
+        # 0x54 into its buffer while 0x53 is still searched.
+        beats = streams.pixel_beats(picture, "prev")
+        streams.prev.extend(beats[:-1] if number == 0x53 else beats)
+
+
+DERIVATIVE_ADDITIONS = {"phases": loop_picture, "reset_edge": gap_pictures}
+
+
 CASE_BUILDERS = [
     ("workload", workload_case, 101),
     ("phases", phases_case, 202),
@@ -569,12 +599,17 @@ def describe(result, hits):
         pictures, "s" if pictures > 1 else "", len(result.vout), shown, saturated, hits["tie"])
 
 
+def left_sources(result):
+    pairs = [model.loop_pairs(picture) for picture in result.pictures]
+    return sum(pair[0] for pair in pairs), sum(pair[1] for pair in pairs)
+
+
 def require(condition, message):
     if not condition:
         raise SystemExit("make_cases: " + message)
 
 
-def check_run(name, result, streams):
+def check_run(name, result, streams, match_pixels=model.MATCH_PIXELS):
     require(result.complete, "%s: streams end inside a picture" % name)
     classes, saturated = winner_classes(result)
     if name != "smallest":
@@ -590,7 +625,11 @@ def check_run(name, result, streams):
         require(hits["tie"] > 0, "%s: no tie between candidates" % name)
 
     if name == "phases":
-        require([p.config.phase for p in result.pictures] == [1, 2, 3], "phases: phase order")
+        # The derivative's loop picture follows the three phases
+        phases = [p.config.phase for p in result.pictures]
+        if match_pixels != model.MATCH_PIXELS:
+            phases = phases[:3]
+        require(phases == [1, 2, 3], "phases: phase order")
         require(saturated > 0, "phases: no saturated winner")
         missing = [rule for rule in EDGE_RULES if not hits[rule]]
         require(not missing, "phases: edge rules not reached: %s" % missing)
@@ -629,6 +668,17 @@ def check_run(name, result, streams):
         require(kinds["short row"] >= 2, "malformed: no empty row")
         early = {entry[1] for entry in result.log if entry[0] == "early tuser"}
         require(early == {"prev", "next"}, "malformed: early tuser on %s" % early)
+
+    # The derivative's own additions
+    if match_pixels != model.MATCH_PIXELS and name == "phases":
+        last, earlier = model.loop_pairs(result.pictures[-1])
+        require(last >= 20 and earlier >= 20, "phases: the loop picture has %d left candidates from slot 9 and %d "
+                "from slots 0 to 8" % (last, earlier))
+    if match_pixels != model.MATCH_PIXELS and name == "reset_edge":
+        numbers = [picture.config.number for picture in result.pictures]
+        require(numbers == list(range(0x50, 0x56)), "reset_edge: pictures %s" % numbers)
+        require(("early tuser", "prev", model.STRIP_BEATS * 12 * 6 - 1) in result.log,
+                "reset_edge: picture 0x53 does not end one beat early on pix_prev")
     return hits
 
 
@@ -725,6 +775,44 @@ SUMMARIES = {
                 "field is zero in column 1, so the upper candidate carries the motion there.",
 }
 
+DERIVATIVE_HEAD = """\
+Generated by model/make_cases.py: do not edit. Regenerate with ``python3 model/make_cases.py``.
+
+Bench cases of the 4K 120 Hz derivative
+=======================================
+
+The derivative is the design built with ``ME_MATCH_PIXELS=16``. It finds the same vectors as the
+design in 40 cycles per block instead of 20, and its bench runs the design's twelve runs on the
+folders here. They hold the files listed in Bench cases except the release 1.0 table's output,
+because the derivative is built with the design's update table alone. The model checks a folder as
+it checks the design's (``python3 model/echidna_me_model.py --match-pixels 16 tests/cases/m16/NAME``).
+
+Six runs play the design's streams unchanged, and their files are identical to the design's.
+``phases`` and ``reset_edge`` add pictures after the design's, which stay as they are.
+
+At 16 the next block's slot-4 addresses are computed ahead for two vectors, the best of slots 0 to 8
+and slot 9's own, and slot 9's compare selects one. Each model line below therefore also counts the
+blocks whose winner becomes the next block's left candidate, by the slot that won.
+
+Runs
+----
+"""
+
+DERIVATIVE_SUMMARIES = {
+    "phases": "The derivative adds a fourth picture (number 0x13, 16x8 blocks, phase 3) with a pan of "
+              "(-37, +21), two objects moving near the range ends and a previous field of noise. Only the "
+              "update class is cheap, so the recursion climbs toward the motion one update at a time and "
+              "slot 9 wins about a quarter of the blocks.",
+    "reset_edge": "The derivative adds three pictures (0x53 to 0x55), and its previous-frame stream of 0x53 "
+                  "lacks the picture's last beat. At 16 the bench resets twice more, each time after a pixel "
+                  "stream has reached a picture's first beat and before vin has taken its configuration. The "
+                  "first of these resets comes when both streams have delivered 0x51 and offer the first beat of "
+                  "0x52, which the refill does not take before the picture starts, so the streams restart on "
+                  "0x52. The second comes after pix_prev has taken the first beat of 0x54 into the refill "
+                  "buffer, one beat early. pix_prev then skips to 0x55, the configuration of 0x54 is dropped, "
+                  "and pix_next skips 0x54, so the streams restart on 0x55.",
+}
+
 COMMON_NOTE = """\
 In every run the fields that the block ignores carry random bits: the spare bits of configuration
 headers and penalty beats, the rest of each row header, the match error and flags of the
@@ -740,14 +828,7 @@ def write_case(name, streams):
     require(len(release.vout) == len(result.vout), "%s: the tables give different beat counts" % name)
 
     folder = CASES / name
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    model.write_beats(folder / "pix_prev.hex", streams.prev, 512)
-    model.write_beats(folder / "pix_next.hex", streams.next, 512)
-    model.write_beats(folder / "vin.hex", streams.vin, 64)
-    counts = [len(streams.prev), len(streams.next), len(streams.vin), len(result.vout)]
-    (folder / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
+    write_streams(folder, streams, result)
 
     # Expected output of each table, pictures only where they differ from the design's
     for step, outcome in ((model.VERTICAL_STEP, result), (RELEASE_STEP, release)):
@@ -762,6 +843,31 @@ def write_case(name, streams):
         require(not problems, "%s: read-back for vertical step %d differs: %s" % (name, step, problems))
     differing = sum(ours != theirs for ours, theirs in zip(result.vout, release.vout))
     return result, hits, differing
+
+
+def write_derivative_case(name, streams, match_pixels):
+    # Built with the design's update table only, so there is no release 1.0 output
+    result = model.run(streams.prev, streams.next, streams.vin)
+    hits = check_run(name, result, streams, match_pixels)
+    folder = model.case_folder(CASES, name, match_pixels)
+    write_streams(folder, streams, result)
+    vout_name, pictures_name = model.expected_names()
+    model.write_beats(folder / vout_name, result.vout, 64)
+    (folder / pictures_name).write_text("".join(line + "\n" for line in model.picture_lines(result)))
+    _, problems = model.check_case(folder)
+    require(not problems, "%s at %d pixels: read-back differs: %s" % (name, match_pixels, problems))
+    return result, hits
+
+
+def write_streams(folder, streams, result):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    model.write_beats(folder / "pix_prev.hex", streams.prev, 512)
+    model.write_beats(folder / "pix_next.hex", streams.next, 512)
+    model.write_beats(folder / "vin.hex", streams.vin, 64)
+    counts = [len(streams.prev), len(streams.next), len(streams.vin), len(result.vout)]
+    (folder / "counts.hex").write_text("".join("%08x\n" % count for count in counts))
 
 
 def table_note(differing, release_pictures):
@@ -788,6 +894,28 @@ def join_names(names):
     return names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
 
 
+def write_derivative_cases(match_pixels):
+    sections = []
+    for name, builder, seed in CASE_BUILDERS:
+        rng = random.Random(seed)
+        streams = builder(rng)
+        if name in DERIVATIVE_ADDITIONS:
+            DERIVATIVE_ADDITIONS[name](rng, streams)
+        result, hits = write_derivative_case(name, streams, match_pixels)
+        last, earlier = left_sources(result)
+        line = describe(result, hits)
+        line += "; left candidate from slot 9 in %d blocks and from slots 0 to 8 in %d" % (last, earlier)
+        print("%-10s %s" % ("m%d/%s" % (match_pixels, name), line))
+        text = SUMMARIES[name]
+        if name in DERIVATIVE_SUMMARIES:
+            text += " " + DERIVATIVE_SUMMARIES[name]
+        text = textwrap.fill(text, 100, break_on_hyphens=False, initial_indent="    ", subsequent_indent="    ")
+        model_line = textwrap.fill("Model: %s." % line, 100, initial_indent="    ", subsequent_indent="    ")
+        sections.append("``%s``\n%s\n\n%s\n" % (name, text, model_line))
+    folder = model.case_folder(CASES, "", match_pixels)
+    (folder / "README.rst").write_text(DERIVATIVE_HEAD + "\n" + COMMON_NOTE + "\n" + "\n".join(sections))
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     sections = []
@@ -805,6 +933,7 @@ def main():
                         if (CASES / name / model.expected_names(RELEASE_STEP)[1]).exists()]
     (CASES / "README.rst").write_text(README_HEAD + "\n" + COMMON_NOTE + "\n"
                                       + table_note(differing, release_pictures) + "\n" + "\n".join(sections))
+    write_derivative_cases(DERIVATIVE_PIXELS)
 
 
 if __name__ == "__main__":

@@ -590,3 +590,66 @@ def test_case_check_of_the_release_table(tmp_path):
     model.write_beats(tmp_path / "vout_step2.hex", release.vout, 64)
     assert model.check_case(tmp_path, 2)[1] == []
     assert model.check_case(tmp_path)[1] == []
+
+
+# Sizes
+
+def test_timing_of_both_sizes():
+    design = model.timing()
+    derivative = model.timing(16)
+    assert design == model.timing(32)
+    assert (design.parts, design.rows_per_part, design.block_cycles) == (2, 4, 20)
+    assert (derivative.parts, derivative.rows_per_part, derivative.block_cycles) == (4, 2, 40)
+    # Slot 9 at T: its winner loads at T+8 at 32 and at T+10 at 16, and the loop stays at 10
+    assert (design.winner_latency, derivative.winner_latency) == (8, 10)
+    assert design.loop_latency == derivative.loop_latency == 10
+    assert design.fetch_latency == derivative.fetch_latency == 4
+
+
+@pytest.mark.parametrize("size", [0, 8, 24, 64])
+def test_other_sizes_rejected(size):
+    with pytest.raises(ValueError):
+        model.timing(size)
+
+
+def test_case_folders_by_size(tmp_path):
+    assert model.case_folder(tmp_path, "phases") == tmp_path / "phases"
+    assert model.case_folder(tmp_path, "phases", 32) == tmp_path / "phases"
+    assert model.case_folder(tmp_path, "phases", 16) == tmp_path / "m16" / "phases"
+
+
+def test_loop_pairs_by_winning_slot():
+    # Two rows of three: the last block of each row, won by slot 9 in row 0, feeds no left candidate
+    config = Config(1, 3, 2, 1, 2, 0, (0, 0, 0, 0))
+    picture = model.PictureResult(config, 0, [0] * 6, [9, 4, 9, 0, 9, 1], [], [])
+    assert model.loop_pairs(picture) == (2, 2)
+
+
+def test_command_takes_the_size(monkeypatch, capsys):
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / "m16" / "smallest"
+    monkeypatch.setattr(sys, "argv", ["echidna_me_model.py", "--match-pixels", "16", str(folder)])
+    assert model.main() == 0
+    assert "40 cycles per block at 16 pixels" in capsys.readouterr().out
+    monkeypatch.setattr(sys, "argv", ["echidna_me_model.py", "--match-pixels", "24", str(folder)])
+    with pytest.raises(SystemExit):
+        model.main()
+
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+EXTENDED = ("phases", "reset_edge")
+
+
+@pytest.mark.parametrize("name", ["workload", "phases", "passes", "stalls", "reset_mid", "reset_edge", "malformed",
+                                  "smallest"])
+def test_derivative_cases_start_with_the_design_streams(name):
+    # Same streams give the same vectors at both sizes; two runs append a picture at 16
+    design = CASES / name
+    derivative = model.case_folder(CASES, name, 16)
+    assert not (derivative / "vout_step2.hex").exists()
+    for file_name in ("pix_prev.hex", "pix_next.hex", "vin.hex", "vout.hex", "pictures.hex"):
+        ours = (design / file_name).read_text().split()
+        theirs = (derivative / file_name).read_text().split()
+        if name in EXTENDED:
+            assert len(theirs) > len(ours) and theirs[:len(ours)] == ours
+        else:
+            assert theirs == ours
