@@ -152,3 +152,91 @@ other table's file.
 What is not covered: the bench runs only the 1 ns period; the random-start runs of the RTL need
 its assertions turned off, because they fire before reset has acted; the reset runs use one reset
 point each in the run list, and other reset points were tried only by hand.
+
+The 4K 120 Hz derivative
+========================
+
+The derivative is the same RTL built with ``ME_MATCH_PIXELS=16`` (Echidna-ME specification, The
+4K 120 Hz derivative). Its design file ``design_m16.json`` gives the define to the RTL and to the
+bench, which then runs the design's twelve runs on the derivative's own cases in
+``tests/cases/m16/``. The bench stops at time 0 for any size other than 16 or 32. The vectors are
+the same at both sizes, so the model computes them without a size. It gives the cycle counts of
+each size (``timing()``), and ``--match-pixels 16`` checks a derivative folder.
+
+The generator writes the derivative's folders beside the design's. Six of them hold the design's
+streams unchanged and are identical to its files. The other two add pictures after the design's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - At 16
+   * - ``workload``
+     - prints ``FIGURE cycles_per_block`` and fails unless it reads 40.00
+   * - ``phases``
+     - a fourth picture (16x8 blocks) whose previous field is noise and whose update class alone is
+       cheap, so slot 9 wins about a quarter of its blocks
+   * - ``reset_edge``
+     - three more pictures and two more resets, each between a pixel stream reaching a picture's
+       first beat and ``vin`` taking that picture's configuration
+
+The run ``phases`` has 39 blocks whose winner came from slot 9 and becomes the next block's left
+candidate, 30 of them in the added picture, and 279 such blocks won by slots 0 to 8 (counted by the
+model). At 16 these are the two ways in which slot 9's compare selects the slot-4 addresses computed
+ahead. The workload has 4 blocks of the first kind and 1,004 of the second.
+
+The two gap resets of ``reset_edge`` are placed from the ports. A gap opens when ``vout`` is inside
+a picture, a pixel stream has reached the next picture's first beat and ``vin`` still offers that
+picture's configuration header. The reset follows 400 edges later (``+gap_delay``), and the run
+fails if ``vin`` takes the header first. Each reset point is printed. The refill leaves a picture's
+first beat on the bus until the picture starts, so well-formed streams only ever offer it. At the
+first gap reset both streams offer the first beat of picture 0x52, the gap lasts 914 cycles, and the
+streams restart on 0x52 together with ``vin``. For the second, the case's previous-frame stream of
+0x53 ends one beat early, so the refill takes the first beat of 0x54 into its buffer while 0x53 is
+searched. After that reset ``pix_prev`` skips to 0x55, the configuration of 0x54 is dropped and
+``pix_next`` skips 0x54, so the streams restart on 0x55. Both restart pictures are compared in full
+with the model.
+
+The latency checks take the size from ``CHECK_DEFINES`` (``make check-fetch-latency
+check-loop-latency CHECK_DEFINES=ME_MATCH_PIXELS=16``), probe the derivative's ``phases``,
+``workload`` and ``smallest`` cases and keep their logs apart (``latency_m16`` in the checks
+folder). At either size the fetch is measured for every bank in each part of a candidate, the
+halves at 32 and the quarters at 16. At 16 the loop ends at the edge at which the slot-4 addresses
+computed ahead load, because slot 4 itself issues 20 cycles after slot 9. The check also requires
+that slot 4 fetches at those addresses, that they equal the addresses placed from its vector, and
+that its vector is the winner of the block before.
+
+.. list-table:: Latency checks at 16, on the RTL of ``6f5d44b``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - fetch, 4 cycles
+     - every bank in every quarter at 4 cycles, 6,665 to 8,302 unambiguous reads per bank
+   * - loop, 10 cycles
+     - 10 in all 1,409 back-to-back block pairs, 46 of them after a slot-9 winner; these cases have
+       no pair with a gap between the blocks
+
+Each check was seen to fail at 16 on a copy of the RTL. The fetch check fails on the planted fault
+of the crossbar's second row register, with 32 misses as at 32. The loop check fails when the
+slot-4 addresses load one cycle late (11 cycles in all 1,409 pairs), and when slot 9's addresses are
+never selected (slot 4 then fetches away from its vector). Both scripts also fail on a log of the
+other size, on a log with one measured latency changed, and when told to expect another latency.
+The planted loop fault of the design, slot 4 taken from the winner register without its bypass,
+changes nothing at 16 (the check and all twelve runs pass on it), because slot 4 issues ten cycles
+after the winner loads, so it cannot stand for the derivative.
+
+The sign-off runs at 16 (``signoff run signoff/echidna_me_m16.toml --only coverage,mutants``) read
+99.8% of lines and 99.5% of branches, and the mutant check passes with 27 of 30 over all modules and
+19 of 20 in control logic. The four survivors are the design's, in units that the size does not
+change, and the reasons in Mutants hold for them. The two points not reached are a skip of a
+picture whose first beat came early (``me_refill``) and a one-beat configuration header in place of
+a configuration's second beat (``me_vector_in``).
+
+The four-state reset check takes the size from ``CHECK_DEFINES`` as the probe does, and passes on
+the RTL at 16. The scan shift check reads a stitched netlist and its chain report, which carry the
+size already.
+
+What is not covered at 16: the gap resets use one delay each; the probe's cases have no block pair
+with a gap between the blocks, so the loop is not measured after a stall; neither the reset check
+nor the scan shift check has been run on a derivative netlist, since none exists yet.

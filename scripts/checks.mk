@@ -7,17 +7,20 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_JOBS ?= 3
 VERILATOR ?= verilator
-# Macros for the RTL, such as the base's update step (CHECK_DEFINES=ME_VERTICAL_UPDATE_STEP=2)
+# Macros for the RTL, such as the base's update step (CHECK_DEFINES=ME_VERTICAL_UPDATE_STEP=2) or the
+# derivative's size (CHECK_DEFINES=ME_MATCH_PIXELS=16)
 CHECK_DEFINES ?=
+CHECK_MATCH_PIXELS := $(or $(patsubst ME_MATCH_PIXELS=%,%,$(filter ME_MATCH_PIXELS=%,$(CHECK_DEFINES))),32)
 
 -include tools/checks_sim.mk
 
 CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/icg_cell.sv
 
-# Latency probe on bench cases
+# Latency probe on bench cases, the derivative's own at 16 pixels a cycle
 LATENCY_CASES ?= phases workload smallest
-LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_CASE_DIR := tests/cases$(if $(filter-out 32,$(CHECK_MATCH_PIXELS)),/m$(CHECK_MATCH_PIXELS))
+LATENCY_DIR := $(CHECKS_DIR)/latency$(if $(filter-out 32,$(CHECK_MATCH_PIXELS)),_m$(CHECK_MATCH_PIXELS))
 LATENCY_PROBE := $(LATENCY_DIR)/obj/latency_probe
 LATENCY_LOGS := $(foreach case,$(LATENCY_CASES),$(LATENCY_DIR)/$(case).log)
 
@@ -28,9 +31,9 @@ $(LATENCY_PROBE): $(CHECK_RTL) $(CHECK_MODELS) tb/checks/latency_probe.sv
 		$(CHECK_MODELS) $(CHECK_RTL) tb/checks/latency_probe.sv > $(LATENCY_DIR)/build.log 2>&1 \
 		|| { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
 
-$(LATENCY_DIR)/%.log: $(LATENCY_PROBE) tests/cases/%/counts.hex
+$(LATENCY_DIR)/%.log: $(LATENCY_PROBE) $(LATENCY_CASE_DIR)/%/counts.hex
 	rm -f $@
-	timeout 600 $(LATENCY_PROBE) +case=tests/cases/$* +log=$@ $(PROBE_FLAGS) > $(LATENCY_DIR)/$*.run.log 2>&1 \
+	timeout 600 $(LATENCY_PROBE) +case=$(LATENCY_CASE_DIR)/$* +log=$@ $(PROBE_FLAGS) > $(LATENCY_DIR)/$*.run.log 2>&1 \
 		|| { tail -20 $(LATENCY_DIR)/$*.run.log; exit 1; }
 
 .PHONY: check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x check-scan-shift \
@@ -41,14 +44,16 @@ check-fetch-latency:
 	@rm -f $(CHECKS_DIR)/fetch_latency.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_LOGS) \
 		|| { echo "FAIL fetch_latency the probe did not run" | tee $(CHECKS_DIR)/fetch_latency.txt; exit 1; }
-	python3 scripts/check_fetch_latency.py --expect 4 --result $(CHECKS_DIR)/fetch_latency.txt $(LATENCY_LOGS)
+	python3 scripts/check_fetch_latency.py --expect 4 --match-pixels $(CHECK_MATCH_PIXELS) \
+		--result $(CHECKS_DIR)/fetch_latency.txt $(LATENCY_LOGS)
 
 check-loop-latency:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/loop_latency.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_LOGS) \
 		|| { echo "FAIL loop_latency the probe did not run" | tee $(CHECKS_DIR)/loop_latency.txt; exit 1; }
-	python3 scripts/check_loop_latency.py --expect 10 --result $(CHECKS_DIR)/loop_latency.txt $(LATENCY_LOGS)
+	python3 scripts/check_loop_latency.py --expect 10 --match-pixels $(CHECK_MATCH_PIXELS) \
+		--result $(CHECKS_DIR)/loop_latency.txt $(LATENCY_LOGS)
 
 # Vt mix of the latest netlist
 SLVT_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(TOP)/placed.v) $(BUILD)/synth/$(TOP).v)

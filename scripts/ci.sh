@@ -28,8 +28,10 @@ step() {
 
 # Reference model
 step model_selftest python3 -m pytest -q model/test_model.py
-step cases_current python3 model/echidna_me_model.py tests/cases/*/
-step cases_base_table python3 model/echidna_me_model.py --vertical-step 2 tests/cases/*/
+design_cases=$(find tests/cases -mindepth 1 -maxdepth 1 -type d ! -name m16 | sort)
+step cases_current python3 model/echidna_me_model.py $design_cases
+step cases_base_table python3 model/echidna_me_model.py --vertical-step 2 $design_cases
+step cases_m16 python3 model/echidna_me_model.py --match-pixels 16 tests/cases/m16/*/
 
 # Release checks: design descriptions of the base and the grade, GDS comparison
 step design_variants python3 scripts/check_design_variants.py

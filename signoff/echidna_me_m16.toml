@@ -1,5 +1,5 @@
 include = ["signoff/echidna_me_m16.limits.toml", "signoff/echidna_me.sources.toml", "signoff/echidna_me.common.toml",
-           "signoff/echidna_me.modes.toml", "signoff/echidna_me.faults.toml"]
+           "signoff/echidna_me.modes.toml", "signoff/echidna_me.faults.toml", "signoff/echidna_me_m16.faults.toml"]
 design = "design_m16.json"
 patience = 2
 

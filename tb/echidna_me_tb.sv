@@ -7,6 +7,11 @@
 `define ME_VERTICAL_UPDATE_STEP 3
 `endif
 
+// The derivative (16 pixels per cycle) runs its own cases, at 40 cycles per block
+`ifndef ME_MATCH_PIXELS
+`define ME_MATCH_PIXELS 32
+`endif
+
 module echidna_me_tb;
 
   localparam int PIXEL_DEPTH     = 65536;
@@ -23,6 +28,8 @@ module echidna_me_tb;
   localparam int TAIL_CYCLES     = 200;
   localparam int DESIGN_VERTICAL_STEP = 3;
   localparam int VERTICAL_UPDATE_STEP = `ME_VERTICAL_UPDATE_STEP;
+  localparam int MATCH_PIXELS    = `ME_MATCH_PIXELS;
+  localparam int BLOCK_CYCLES    = MATCH_PIXELS == 16 ? 40 : 20;
 
   // Run settings
   string       test_name;
@@ -41,6 +48,7 @@ module echidna_me_tb;
   int          reset_length;
   bit          running;
   bit          streams_stop_early;
+  int          gap_delay;
 
   // Case data
   logic [519:0] prev_beats [PIXEL_DEPTH];
@@ -130,6 +138,13 @@ module echidna_me_tb;
   int          resets_acted;
   bit          reset_pending;
   longint      header_edge;
+
+  // Gap resets: a pixel stream has reached a picture's first beat and vin not yet its configuration
+  int          gap_resets;
+  int          gap_after;
+  logic [7:0]  gap_number;
+  int          gap_header;
+  longint      gap_first_edge;
 
   // Output bookkeeping
   int          expected_index;
@@ -261,9 +276,9 @@ module echidna_me_tb;
         pass = 1'b0;
       end else begin
         $display("FIGURE cycles_per_block %0.2f", real'(span) / (2.0 * real'(intervals)));
-        if (span != 40 * intervals) begin
-          $display("ERROR: the first and last vout beats lie %0d edges apart over %0d beat intervals, %0d away from 20 cycles per block",
-                   span, intervals, span - 40 * intervals);
+        if (span != 2 * BLOCK_CYCLES * intervals) begin
+          $display("ERROR: the first and last vout beats lie %0d edges apart over %0d beat intervals, %0d away from %0d cycles per block",
+                   span, intervals, span - 2 * BLOCK_CYCLES * intervals, BLOCK_CYCLES);
           pass = 1'b0;
         end
       end
@@ -449,9 +464,65 @@ module echidna_me_tb;
     expected_index = int'(pictures[entry][23:0]);
   endtask
 
+  // Gap resets
+  // A gap opens when vout is inside a picture, a pixel stream has reached the next picture's first
+  // beat and vin still holds that picture's configuration header untaken. The first gap reset needs
+  // the first beat on offer, as every stream delivers it, and the second needs it taken, which the
+  // case brings about with a previous-frame stream that ends one beat early. Each reset follows
+  // gap_delay edges after its gap opened and must come before vin takes the header.
+  task automatic watch_gap();
+    int         first;
+    int         header;
+    logic [7:0] number;
+    for (int stream = PREV; stream <= NEXT; stream++) begin
+      if (source_transfer[stream] && beat_user(stream, source_index[stream] - 1))
+        first = source_index[stream] - 1;
+      else if (gap_resets == 2 && source_index[stream] < beat_count[stream] && beat_user(stream, source_index[stream]))
+        first = source_index[stream];
+      else
+        continue;
+      if (gap_header >= 0 || resets_acted < gap_after || picture_boundary(expected_index))
+        continue;
+      number = picture_number(stream, first);
+      header = next_user(VIN, source_index[VIN]);
+      if (header >= 0 && picture_number(VIN, header) == number) begin
+        gap_number = number;
+        gap_header = header;
+        gap_first_edge = edge_count;
+      end
+    end
+
+    if (gap_header < 0)
+      return;
+    if (source_index[VIN] > gap_header) begin
+      report_error($sformatf("vin took the configuration of picture %0d %0d edges after the gap opened, before the reset",
+                             gap_number, edge_count - gap_first_edge));
+      gap_resets = 0;
+    end else if (edge_count == gap_first_edge + gap_delay) begin
+      $display("reset in the gap of picture %0d, open since edge %0d: pix_prev %s, pix_next %s, vin has not taken its configuration (beat %0d) at edge %0d; %0d vout beats before it",
+               gap_number, gap_first_edge, gap_stream_text(PREV), gap_stream_text(NEXT), gap_header, edge_count, received);
+      reset_low_left = reset_length;
+      gap_resets--;
+      gap_after = resets_acted + 1;
+      gap_header = -1;
+    end
+  endtask
+
+  function automatic string gap_stream_text(int stream);
+    int index;
+    index = source_index[stream];
+    if (index > 0 && beat_user(stream, index - 1) && picture_number(stream, index - 1) == gap_number)
+      return $sformatf("took its first beat (beat %0d)", index - 1);
+    if (index < beat_count[stream] && beat_user(stream, index) && picture_number(stream, index) == gap_number)
+      return $sformatf("offers its first beat (beat %0d)", index);
+    return $sformatf("is at beat %0d", index);
+  endfunction
+
   // Setup
   initial begin
     string problem;
+    if (MATCH_PIXELS != 16 && MATCH_PIXELS != 32)
+      $fatal(1, "ME_MATCH_PIXELS is %0d, but the bench runs 16 or 32", MATCH_PIXELS);
     running = 1'b0;
     streams_stop_early = 1'b0;
     scan_en = 1'b0;
@@ -476,6 +547,9 @@ module echidna_me_tb;
     reset_starts = 0;
     resets_acted = 0;
     header_edge = 0;
+    gap_number = '0;
+    gap_header = -1;
+    gap_first_edge = 0;
     expected_index = 0;
     received = 0;
     first_out_edge = 0;
@@ -501,6 +575,8 @@ module echidna_me_tb;
       test_name = "workload";
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
+    if (MATCH_PIXELS == 16)
+      case_folder = {case_folder, "/m16"};
     case_folder = {case_folder, "/", test_name};
     seed = 0;
     random_stalls = $value$plusargs("seed=%d", seed) != 0;
@@ -511,12 +587,18 @@ module echidna_me_tb;
     reset_in_picture = test_name == "reset_mid";
     reset_after_header = test_name == "reset_edge";
     reset_pending = reset_in_picture || reset_after_header;
+    // At 16 the pixel streams reach the next picture's first beat some 900 cycles before vin can take
+    // its configuration, so reset_edge also resets twice in such gaps once its first reset has acted.
+    gap_resets = reset_after_header && MATCH_PIXELS == 16 ? 2 : 0;
+    gap_after = 2;
     if (!$value$plusargs("reset_beat=%d", reset_beat))
       reset_beat = 150;
     if (!$value$plusargs("reset_delay=%d", reset_delay))
       reset_delay = 8;
     if (!$value$plusargs("reset_length=%d", reset_length))
       reset_length = 4;
+    if (!$value$plusargs("gap_delay=%d", gap_delay))
+      gap_delay = 400;
 
     // Stall patterns are drawn per stream from the seed: a random share of cycles, and now and then a
     // pause of 20 to 400 cycles. Without a seed every stream is always on.
@@ -533,11 +615,12 @@ module echidna_me_tb;
       finish_run(problem);
     end else begin
       cycle_limit = 4 * (longint'(beat_count[PREV] > beat_count[NEXT] ? beat_count[PREV] : beat_count[NEXT])
-                         + beat_count[VIN] + 40 * expected_count) + 20000;
+                         + beat_count[VIN] + 2 * BLOCK_CYCLES * expected_count) + 20000;
       if (random_stalls)
         cycle_limit = 4 * cycle_limit;
-      $display("run %s: %0d pix_prev, %0d pix_next, %0d vin beats, %0d vout beats in %0d pictures of %s; period %0.3f ns; %s",
-               test_name, beat_count[PREV], beat_count[NEXT], beat_count[VIN], expected_count, picture_count, vout_name, period_ns,
+      $display("run %s: %0d pix_prev, %0d pix_next, %0d vin beats, %0d vout beats in %0d pictures of %s/%s; %0d pixels per cycle; period %0.3f ns; %s",
+               test_name, beat_count[PREV], beat_count[NEXT], beat_count[VIN], expected_count, picture_count, case_folder, vout_name,
+               MATCH_PIXELS, period_ns,
                random_stalls ? $sformatf("seed %0d, valid %0d/%0d/%0d%%, ready %0d%%", seed, source_percent[PREV],
                                          source_percent[NEXT], source_percent[VIN], sink_percent) : "always valid and ready");
       running = 1'b1;
@@ -608,6 +691,9 @@ module echidna_me_tb;
         end
       end
 
+      if (gap_resets > 0)
+        watch_gap();
+
       // Output stream
       if (edge_count >= 3) begin
         if ($isunknown(vout_tvalid))
@@ -663,9 +749,9 @@ module echidna_me_tb;
       idle_cycles = progress ? 0 : idle_cycles + 1;
       if (mismatches >= MISMATCH_LIMIT)
         finish_run($sformatf("stopped after %0d mismatches", mismatches));
-      else if (expected_index >= expected_count && reset_pending)
+      else if (expected_index >= expected_count && (reset_pending || gap_resets > 0))
         finish_run("every expected beat arrived before the scheduled reset could be applied");
-      else if (expected_index >= expected_count && !reset_pending && reset_low_left == 0 && rst_history[0]) begin
+      else if (expected_index >= expected_count && !reset_pending && gap_resets == 0 && reset_low_left == 0 && rst_history[0]) begin
         tail_cycles++;
         if (tail_cycles >= TAIL_CYCLES)
           finish_run("");

@@ -1,6 +1,10 @@
 // Fetch and candidate loop latencies, measured on a bench case with all streams always valid and ready
 `timescale 1ns/1ps
 
+`ifndef ME_MATCH_PIXELS
+`define ME_MATCH_PIXELS 32
+`endif
+
 module latency_probe;
 
   localparam int PIXEL_DEPTH  = 65536;
@@ -8,6 +12,9 @@ module latency_probe;
   localparam int BLOCK_DEPTH  = 8192;
   localparam int QUEUE_DEPTH  = 16;
   localparam int LATE_LIMIT   = 12;
+  localparam int MATCH_PIXELS = `ME_MATCH_PIXELS;
+  localparam int PARTS        = MATCH_PIXELS == 16 ? 4 : 2;
+  localparam int PART_ROWS    = 8 / PARTS;
 
   string        case_folder;
   string        log_name;
@@ -100,14 +107,14 @@ module latency_probe;
   // Registers are sampled at the falling edge, so a value seen there was loaded at edge edge_count.
   logic candidate_loaded;
 
-  assign candidate_loaded = dut.u_candidate.fetch_valid && !dut.u_candidate.fetch_half;
+  assign candidate_loaded = dut.u_candidate.fetch_valid && dut.u_candidate.fetch_half == 0;
 
-  // Fetch latency per frame and bank
+  // Fetch latency per frame, bank and part
   // At each load, every bank's word for the candidate is taken from its macro model, and the edges at
-  // which the bank's row then appears at the crossbar output of its half are collected. A read whose
-  // row appears at more than one edge (a neighbouring candidate fetched the same pixels) is counted
-  // apart as ambiguous.
-  int fetch_histogram [2][8][LATE_LIMIT + 1];
+  // which the bank's row then appears at the crossbar output of its part (half or quarter) are
+  // collected. A read whose row appears at more than one edge (a neighbouring candidate fetched the
+  // same pixels) is counted apart as ambiguous.
+  int fetch_histogram [2][8][PARTS][LATE_LIMIT + 1];
   int fetch_ambiguous [2][8];
   int fetch_ambiguous_with_four [2][8];
   int fetch_missing [2][8];
@@ -115,8 +122,8 @@ module latency_probe;
   `define FETCH_PROBE(FRAME, WINDOW, CROSSBAR, ROW, SLOT, OFFSET)                                   \
     for (genvar b = 0; b < 8; b++) begin : g_probe_``WINDOW``                                      \
       longint      queue_edge [QUEUE_DEPTH];                                                       \
-      logic        queue_half [QUEUE_DEPTH];                                                       \
-      logic [1:0]  queue_row [QUEUE_DEPTH];                                                        \
+      int          queue_part [QUEUE_DEPTH];                                                       \
+      int          queue_row [QUEUE_DEPTH];                                                        \
       logic [63:0] queue_pixels [QUEUE_DEPTH];                                                     \
       logic [LATE_LIMIT:0] queue_seen [QUEUE_DEPTH];                                               \
       int          queue_count = 0;                                                                \
@@ -127,18 +134,18 @@ module latency_probe;
         logic [127:0] word;                                                                        \
         longint       latency;                                                                     \
         for (int e = 0; e < queue_count; e++) begin                                                \
-          latency = edge_count - queue_edge[e] - longint'(queue_half[e]);                          \
+          latency = edge_count - queue_edge[e] - longint'(queue_part[e]);                          \
           if (latency >= 0 && latency <= LATE_LIMIT && dut.CROSSBAR.match_valid                    \
-              && dut.CROSSBAR.match_half == queue_half[e]                                          \
+              && int'(dut.CROSSBAR.match_half) == queue_part[e]                                    \
               && dut.CROSSBAR.match_rows[64 * queue_row[e] +: 64] == queue_pixels[e])              \
             queue_seen[e][latency] = 1'b1;                                                         \
         end                                                                                        \
         if (queue_count > 0                                                                        \
-            && edge_count - queue_edge[0] - longint'(queue_half[0]) >= LATE_LIMIT) begin           \
+            && edge_count - queue_edge[0] - longint'(queue_part[0]) >= LATE_LIMIT) begin           \
           if (queue_seen[0] == '0)                                                                 \
             fetch_missing[FRAME][b]++;                                                             \
           else if ($onehot(queue_seen[0]))                                                         \
-            fetch_histogram[FRAME][b][$clog2(queue_seen[0])]++;                                    \
+            fetch_histogram[FRAME][b][queue_part[0]][$clog2(queue_seen[0])]++;                     \
           else begin                                                                               \
             fetch_ambiguous[FRAME][b]++;                                                           \
             if (queue_seen[0][4])                                                                  \
@@ -146,7 +153,7 @@ module latency_probe;
           end                                                                                      \
           for (int e = 1; e < QUEUE_DEPTH; e++) begin                                              \
             queue_edge[e - 1] = queue_edge[e];                                                     \
-            queue_half[e - 1] = queue_half[e];                                                     \
+            queue_part[e - 1] = queue_part[e];                                                     \
             queue_row[e - 1] = queue_row[e];                                                       \
             queue_pixels[e - 1] = queue_pixels[e];                                                 \
             queue_seen[e - 1] = queue_seen[e];                                                     \
@@ -163,8 +170,8 @@ module latency_probe;
             $fatal(1);                                                                             \
           end                                                                                      \
           queue_edge[queue_count] = edge_count;                                                    \
-          queue_half[queue_count] = distance[2];                                                   \
-          queue_row[queue_count] = distance[1:0];                                                  \
+          queue_part[queue_count] = int'(distance) / PART_ROWS;                                    \
+          queue_row[queue_count] = int'(distance) % PART_ROWS;                                     \
           queue_pixels[queue_count] = word[8 * dut.u_candidate.OFFSET +: 64];                      \
           queue_seen[queue_count] = '0;                                                            \
           queue_count++;                                                                           \
@@ -187,6 +194,11 @@ module latency_probe;
   logic [14:0] slot4_vector [BLOCK_DEPTH];
   longint      winner_edge [BLOCK_DEPTH];
   logic [14:0] winner_vector [BLOCK_DEPTH];
+  logic [27:0] slot4_address [BLOCK_DEPTH];
+  longint      ready_edge [BLOCK_DEPTH];
+  logic [27:0] ready_address [BLOCK_DEPTH];
+  logic        ready_from_last [BLOCK_DEPTH];
+  logic [27:0] vector_address [BLOCK_DEPTH];
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -206,8 +218,12 @@ module latency_probe;
           slot_errors++;
         end else begin
           slot_edge[block_count - 1][slot] = edge_count;
-          if (slot == 4)
+          if (slot == 4) begin
             slot4_vector[block_count - 1] = {dut.u_candidate.cand_vy, dut.u_candidate.cand_vx};
+            slot4_address[block_count - 1] = {dut.u_candidate.prev_fetch_slot, dut.u_candidate.prev_fetch_row,
+                                              dut.u_candidate.prev_fetch_offset, dut.u_candidate.next_fetch_slot,
+                                              dut.u_candidate.next_fetch_row, dut.u_candidate.next_fetch_offset};
+          end
         end
       end
       if (dut.u_match.win_valid) begin
@@ -218,8 +234,40 @@ module latency_probe;
     end
   end
 
+  // Slot-4 addresses computed ahead, at 16 pixels a cycle
+  // They load once per block, after its slot 0, and its slot 4 takes them in place of the addresses
+  // placed from its vector in the usual way, which are kept to compare. A load seen at a falling
+  // edge happens at the next edge, and the registers show the value one falling edge later.
+  if (MATCH_PIXELS == 16) begin : g_ahead_probe
+    bit ahead_loaded = 1'b0;
+    int ahead_block;
+
+    always @(negedge clk) begin
+      if (ahead_loaded) begin
+        ready_address[ahead_block] = {dut.u_candidate.g_ahead.ahead_prev_slot, dut.u_candidate.g_ahead.ahead_prev_row,
+                                      dut.u_candidate.g_ahead.ahead_prev_offset, dut.u_candidate.g_ahead.ahead_next_slot,
+                                      dut.u_candidate.g_ahead.ahead_next_row, dut.u_candidate.g_ahead.ahead_next_offset};
+        ahead_loaded = 1'b0;
+      end
+      if (rst_n && dut.u_candidate.vector_loaded && dut.u_candidate.g_ahead.left_q && block_count > 0)
+        vector_address[block_count - 1] = {dut.u_candidate.prev_slot_in, dut.u_candidate.prev_row_in,
+                                           dut.u_candidate.prev_offset_in, dut.u_candidate.next_slot_in,
+                                           dut.u_candidate.next_row_in, dut.u_candidate.next_offset_in};
+      if (rst_n && dut.u_candidate.g_ahead.ahead_load && block_count > 0) begin
+        ahead_block = block_count - 1;
+        ready_edge[ahead_block] = edge_count + 1;
+        ready_from_last[ahead_block] = dut.u_candidate.g_ahead.pick_last;
+        ahead_loaded = 1'b1;
+      end
+    end
+  end
+
   // Run
   initial begin
+    if (MATCH_PIXELS != 16 && MATCH_PIXELS != 32) begin
+      $display("latency_probe: ME_MATCH_PIXELS is %0d, not 16 or 32", MATCH_PIXELS);
+      $fatal(1);
+    end
     if (!$value$plusargs("case=%s", case_folder)) begin
       $display("latency_probe: +case=FOLDER is required");
       $fatal(1);
@@ -250,14 +298,16 @@ module latency_probe;
       $fatal(1);
     end
     $fdisplay(log_file, "case %s", case_folder);
+    $fdisplay(log_file, "match_pixels %0d", MATCH_PIXELS);
     $fdisplay(log_file, "run vout %0d of %0d edges %0d", vout_beats, counts[3], edge_count);
     $fdisplay(log_file, "slot_errors %0d", slot_errors);
     for (int frame = 0; frame < 2; frame++)
       for (int b = 0; b < 8; b++) begin
-        for (int latency = 0; latency <= LATE_LIMIT; latency++)
-          if (fetch_histogram[frame][b][latency] != 0)
-            $fdisplay(log_file, "fetch %s %0d latency %0d reads %0d", frame == 0 ? "prev" : "next", b,
-                      latency, fetch_histogram[frame][b][latency]);
+        for (int part = 0; part < PARTS; part++)
+          for (int latency = 0; latency <= LATE_LIMIT; latency++)
+            if (fetch_histogram[frame][b][part][latency] != 0)
+              $fdisplay(log_file, "fetch %s %0d part %0d latency %0d reads %0d", frame == 0 ? "prev" : "next", b,
+                        part, latency, fetch_histogram[frame][b][part][latency]);
         $fdisplay(log_file, "fetch %s %0d ambiguous %0d with_four %0d missing %0d", frame == 0 ? "prev" : "next",
                   b, fetch_ambiguous[frame][b], fetch_ambiguous_with_four[frame][b], fetch_missing[frame][b]);
       end
@@ -268,9 +318,13 @@ module latency_probe;
       $fwrite(log_file, "block %0d slots", block);
       for (int s = 0; s < 10; s++)
         $fwrite(log_file, " %0d", slot_edge[block][s]);
-      $fdisplay(log_file, " slot4 %h winner %0d %h", slot4_vector[block],
-                block < winner_count ? winner_edge[block] : -1,
-                block < winner_count ? winner_vector[block] : 15'h0);
+      $fwrite(log_file, " slot4 %h winner %0d %h", slot4_vector[block],
+              block < winner_count ? winner_edge[block] : -1,
+              block < winner_count ? winner_vector[block] : 15'h0);
+      if (MATCH_PIXELS == 16)
+        $fwrite(log_file, " ready %0d %h address %h placed %h slot9 %0d", ready_edge[block], ready_address[block],
+                slot4_address[block], vector_address[block], ready_from_last[block]);
+      $fdisplay(log_file);
     end
     $fdisplay(log_file, "blocks %0d winners %0d", block_count, winner_count);
     $fclose(log_file);
