@@ -154,9 +154,12 @@ otherwise.
        candidate unit computes the next block's slot-4 addresses ahead for both possible winners
        (the best of slots 0 to 8, known at T+6, and slot 9's vector), and slot 9's compare selects
        between them, so they are ready at T+10.
-     - ``make check-loop-latency`` at 16, measuring address readiness from T for every pair of
-       back-to-back blocks of the ``workload`` run; bench cases at 16 in which slot 9 wins and in
-       which an earlier slot wins, both checked against the model
+     - ``make check-loop-latency CHECK_DEFINES=ME_MATCH_PIXELS=16``, measuring address readiness
+       from T in every back-to-back block pair of the derivative's ``phases``, ``workload`` and
+       ``smallest`` cases (10 cycles in all 1,409); the derivative's ``phases`` case, whose fourth
+       picture has slot 9 win about a quarter of its blocks (39 left candidates from slot 9 and
+       279 from slots 0 to 8 in the run), checked against the model; an RTL assertion that slot
+       4's addresses equal those of the winner's vector in every run
    * - 12
      - A reset near a picture boundary could leave the pixel streams a picture ahead of ``vin``.
        At 16 refill can take the first pixel beats of picture P+1 about 770 cycles before P's
@@ -167,8 +170,12 @@ otherwise.
        restart) drops a configuration that is behind a pixel stream, so the streams realign on
        P+2. The plan's text did not state the rule. The case must still be run at 16, where the
        gap is longest.
-     - a bench run at 16 with the reset inside that gap, the next complete picture checked
-       against the model
+     - the derivative's ``reset_edge`` run, which adds two resets inside that gap, placed from
+       what the ports show: one with both pixel streams offering the next picture's first beat
+       (the refill leaves it on the bus with ``tready`` low until the picture starts, so every
+       stream restarts on it) and one after a pixel stream that ended a beat early has taken it
+       (that stream skips to the picture after, whose configuration ``vin`` keeps). The next
+       complete picture matches the model in both
    * - 13
      - The released layouts could stop being rebuildable from the new release's checkout. If the
        parameterized RTL changed their netlists, the plan built the three released layouts from
@@ -178,9 +185,9 @@ otherwise.
      - At 32 the parameterized RTL must give byte-identical netlists of the design and the base.
        Otherwise the frozen RTL stays unchanged and the derivative's changes are a patch that
        make applies to a copy for ``echidna_me_m16`` alone.
-     - a make target that compares the synthesized netlists of the design and the base with
-       release 1.2's; ``make compare-release`` over the three released layouts in the release
-       run
+     - ``make compare-netlists``, which holds the synthesized netlists of the design and the
+       base to release 1.2's (in CI); ``make compare-release`` over the three released layouts
+       against a build of release 1.2's commit
    * - 14
      - Utilization on the kept outline was given as 48 to 49% and a fresh 50% outline as
        356 x 237 um, while the plan's own figures give about 48.5% over the L core (47.5% over
@@ -189,8 +196,8 @@ otherwise.
      - The figures are corrected. The outline stays, because the west arm's width is set by the bank row
        and its channels and a fresh outline would save under 3% of the box. The specification
        gives the figure and its reason.
-     - ``make check-utilization`` on the derivative's placement, its figure in the
-       specification (The 4K 120 Hz derivative, Floorplan)
+     - ``make check-utilization`` on the derivative's placement (49.1% over the L core), its
+       figure in the specification (The 4K 120 Hz derivative, Floorplan)
 
 The review also checked points that hold at 16. Quarter q reads window rows w0+2q and w0+2q+1,
 always two different banks, and each bank is read once per slot, which leaves 30 free cycles per

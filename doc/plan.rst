@@ -788,30 +788,37 @@ the placed area. A fresh outline at 50% would therefore be about 355 x 237 um, u
 than the 360 x 240 um box.
 
 The match unit and the crossbars are smaller at 16. The band area that they free is left to the
-placer and is not filled. The figures at 16 below are estimates from the plan until the first
-placement of the derivative measures them with ``make check-utilization``.
+placer and is not filled. The plan estimated 48.5% over the L core; the derivative's placement
+measures 49.1% (``make check-utilization`` on its detailed placement), because repair, hold and
+clock cells add more area than the smaller datapath removes from the estimate.
 
 .. list-table:: Placed area over the L core (63,441 um2)
    :header-rows: 1
 
    * - Item
      - 32 pixels (base, ``a26d1b6``)
-     - 16 pixels (estimated)
+     - 16 pixels, estimated
+     - 16 pixels, measured
    * - macros
+     - 25,281 um2
      - 25,281 um2
      - 25,281 um2
    * - standard cells
      - 6,417 um2
      - about 5,500 um2
+     - 5,888 um2
    * - placed area
      - 31,698 um2
      - about 30,800 um2
+     - 31,169 um2
    * - utilization over the L core
      - 50.0%
      - about 48.5%
+     - 49.1%
    * - over the 64,800 um2 L outline
      - 48.9%
      - about 47.5%
+     - 48.1%
 
 Cells
 -----
@@ -820,8 +827,10 @@ The plan estimated about 42,000 placed cells at 16, 5,000 below the 47,000 plann
 sign-off ceiling of 84,000 is twice that estimate. The first synthesis at 16 gives 23,044 cells
 (9,180 registers) against 26,482 (9,784 registers) for the design at 32, so 16 pixels a cycle
 remove 3,438 cells, most of them in the crossbars and the match unit. The 1.2 GHz grade placed
-36,204 cells from the 26,482 with its hold, clock, spare and repair cells, so the derivative is
-expected at about 33,000 placed, well under the planned 42,000. Nothing is added to reach a size.
+36,204 cells from the 26,482 with its hold, clock, spare and repair cells, and the derivative's
+routed netlist holds 34,033 (taps, fill and decaps left out), well under the planned 42,000 and
+the ceiling of 84,000. The planned figure for the derivative is corrected to that count, and
+nothing is added to reach a size.
 
 Clock tree and closure
 ----------------------
@@ -836,12 +845,22 @@ own that sets its lead over the registers that drive its inputs.
 The insertion target is derived from the derivative's own tree, not taken from the grade. It sits
 a margin above the mean insertion delay at SS that the tree below the root reads on placements
 with and without the spare groups, the slower of the two, so that the delay line takes up the
-difference and the block shows the chip the same latency either way.
+difference and the block shows the chip the same latency either way. The tree, its target of
+440 ps and its steadiness are given in Clocking, The derivative's tree.
 
 Cells are RVT and LVT, and a cell becomes SLVT only where its slack needs it. After routing the
-derivative repairs in the grade's order (The 1.2 GHz grade, Repair and hold). The 1.0 GHz layouts
+derivative repairs in the grade's order (The 1.2 GHz grade, Repair and hold), and both routed hold
+repairs aim above 5 ps (6 ps, then 5 ps for what the slew repair takes). The 1.0 GHz layouts
 meet hold at the fast corner by well under 1 ps, and the derivative must not inherit that margin.
-Its aim is at least 5 ps of hold at FF by sign-off.
+Its aim is at least 5 ps of hold at FF by sign-off. The pixel inputs keep plain port buffers with
+the hold delay beside each register, as in the grade.
+
+Global routing reads 274 gcell edges one track over the 15% that it keeps in hand on each layer,
+all with free tracks, and the router ends clean. The edges lie over the far edges of the end
+banks, where the window's read data reaches crossbar cells beyond them: over next-frame bank 7
+toward the west edge of the southeast arm, and over both bank 0s at the west edge. A soft
+placement blockage at the arm's west edge took the count to 189 but setup from +27.0 to +10.6 ps,
+so it was not kept.
 
 Clocking
 ========
@@ -931,6 +950,30 @@ Steadiness. The same netlist placed with and without the 32 spare groups gave 66
 buffers and a mean insertion delay at SS of 344.0 and 346.5 ps at the tree stage (run record The
 1.2 GHz grade, rows 052 and 053).
 
+The derivative's tree
+---------------------
+
+The 4K 120 Hz derivative is clocked by the grade's tree, built by the same script to the same plan
+at 1.0 GHz (``flow/settings_m16.mk``). What differs is the cell threshold and the insertion target.
+
+Cells. The root, trunk and leaf buffers are LVT (``BUFx16f``, ``BUFx12``, ``BUFx8`` and ``BUFx4``).
+At 1.0 GHz the port paths have some 25 ps to spare at SS, and SLVT would save about 9 ps of derate
+on them for several times the leakage, so the tree stays in LVT like the rest of the cells.
+
+Insertion delay. The tree below the root reads 385.9 ps of mean insertion at SS with the spare
+groups and 385.5 ps without them. The grade's trees moved by some tens of ps from one placement to
+the next (304 to 331 ps), so the target is set 54 ps above the slower of the two, at 440 ps. One
+``HB1xp67`` in the line brings the mean to 432.2 ps at the tree stage, and the routed design reads
+424.9 ps at SS and 245.1 ps at FF (``make clock-report CLOCK_STAGE=final``).
+
+Steadiness. The derivative's netlist placed with and without the 32 spare groups gave 700 and 679
+clock buffers (3% apart) and 385.9 and 385.5 ps of mean tree insertion at SS (0.4 ps apart).
+
+SRAM lead. As in the grade, with the same 70 ps aim. At the tree stage the 16 window banks read 64
+to 80 ps and three of the vector store macros 55 to 73 ps; the fourth, at the east end of the
+southeast arm, found no earlier net within reach and reads 5 ps. On the routed design the leads at
+SS are 62 to 102 ps on the banks and 41 to 94 ps on the vector store macros.
+
 Hold
 ----
 
@@ -948,7 +991,8 @@ registers was tried instead and moved the same hold need onto their paths into t
 The 1.2 GHz grade keeps plain port buffers on the pixel inputs. A delay cell at the port drove the
 long wires from the west edge slowly and left the pixel inputs 3 ps short of their 417 ps budget,
 so the grade's hold repair puts the delay beside each pixel register instead (The 1.2 GHz grade,
-Repair and hold).
+Repair and hold). The 4K 120 Hz derivative, laid out by the grade's method at 1.0 GHz, does
+the same.
 
 In both grades the scan chains are stitched again after the tree, leaf by leaf from the latest
 to the earliest, so that each shift link runs within a leaf or toward an earlier one. The
