@@ -39,16 +39,19 @@ GRADE_CTS_SETTINGS := CLOCK_INSERTION_TARGET CLOCK_DELAY_CELLS CLOCK_TRIM_CELLS 
                       SRAM_TAP_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS
 
 # Repair
-# The grade's routed order: setup on the extracted wires by threshold and size
-# alone, hold, slew with the delay cells held, and a last hold repair. Hold is
-# aimed at 5 ps at the fast corner by sign-off, so both routed hold repairs
-# take a margin above it.
+# The grade's routed order, setup on the extracted wires by threshold and size
+# alone, hold, and slew with the delay cells held, but without its last hold
+# repair. Hold is aimed at 5 ps at the fast corner by sign-off, so the routed
+# hold repair takes a margin of 6 ps. Here the slew repair leaves no hold miss,
+# and a last hold repair only padded 652 ends that meet hold narrowly: it made
+# slew buffers at the pixel ports into delay cells, and sign-off then read 53
+# register inputs over the 320 ps slew limit at SS (0.455 ns at worst). Without
+# it the flow reads none, and setup (+27.0 ps) and hold (+9.3 ps) are the same.
 export HOLD_REPAIR_APART = 1
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 6
 export ECO_HOLD_FROM = 8_eco_setup
-export ECO_HOLD_LAST_MARGIN = 5
-export FINISH_FROM = 8_eco_hold
+export FINISH_FROM = 8_eco_slew
 
 # Routing
 # Global route reads 274 gcell edges one track over the 15% of each layer that
