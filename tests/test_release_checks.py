@@ -66,7 +66,7 @@ def run_variants(folder):
 
 
 def copy_designs(tmp_path):
-    for name in ("design.json", "design_base.json", "design_1200.json"):
+    for name in ("design.json", "design_base.json", "design_1200.json", "design_m16.json"):
         shutil.copy(ROOT / name, tmp_path / name)
 
 
@@ -84,6 +84,16 @@ def test_design_variant_drift_fails(tmp_path):
     result = run_variants(tmp_path)
     assert result.returncode == 1
     assert "design_1200.json: differs" in result.stdout
+
+
+def test_derivative_drift_fails(tmp_path):
+    copy_designs(tmp_path)
+    derivative = json.loads((tmp_path / "design_m16.json").read_text())
+    derivative["files"].append("rtl/extra.sv")
+    (tmp_path / "design_m16.json").write_text(json.dumps(derivative))
+    result = run_variants(tmp_path)
+    assert result.returncode == 1
+    assert "design_m16.json: differs" in result.stdout
 
 
 def test_design_variant_missing_fails(tmp_path):
