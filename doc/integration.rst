@@ -796,6 +796,66 @@ layout of ``e2d9c28``), of which the SRAMs 138.9 mW with 3.6 and 1.8 mW per macr
 analysis, against 142.3 mW at 1.0 GHz. Its static drop reads 0.86% on VDD and 1.78% on VSS with the
 bumps assumed above; its M8 straps are 2.0 um wide where the 1.0 GHz grade's are 1.6.
 
+The 4K 120 Hz derivative
+========================
+
+The chip's 4K 120 Hz product takes the derivative, ``echidna_me_m16``: the same RTL at 16 pixels
+matched per cycle, 40 cycles a block (Echidna-ME specification, The 4K 120 Hz derivative). It has
+the same ports, protocol, scan chains, reset, spare groups, constraints and port budgets as the
+1.0 GHz grade, at the same 1.0 GHz, on the same outline, pins and grid. Its hand-off views are made
+by ``make handoff LAYOUT=m16`` into ``build/handoff_m16/`` and checked as above (hand-off check PASS
+on the layout of commit ``a9a4fbd``). Its abstract's outline and 1,205 pins, in their order, equal
+release 1.0's (``make compare-pins``), so nothing in the chip's floorplan changes.
+
+What the chip changes is its side of the streams and its timing:
+
+* Every stream runs at half the rate. On the sustained workload each pixel stream carries a beat
+  every 2.2 cycles on average (0.45 beats a cycle), ``vout`` a beat every 80 cycles and ``vin`` a
+  previous-field row every 40 x W cycles. The block still takes up to one beat a cycle on each
+  input, and a stream that runs faster is held off by its ``tready``.
+* The timing models are the derivative's own. Its tree is the grade's designed tree in LVT, with a
+  delay line that holds the registers' mean insertion at the slow corner near 425 ps; the chip
+  balances its side of each interface to these figures, not to the 1.0 GHz grade's.
+
+Insertion delay, from ``make handoff-clock LAYOUT=m16`` on the layout of ``a9a4fbd`` (one session a
+corner, extracted parasitics, functional constraints without port drivers):
+
+.. list-table:: Clock arrival in ps, 4K 120 Hz derivative
+   :header-rows: 1
+
+   * - Corner
+     - Registers, earliest
+     - Registers, mean
+     - Registers, latest
+     - SRAM clock pins, mean
+   * - slow
+     - 338.9
+     - 419.3
+     - 443.6
+     - 339.7
+   * - typical
+     - 250.6
+     - 306.6
+     - 325.4
+     - 246.2
+   * - fast
+     - 198.1
+     - 242.8
+     - 261.5
+     - 193.2
+
+The models' clock-to-output and minimum period read 716.2 and 973.0 ps at the slow corner, 505.3
+and 732.7 ps at the typical one and 384.8 and 663.0 ps at the fast one (hand-off check).
+Fetch-path setup slack at the slow corner is 96.2 ps at worst (next-frame bank 2, SRAM data to the
+bank select; ``make fetch-slack LAYOUT=m16``, table in ``build/echidna_me_m16/reports``).
+
+The derivative draws 132.3 mW on the sustained workload at the typical corner (sign-off power on
+the layout of ``a9a4fbd``), of which the SRAMs 114.6 mW, against 142.3 mW (SRAMs 116.2 mW) for the
+1.0 GHz grade. The cells fall from 26.1 to 17.8 mW. The SRAMs' figure hardly moves although each
+bank is read half as often, because 54 mW of it is the fixed figure per macro taken for the analysis
+and the macros' Liberty charges every clock edge, read or not. Its static drop reads 0.71% on VDD
+and 1.46% on VSS with the bumps assumed above.
+
 What was not checked
 ====================
 

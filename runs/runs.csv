@@ -55,3 +55,14 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 054,2026-12-21,e2d9c28,signoff,8.5,0,7.1,6,0,36204,6578,1.2 GHz whole run --record on row 053: 28 checks passed (setup +8.5 ps SS and hold +7.1 ps FF; ir VDD 0.86% and VSS 1.78%; drc 0 on 173 windows; power 169.0 mW); faults failed only because the run was started with BUILD=build/g7 and the planted faults' own checks looked for the base there; the own checks passed (record 020-grade-1200)
 055,2026-12-21,e2d9c28,signoff,,,,,,,,1.2 GHz faults alone (signoff --only faults) on the layout of row 053 with the build folder as the release uses it: 10 of 10 (record 020-grade-1200)
 056,2026-12-21,325484c,release,8.5,0,0.07,6,0,,,worst setup and hold of the three layouts; make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30), change (31) and 1.2 GHz grade (30) under the release bars; records 15/15/16; own checks and both hand-off checks passed; base and change DEF byte-identical to release 1.1's and GDS the same but for time stamps; the grade identical to e2d9c28's; 125 minutes (record 021-release-1-2)
+057,2026-12-21,6f5d44b,synthesis,,,,,,23044,4244,4K 120 Hz derivative (ME_MATCH_PIXELS=16): 9180 registers; synthesis estimate +6 ps; the design's and the base's netlists at 32 byte-identical to release 1.2's (make compare-netlists) (record 022-derivative-m16)
+058,2026-12-21,cb1ee18,route,,,,274,,,,derivative first layout: tree 385.9 ps at SS with the spare groups (700 buffers) and a line of one HB1xp67 to 432.2 ps (target 440); route stage stopped at 274 gcell edges over the 15% reserve (limit 30): read data over next-frame bank 7 and over both bank 0s (record 022-derivative-m16)
+059,2026-12-21,cb1ee18,route,,,,274,,,,derivative with routability-driven global placement: no change (record 022-derivative-m16)
+060,2026-12-21,cb1ee18,route,,,,346,,,,derivative with the match unit held in the band's east end: worse; not the cause (record 022-derivative-m16)
+061,2026-12-21,cb1ee18,place,,,,,,,,derivative with both crossbars held in the west arm by a region: detailed placement failed on 2943 cells (the region fences other cells out) (record 022-derivative-m16)
+062,2026-12-21,cb1ee18,final,10.6,0,11.1,189,0,,,derivative with a soft placement blockage over the southeast arm's west edge: 189 edges; router clean; not kept for 16 ps of setup (record 022-derivative-m16)
+063,2026-12-21,cb1ee18,final,27.0,0,9.3,274,0,,,derivative as row 058 with the route stage allowed on: router clean (0 violations); kept with a limit of 300 edges (record 022-derivative-m16)
+064,2026-12-21,cb1ee18,cts,,,,,,,,derivative placed without the spare groups: 679 clock buffers and 385.5 ps mean tree insertion at SS against 700 and 385.9 ps with them (record 022-derivative-m16)
+065,2026-12-21,db81fa6,signoff,,,,274,,,,derivative whole run on row 063's layout: electrical failed alone (53 register inputs over the 320 ps slew limit at SS; the last hold repair made pixel-port slew buffers into delay cells); stopped (record 022-derivative-m16)
+066,2026-12-21,a9a4fbd,final,27.0,0,9.3,274,0,33828,6171,derivative without the last hold repair: flow reads no slew over the limit; 2413 hold cells, 721 clock cells, 544 spares and ties (record 022-derivative-m16)
+067,2026-12-21,a9a4fbd,signoff,27.3,0,9.3,274,0,33828,6171,derivative whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +27.3 ps SS; hold +9.3 ps FF; power 132.3 mW with SRAMs 114.6 mW; ir VDD 0.71% and VSS 1.46%; faults 12 of 12); own checks passed (record 022-derivative-m16)
