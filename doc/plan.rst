@@ -828,7 +828,7 @@ sign-off ceiling of 84,000 is twice that estimate. The first synthesis at 16 giv
 (9,180 registers) against 26,482 (9,784 registers) for the design at 32, so 16 pixels a cycle
 remove 3,438 cells, most of them in the crossbars and the match unit. The 1.2 GHz grade placed
 36,204 cells from the 26,482 with its hold, clock, spare and repair cells, and the derivative's
-routed netlist holds 34,033 (taps, fill and decaps left out), well under the planned 42,000 and
+routed netlist holds 33,828 (taps, fill and decaps left out), well under the planned 42,000 and
 the ceiling of 84,000. The planned figure for the derivative is corrected to that count, and
 nothing is added to reach a size.
 
@@ -849,8 +849,10 @@ difference and the block shows the chip the same latency either way. The tree, i
 440 ps and its steadiness are given in Clocking, The derivative's tree.
 
 Cells are RVT and LVT, and a cell becomes SLVT only where its slack needs it. After routing the
-derivative repairs in the grade's order (The 1.2 GHz grade, Repair and hold), and both routed hold
-repairs aim above 5 ps (6 ps, then 5 ps for what the slew repair takes). The 1.0 GHz layouts
+derivative repairs in the grade's order (The 1.2 GHz grade, Repair and hold) up to the slew
+repair: setup, hold to a margin of 6 ps, and slew with the delay cells held. The grade's last hold
+repair is left out, because here it found no miss and only padded ends that meet hold narrowly,
+making slew buffers at the pixel ports into delay cells that then broke the slew limit. The 1.0 GHz layouts
 meet hold at the fast corner by well under 1 ps, and the derivative must not inherit that margin.
 Its aim is at least 5 ps of hold at FF by sign-off. The pixel inputs keep plain port buffers with
 the hold delay beside each register, as in the grade.
