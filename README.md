@@ -4,7 +4,8 @@ Echidna-ME is the motion estimator of a 4K 240 Hz frame-rate-conversion chip. Fo
 of a picture at an interpolated instant it finds one motion vector by three-dimensional recursive
 search: ten candidates per block, each matched by the sum of absolute differences between the
 previous and the next frame, one block every 20 cycles at 1.0 GHz, or at 1.2 GHz in its faster
-grade. The block is flat, in ASAP7,
+grade. The chip's 4K 120 Hz product carries a derivative of the same RTL that matches 16 pixels a
+cycle in place of 32, one block every 40 cycles at 1.0 GHz. The block is flat, in ASAP7,
 with 16 search-window SRAM banks behind two crossbars and 4 vector-buffer SRAMs, on an L-shaped
 outline whose northeast notch holds the interpolator.
 
@@ -12,15 +13,23 @@ outline whose northeast notch holds the interpolator.
 
 ![Routed layout, 1.2 GHz grade](runs/layout_final_1200.png)
 
-The pictures show the routed designs of release 1.2, the 1.0 GHz change above and the 1.2 GHz
-grade below, with fill and taps hidden: the previous-frame banks along the north edge of the west
+![Routed layout, 4K 120 Hz derivative](runs/layout_final_m16.png)
+
+The pictures show the routed designs, the 1.0 GHz change of release 1.2 at the top, the 1.2 GHz
+grade below it and the 4K 120 Hz derivative at the bottom, with fill and taps hidden: the previous-frame banks along the north edge of the west
 arm, the next-frame banks along its south edge, pin edges facing in pairs around tapped channels,
 the match unit in the middle band, and the vector store along the south edge of the southeast
 arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 
 ## Status
 
-The design is **signed off** as release 1.2, in two grades on one outline and one set of pins:
+The block serves three products on one outline and one set of pins: 4K at 240 Hz at 1.0 GHz and
+at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. The first two are **signed off** as release 1.2. The
+derivative for 4K at 120 Hz is **signed off** in a whole run with its own checks (below, The 4K
+120 Hz derivative) and is to join them as release 1.3, whose release run from a clean checkout
+has not been made yet.
+
+Release 1.2 holds two grades of the 32-pixel design:
 
 - 1.0 GHz, in two steps: the base layers, built with release 1.0's update table and 32 groups of
   spare cells, and the change of the update table to vertical steps of 3, made in metal alone on
@@ -130,6 +139,48 @@ Open, or seen and left alone:
   group. A change there would need a buffer on the way.
 - The layer comparison and the outline comparison are the project's own checks. The sign-off
   command's frozen check holds the base layers, pins and outline on its own.
+
+### The 4K 120 Hz derivative
+
+The same RTL with `ME_MATCH_PIXELS=16` (`design_m16.json`, `signoff/echidna_me_m16.toml`,
+`make layout LAYOUT=m16`; `doc/plan.rst`, The 4K 120 Hz derivative), laid out at 1.0 GHz on the
+1.0 GHz outline, pins, grid and spare plan with the 1.2 GHz grade's designed tree in LVT. Its whole
+run with `--record` on the layout of commit `a9a4fbd` ended
+
+    SIGNOFF PASS echidna_me_m16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and its own checks passed (record `runs/022-derivative-m16.rst`, row 067). At 32 the parameterized
+RTL gives the design's and the base's netlists byte-identical to release 1.2's
+(`make compare-netlists`), and the three released layouts rebuilt from this checkout are
+byte-identical to a build of `325484c` (`make compare-release`).
+
+| Figure at 1.0 GHz | 4K 120 Hz derivative (16 pixels) | 1.0 GHz change (32 pixels) |
+|---|---|---|
+| Cycles per block; M blocks/s | 40.00; 25.0 (4K at 120 Hz needs 23.3) | 20.00; 50.0 |
+| Setup (SS), hold (FF) | +27.3 ps, +9.3 ps | +22.8 ps, +0.07 ps |
+| Power on the workload, typical corner; SRAMs | 132.3 mW; 114.6 mW (cells 17.8 mW) | 142.3 mW; 116.2 mW (cells 26.1 mW) |
+| Cells synthesized; placed (taps and fill aside) | 23,044; 33,828 | 26,482; 37,999 |
+| SLVT share | 0% (LVT 18.7%) | 0% (LVT 14.1%) |
+| Clock buffers; mean insertion at SS | 721 (tree 700, the delay line, 20 SRAM buffers); 424.9 ps | 1,319; 430.7 ps |
+| Hold buffers: pixel, vector, scan inputs; all | 1,621, 18, 0; 2,413 | 1,926, 25, 0; 2,847 (and 1,028 port delay cells) |
+| Static IR drop VDD, VSS | 0.71%, 1.46% | 0.74%, 1.67% |
+| Utilization over the L core | 49.1% | 50.0% |
+| Run | sign-off, a9a4fbd (record 022); `make hold-buffers`, `make clock-report`, `make check-slvt`, `make check-utilization` | as under Status |
+
+The SRAMs' power hardly falls although each bank is read half as often: 54 mW of it is the fixed
+figure per macro of the analysis, and the macros' Liberty charges every clock edge. Fetch latency
+is 4 cycles from all 16 banks in every quarter, and the candidate loop 10 cycles in all 1,409
+back-to-back pairs, measured to the slot-4 addresses that are computed ahead for both possible
+winners. The tree built 700 and 679 buffers with and without the spare groups, at 385.9 and
+385.5 ps of mean insertion below its delay line. Coverage reached 99.8% of lines and 99.5% of
+branches at 16, and 27 of 30 and 19 of 20 mutants were caught; the survivors are the design's
+documented ones.
+
+Open on the derivative: global routing reads 274 gcell edges one track over its 15% reserve (the
+router ends clean), from the read data that reaches crossbar cells beyond next-frame bank 7 and
+both bank 0s; its global placement leaves 24 crossbar cells inside the notch, which legalization
+takes out; one vector store SRAM leads its drivers by 5 ps at the tree stage (41 ps routed) in
+place of 70; the loop is not measured after a stall, since the cases have no spaced block pairs.
 
 ## Release 1.2
 
@@ -244,13 +295,13 @@ such a work tree with `make layout` for release 1.1's comparison and came out th
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs and the clock gate behind wrappers |
 | `tb/` | the self-checking top-level bench, its run list, SRAM and clock-gate simulation models, check harnesses |
 | `model/` | the Python reference model, its self-test and the generator of the bench cases |
-| `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
+| `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py`; the derivative's in `tests/cases/m16/` |
 | `tests/faults/` | the faults planted to see each of the project's own checks fail |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review and verification notes |
 | `constraints/` | SDC by mode: `func.sdc`, whose one input is the period, and `shift.sdc` |
-| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk` over them for the grade), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
+| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk` and `settings_m16.mk` over them for the grade and the derivative), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
 | `scripts/` | stage stamps, floorplan rules, supply sources, the project's own target checks |
-| `signoff/` | the sign-off configurations of the design, the base and the 1.2 GHz grade, their shared parts and modes, the locked limits and the supply sources |
+| `signoff/` | the sign-off configurations of the design, the base, the 1.2 GHz grade and the 4K 120 Hz derivative, their shared parts, modes and planted faults, the locked limits and the supply sources |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, equivalence job, versions |
 | `runs/` | the runs table, a record of each deciding run, sign-off figures and the layout picture |
 
@@ -261,18 +312,19 @@ inputs changes. The main targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `make synth-base` | the synthesized netlist of the design, and of the base with release 1.0's table, with their cell counts by unit |
+| `make synth`, `make synth-base`, `make synth-m16` | the synthesized netlist of the design, of the base with release 1.0's table and of the derivative at 16 pixels a cycle, with their cell counts by unit |
 | `make place` | floorplan, grid, scan, placement and the placed reports |
 | `make layout` | the base: spare cells, clock tree, routing, the repairs on the extracted routed design, fill, the GDS (`build/echidna_me/final.gds`) and the final timing of each mode and corner |
 | `make layout LAYOUT=eco` | the change in metal on the base's final database, its GDS and final timing (`build/echidna_me_eco/`) |
 | `make layout LAYOUT=1200` | the 1.2 GHz grade from the design's netlist, to GDS and final timing (`build/echidna_me_1200/`) |
-| `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`); `LAYOUT=1200` makes the grade's in `build/handoff_1200/` |
+| `make layout LAYOUT=m16` | the 4K 120 Hz derivative from its own netlist, to GDS and final timing (`build/echidna_me_m16/`) |
+| `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`); `LAYOUT=1200` and `LAYOUT=m16` make the grade's and the derivative's in `build/handoff_1200/` and `build/handoff_m16/` |
 | `make fetch-slack LAYOUT=eco` | the per-bank fetch-path slack table (`LAYOUT=1200` for the grade) |
 | `make check-spares`, `make check-layers`, `make eco-paths LAYOUT=eco` | the spare cells and their use, the mask layers that the change alters, the slack through the changed nets |
 | `make clock-report CLOCK_STAGE=final` | clock arrival, each SRAM's lead and the top of the tree at both corners |
 | `make hold-buffers` | hold cells by where they sit: SRAM, pixel, vector and scan inputs, scan links, the rest |
-| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER` | outline and pins against another build or abstract; the base's and the change's DEF and GDS against another build |
-| `make signoff` | the three layouts, the hand-off views of the change and of the grade, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
+| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the base's, the change's and the grade's DEF and GDS against another build; the design's and the base's netlists against release 1.2's |
+| `make signoff` | the four layouts, the hand-off views of the change, the grade and the derivative, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
 
 The tests are run by
 
@@ -283,8 +335,9 @@ runs the bench on the RTL with coverage and mutants and on the base's RTL agains
 table, takes the base's flow through global placement and scan stitching, proves that netlist
 equal to the base's RTL, runs the early sign-off on the placed base, checks the floorplan rules
 and the targets that sign-off does not measure, checks the design files of the base and the grade
-and the GDS comparison, and takes the 1.2 GHz grade through global placement and its early
-sign-off.
+and the GDS comparison, takes the 1.2 GHz grade through global placement and its early
+sign-off, holds the 32-pixel netlists to release 1.2's, and runs the derivative's cases, its bench
+at 16 pixels a cycle, its placement with the floorplan rules and its early sign-off.
 
 ## Tools
 
