@@ -237,6 +237,16 @@ The four-state reset check takes the size from ``CHECK_DEFINES`` as the probe do
 the RTL at 16. The scan shift check reads a stitched netlist and its chain report, which carry the
 size already.
 
+The planted faults of the derivative's own checks (``signoff/echidna_me_m16.faults.toml``) are the
+crossbar's extra stage at 16 for the fetch check and, for the loop check, the slot-4 addresses
+computed ahead loading one edge late, which reads 11 cycles in every back-to-back pair. Both failed
+their checks in the derivative's whole sign-off run (faults 12 of 12, record The 4K 120 Hz
+derivative). On its routed netlist the reset check and the scan shift check passed as well.
+
+At 32 the parameterized RTL must give the released netlists. ``make compare-netlists`` holds the
+design's and the base's synthesized netlists to the SHA-256 of release 1.2's
+(``runs/release-1-2-netlists.sha256``), in CI. A copy of the design's netlist with one flop's size
+changed made it fail (``FAIL netlists differ from release 1.2's``).
+
 What is not covered at 16: the gap resets use one delay each; the probe's cases have no block pair
-with a gap between the blocks, so the loop is not measured after a stall; neither the reset check
-nor the scan shift check has been run on a derivative netlist, since none exists yet.
+with a gap between the blocks, so the loop is not measured after a stall.
