@@ -66,3 +66,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 065,2026-12-21,db81fa6,signoff,,,,274,,,,derivative whole run on row 063's layout: electrical failed alone (53 register inputs over the 320 ps slew limit at SS; the last hold repair made pixel-port slew buffers into delay cells); stopped (record 022-derivative-m16)
 066,2026-12-21,a9a4fbd,final,27.0,0,9.3,274,0,33828,6171,derivative without the last hold repair: flow reads no slew over the limit; 2413 hold cells, 721 clock cells, 544 spares and ties (record 022-derivative-m16)
 067,2026-12-21,a9a4fbd,signoff,27.3,0,9.3,274,0,33828,6171,derivative whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +27.3 ps SS; hold +9.3 ps FF; power 132.3 mW with SRAMs 114.6 mW; ir VDD 0.71% and VSS 1.46%; faults 12 of 12); own checks passed (record 022-derivative-m16)
+068,2026-12-21,8df7789,release,8.5,0,0.07,274,0,,,worst setup and hold of the four layouts (derivative: setup +27.3 ps and hold +9.3 ps); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30), change (31), 1.2 GHz grade (30) and 4K 120 Hz derivative (30) under the release bars; records 15/15/16/16; faults 10/10/10/12; own checks and three hand-off checks passed; base, change and grade DEF byte-identical to release 1.2's and GDS the same but for time stamps; the derivative identical to a9a4fbd's; 141 minutes (record 023-release-1-3)

@@ -24,12 +24,18 @@ arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 ## Status
 
 The block serves three products on one outline and one set of pins: 4K at 240 Hz at 1.0 GHz and
-at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. The first two are **signed off** as release 1.2. The
-derivative for 4K at 120 Hz is **signed off** in a whole run with its own checks (below, The 4K
-120 Hz derivative) and is to join them as release 1.3, whose release run from a clean checkout
-has not been made yet.
+at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three are **signed off** as release 1.3, commit
+`8df7789`. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` built the four layouts
+and ran their whole sign-off runs under the release bars, with the project's own checks (record
+`runs/023-release-1-3.rst`):
 
-Release 1.2 holds two grades of the 32-pixel design:
+    SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The first three layouts are release 1.2's, rebuilt byte for byte; the 4K 120 Hz derivative is new
+(below, The 4K 120 Hz derivative, and Release 1.3). The 32-pixel design comes in two grades:
 
 - 1.0 GHz, in two steps: the base layers, built with release 1.0's update table and 32 groups of
   spare cells, and the change of the update table to vertical steps of 3, made in metal alone on
@@ -37,14 +43,8 @@ Release 1.2 holds two grades of the 32-pixel design:
 - 1.2 GHz (833 ps), the grade for the chip's fast bin: the design's own netlist laid out with a
   designed clock tree, SLVT by slack and its own repairs (`doc/plan.rst`, The 1.2 GHz grade).
 
-All three passed their whole sign-off runs under the release bars, with the project's own checks,
-from a clean checkout of the release commit `325484c` (record `runs/021-release-1-2.rst`):
-
-    SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
-    SIGNOFF PASS echidna_me_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-The layouts of that run are byte-identical to those whose figures stand below: the 1.0 GHz base
+They were first released as release 1.2, commit `325484c` (record `runs/021-release-1-2.rst`).
+The layouts of both releases are byte-identical to those whose figures stand below: the 1.0 GHz base
 and change of commit `dec0fd2` (records `runs/017-spare-base.rst`, `runs/018-eco-change.rst`; the
 GDS the same but for time stamps) and the grade of commit `e2d9c28` (record
 `runs/020-grade-1200.rst`).
@@ -181,6 +181,59 @@ router ends clean), from the read data that reaches crossbar cells beyond next-f
 both bank 0s; its global placement leaves 24 crossbar cells inside the notch, which legalization
 takes out; one vector store SRAM leads its drivers by 5 ps at the tree stage (41 ps routed) in
 place of 70; the loop is not measured after a stall, since the cases have no spaced block pairs.
+
+## Release 1.3
+
+Release 1.3 of `echidna_me` is commit `8df7789`. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+synthesized the three netlists, built the base, the change, the 1.2 GHz grade and the 4K 120 Hz
+derivative to GDS, made the hand-off views of the change, the grade and the derivative (three
+hand-off checks PASS), and ran the four sign-off runs under the release bars, two at a time. All four
+ended SIGNOFF PASS (above), with record checks of 15, 15, 16 and 16 figures against
+`runs/signoff.csv` and planted faults of 10, 10, 10 and 12; the project's own checks passed on all
+four, and make exited 0 after 141 minutes (record `runs/023-release-1-3.rst`, row 068). The base's,
+the change's and the grade's DEF are byte-identical to those of a build of release 1.2's commit and
+their GDS the same but for time stamps (`make compare-release`); the design's and the base's
+netlists equal release 1.2's (`make compare-netlists`); the derivative's layout is byte-identical to
+that of `a9a4fbd`, whose figures stand under The 4K 120 Hz derivative. CI (`make ci`, from a fresh
+clone with an empty HOME) passed on `8df7789`: 19 passed, 0 failed, 13 minutes.
+
+Since release 1.2:
+
+- `ME_MATCH_PIXELS` (16 or 32, 32 unless given) sets `MATCH_PIXELS`, and every unit that depends on
+  the size takes it. At 16 a candidate is fetched and matched in four quarters of two rows, a block
+  takes 40 cycles, and the next block's slot-4 addresses are computed ahead for both possible
+  winners and picked by slot 9's compare, 10 cycles after slot 9's first address load. Other sizes
+  stop elaboration. At 32 the netlists are byte-identical to release 1.2's.
+- The 4K 120 Hz derivative: `design_m16.json`, `signoff/echidna_me_m16.toml` with the locked limits
+  `signoff/echidna_me_m16.limits.toml` and its own planted faults, `make layout LAYOUT=m16`
+  (`flow/settings_m16.mk`), hand-off views in `build/handoff_m16/` (`doc/integration.rst`, The 4K
+  120 Hz derivative). The specification's section on it, its tree under Clocking, and the review's
+  findings 11 to 14 (`doc/design_review.rst`).
+- The bench, the model and the latency checks take the size; the derivative's cases are in
+  `tests/cases/m16/` (`doc/verification.rst`). The bench is no longer locked: its diff against
+  release 1.2 is the define's handling and the derivative's checks (record 023).
+- `make compare-netlists`, and `make compare-release` also over the 1.2 GHz grade. `make signoff`
+  builds and signs off the four layouts. CI also runs the derivative's cases, bench, placement and
+  early sign-off, and the netlist comparison.
+- The specification's Hold section says which grade each paragraph describes.
+
+Closed in this release: the derivative signed off at 16 pixels a cycle on the 1.0 GHz outline and
+pins, with a designed and steady tree and 9.3 ps of hold at FF; the three released layouts rebuilt
+unchanged from the same RTL. Open: the items under Status and under The 4K 120 Hz derivative.
+
+How earlier releases are rebuilt: release 1.2 is commit `325484c`, release 1.1 `8d386b7` and
+release 1.0 `f532723`. Each is rebuilt from its own commit in a work tree of its own, so that this
+checkout's `build/` stays apart:
+
+    git worktree add ../echidna_me-1.2 325484c
+    cd ../echidna_me-1.2
+    make signoff SIGNOFF_ARGS=--release
+
+and likewise for the others. This release's own `make signoff` rebuilds release 1.2's three
+layouts too, and `make compare-release RELEASE_BUILD=../echidna_me-1.2/build` shows them unchanged.
 
 ## Release 1.2
 
