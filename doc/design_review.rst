@@ -207,3 +207,62 @@ T+20, after its addresses are ready. Refill brings 2.2 strips per block against 
 rows do not stall. The 25.0 M blocks/s against the 23.3 M needed leave 6.7% for stalls. The vector
 store's row-above pairs are written behind the next read, fetches stay within 48 columns and 24
 rows of their block, and the cells stay far under the 84,000 ceiling.
+
+Review of SRAM clock gating on the derivative
+=============================================
+
+The plan's section on the derivative's power recovery was reviewed by reading it against the
+requirements, the rest of the plan, the RTL of the window and the vector store, the SRAM and gate
+Liberty and the designed tree's script. Its findings continue the numbering above (the plan's
+review numbers them 13 to 15). The runs named here are those of the gated derivative
+(``design_m16.json`` with ``ME_SRAM_CLOCK_GATE=1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A gate driving the macro's clock pin directly breaks the clock-pin slew limit on all 20
+       macros. ``ICGx1_ASAP7_75t_R`` into the 25 fF pin and its wire rises in about 237 ps at TT
+       against 60 ps, and in 385 ps at SS with about 194 ps of delay, and the routed slew repair
+       does not size cells on clock nets.
+     - serious
+     - The gate drives the macro's own clock buffer, which drives the pin. Gate and buffer are
+       held from sizing once their tap is chosen.
+     - the sign-off clock and electrical checks of the derivative; ``make check-sram-clock-gate``
+       on the routed netlist, which allows exactly one buffer between gate and pin
+   * - 16
+     - The designed tree's script could not build the gated macros and raised no error. It took
+       each macro's clock pin off the tree, which is now the gate's output, left the gate's clock
+       pin to the builder as a register sink, and found no tap but the gate's output, since it
+       follows only buffers and delay cells. Each macro would then clock about 75 ps after the
+       registers, so hold fails on its 2,504 inputs and the fetch path loses about 145 ps of its
+       96.2 ps.
+     - serious
+     - The gates' clock pins come off the tree with the macros', and the lead is measured at the
+       macro pin through gate and buffer. This branch runs only where a gate drives a macro's
+       clock, and the 1.2 GHz grade must still rebuild byte-identical.
+     - the tree stage's report of every macro's lead (``sram_clock_taps.txt``) and the routed
+       clock report; ``make compare-release`` in the release run
+   * - 17
+     - The vector store macros cannot all keep their lead with the gate's delay added. Their
+       routed leads were 41 to 94 ps, one had no tree net within reach at the tree stage, and
+       with about 40 ps more some would clock after their drivers, so their 296 inputs need hold
+       delay at FF.
+     - minor
+     - The cell budget takes those delay cells, and a longer tap reach for these four macros is
+       the first remedy.
+     - the per-macro lead report and the hold cell count by input kind (``make hold-buffers``)
+
+The review also checked points that hold. ``bank_ce`` and ``macro_ce`` are registers loaded one
+edge before the macro captures, so each macro sees exactly the edges at which its ``ce_in`` is 1.
+The crossbar reads a bank only in its ``read_valid`` cycles and the candidate unit takes store
+vectors only when they are valid, so no held read data is used. Reset clears both enables, so the
+gates are shut in reset and the first access after it falls on the same edge as before.
+``scan_en`` opens every gate in shift. A staging entry refilled on the macro's capture edge is
+still covered by the lead. The 105 mW target follows from 132.3 - 22.6 - 10.2, about 99.5 mW.

@@ -864,6 +864,142 @@ toward the west edge of the southeast arm, and over both bank 0s at the west edg
 placement blockage at the arm's west edge took the count to 189 but setup from +27.0 to +10.6 ps,
 so it was not kept.
 
+Power recovery of the 4K 120 Hz derivative
+==========================================
+
+Each SRAM of the derivative is clocked only at the edges at which it is enabled. An integrated
+clock gate inside the SRAM wrapper passes the clock to the macro when the registered chip enable
+that drives the macro's ``ce_in`` is 1, and ``scan_en`` opens it in shift. The ports, the
+function and the cycle timing are those of release 1.3.
+
+Cause
+-----
+
+The derivative's whole sign-off run of release 1.3 (record Release 1.3, commit ``8df7789``) reads
+132.3 mW on the workload at TT, of which 114.6 mW is in the SRAMs and 17.8 mW in the cells. The
+SRAMs' figure has two large parts. The limits add 3.0 mW for each bank and 1.5 mW for each vector
+store macro, 54 mW that no design change moves. The macros' Liberty charges 1.345 pJ at every
+rising and falling clock edge, whether or not the macro is enabled, which is 2.69 mW a macro at
+1.0 GHz and about 54 mW for the 20. The cells' 17.8 mW leaves this as the one large lever.
+
+The instance table of that run and the duty of each ``ce_in`` in its activity give, per macro:
+
+.. list-table:: SRAM power on the workload at TT, release 1.3 (mW)
+   :header-rows: 1
+
+   * - Macros
+     - Internal (clock pin)
+     - Switching
+     - Leakage
+     - Instance total
+     - Enabled cycles per 40-cycle block
+   * - 16 window banks, each
+     - 2.70
+     - 0.13 to 0.41
+     - 0.13
+     - 2.96 to 3.24
+     - 18.8
+   * - 4 vector store macros, each
+     - 2.69
+     - 0.0004 to 0.003
+     - 0.13
+     - 2.82
+     - 1.06 to 1.41
+
+A bank is read once per slot and takes nine refill writes a strip, 19 of every 40 cycles
+(18.8 on the workload, whose last strips carry fewer writes). A vector store macro is enabled
+about 1.25 cycles in 40. Every macro nevertheless sees all 80 edges of a block.
+
+Clock gate
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - define
+     - ``ME_SRAM_CLOCK_GATE``, 0 or 1, 0 when it is not set; any other value stops elaboration
+       with a message
+   * - builds
+     - ``design_m16.json`` and ``M16_DEFINES`` set 1; the 32-pixel design files leave it at 0
+   * - gate
+     - ``me_clock_gate`` (``ICGx1_ASAP7_75t_R``) inside ``me_sram_256x128`` and
+       ``me_sram_256x64``, instance ``g_clock_gate.u_clock_gate``; every macro instance keeps its
+       name
+   * - enable
+     - the wrapper's ``ce``, which is ``bank_ce[b]`` of the window or ``macro_ce[m]`` of the
+       vector store, the register that drives the macro's ``ce_in``
+   * - test enable
+     - ``scan_en``, so the gates are open in ``shift``
+
+Both enables are registers loaded one edge before the macro captures, so the gate's latch holds
+the enable through the low phase before that edge, and the macro sees exactly the edges at which
+its ``ce_in`` is 1. Reset clears both, so the gates are shut in reset and the first access after
+it falls on the same edge as in release 1.3. At 0 the wrapper connects the clock straight to the
+macro, and the synthesized netlists of the design and the base stay byte-identical to release
+1.2's (``make compare-netlists``).
+
+Read data now holds over a cycle in which the macro is disabled, where the simulation model used
+to make it unknown, because the model sees no edge there. Nothing reads it in such a cycle. The
+crossbar takes a bank's data only in its ``read_valid`` cycles and the candidate unit takes store
+vectors only when they are valid. The bench's unknown-value checks on every output stay as they
+are, and its twelve runs at 16 with the gates show that no output changes.
+
+Clock path and enable budget
+----------------------------
+
+An ``ICGx1`` driving the 25 fF macro clock pin directly rises in about 240 ps at TT against the
+60 ps clock-pin limit, and the routed slew repair does not size cells on clock nets. The gate
+therefore drives the macro's own clock buffer, beside the pin as in release 1.3, and the path from
+the designed tree is tap net, gate, buffer, macro clock pin.
+
+The tree script takes the gates' clock pins off the tree together with the macros', so the
+builder never balances a gate as a register sink. It then chooses each tap so that the lead of
+70 ps at SS is met at the macro pin, through the gate and the buffer. The tap is therefore about
+40 ps earlier than in release 1.3. The gate is placed beside the macro's clock pin with the
+buffer, and both are held from sizing and removal once their tap is chosen, like the tree's own
+buffers. This branch runs only where a gate drives a macro's clock, so the 1.2 GHz grade, which
+uses the same script, builds as released (``make compare-release``).
+
+The enable path runs from the enable register, clocked at the mean insertion delay, to the gate,
+whose clock arrives about 110 ps before the registers' (70 ps of lead and about 40 ps of gate and
+buffer). The gate's own setup and hold checks time it at both corners. At SS the budget is about
+1,000 - 110 - 50 (clock to output) - 30 (gate setup), about 800 ps, so the enable register stays
+beside its bank or macro and needs no placement rule. Hold on the enable is met by the 110 ps
+that the gate's clock leads.
+
+Where a macro's lead cannot be reached within the tap reach, its inputs take hold delay at FF.
+The vector store macros are the likely case, since their routed leads were 41 to 94 ps in release
+1.3 and one had no tree net within reach at the tree stage. A longer tap reach for these four is
+the first remedy, and the delay cells for their 296 inputs fit the cell budget.
+
+Expected power
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Saving
+   * - 16 banks, 2.69 mW x 21/40 each
+     - 22.6 mW
+   * - 4 vector store macros, 2.69 mW x about 0.95 each
+     - 10.2 mW
+   * - 20 gates and their enables
+     - well under 1 mW added
+
+The workload should then read about 99.5 mW at TT, and the target is at most 105 mW by the
+sign-off's power figure on the same workload.
+
+The 32-pixel layouts
+--------------------
+
+At 32 the banks are enabled 19 of 20 cycles, so the gain there is about 12 mW, almost all of it in
+the vector store. The 1.0 GHz base layers are tape-out data under a metal-only change, and the
+1.2 GHz grade is released from the same netlist. A later full-layer revision takes the define. No
+32-pixel layout changes in this release, and their netlists stay byte-identical.
+
 Clocking
 ========
 
@@ -1230,6 +1366,12 @@ Release 1.0 (commit ``f532723``) was built from the frozen RTL. The one change s
 vertical update step (Candidates), which came after release 1.0 and is made in metal on the spare
 cells of release 1.1's base layers (Spare cells). The base layers are built from the changed RTL
 with release 1.0's step, so their logic is release 1.0's.
+
+Two later changes serve the derivative and leave the 32-pixel netlists byte-identical: the
+parameter ``MATCH_PIXELS`` (The 4K 120 Hz derivative) and the SRAM wrappers' clock gate under
+``ME_SRAM_CLOCK_GATE=1`` (Power recovery of the 4K 120 Hz derivative). The reason for the gate is
+the power report of the derivative's whole sign-off run in release 1.3, in which the macros' clock
+pins take about 54 mW of the 132.3 mW at edges where the macros are disabled.
 
 The outline at freeze:
 
