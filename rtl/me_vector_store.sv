@@ -162,6 +162,7 @@ module me_vector_store (
 
     me_sram_256x64 u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (macro_ce[m]),
       .we    (macro_we[m]),
       .addr  (macro_address),

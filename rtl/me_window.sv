@@ -169,6 +169,7 @@ module me_window #(
 
     me_sram_256x128 u_bank (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
