@@ -42,7 +42,7 @@ BASE_SYNTH_NETLIST = $(BASE_SYNTH_DIR)/$(TOP).v
 
 # The 4K 120 Hz derivative's netlist: the same RTL at 16 pixels a cycle (Echidna-ME specification,
 # The 4K 120 Hz derivative).
-M16_DEFINES ?= ME_MATCH_PIXELS=16
+M16_DEFINES ?= ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1
 M16_SYNTH_DIR = $(BUILD)/synth_m16
 M16_SYNTH_NETLIST = $(M16_SYNTH_DIR)/$(TOP).v
 
@@ -111,9 +111,12 @@ define eqcheck_job
 	tail -5 $$job/eqcheck.log && exit $$status
 endef
 
-.PHONY: eqcheck-synth eqcheck-placed
+.PHONY: eqcheck-synth eqcheck-synth-m16 eqcheck-placed
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST),$(SYNTH_DIR),)
+
+eqcheck-synth-m16: $(M16_SYNTH_NETLIST)
+	$(call eqcheck_job,synth_m16,$(M16_SYNTH_NETLIST),$(M16_SYNTH_DIR),$(M16_DEFINES))
 
 # The placed netlist is the base's.
 eqcheck-placed: $(PLACED_NETLIST) $(BASE_SYNTH_NETLIST)
@@ -128,6 +131,7 @@ PNR_THREADS ?= 6
 pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # Tool-neutral names for the equivalence jobs
-.PHONY: equivalence-synth equivalence-placed
+.PHONY: equivalence-synth equivalence-synth-m16 equivalence-placed
 equivalence-synth: eqcheck-synth
+equivalence-synth-m16: eqcheck-synth-m16
 equivalence-placed: eqcheck-placed
