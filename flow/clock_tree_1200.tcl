@@ -11,7 +11,11 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # Left on, they would be balanced with the registers and their lead made as
 # skew by the builder, which reshapes the whole tree with each placement.
+# Where an SRAM's clock comes through its own clock gate, the gate's clock pin
+# comes off instead, so that the builder never takes the gate for a register;
+# the gate stays on the SRAM's side and its tap is chosen for the SRAM's lead.
 set macro_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -21,7 +25,24 @@ foreach inst [$block getInsts] {
   if {$clock_net eq "NULL"} {
     utl::error FLW 160 "[$inst getName] has no clock"
   }
-  lappend macro_pins [list $inst $clock_pin $clock_net]
+  set gate {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    if {[llength [$clock_net getITerms]] != 2} {
+      utl::error FLW 172 "[$inst getName]: its clock gate drives [expr {[llength [$clock_net getITerms]] - 1}] pins, expected the SRAM's alone"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 173 "[$gate getName] has no clock"
+    }
+    lappend sram_gates $gate
+  }
+  lappend macro_pins [list $inst $clock_pin $clock_net $gate]
   $clock_pin disconnect
 }
 if {[llength $macro_pins] != 20} {
@@ -50,7 +71,8 @@ proc register_clock_pins {} {
   set pins {}
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] getType] ne "BLOCK" && ![string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] getType] ne "BLOCK" && ![string match spare_* [$inst getName]]
+        && [lsearch -exact $::sram_gates $inst] < 0} {
       lappend pins $pin
     }
   }
@@ -184,7 +206,8 @@ utl::info FLW 170 [format "insertion delay at the slow corner: tree %.1f ps, wit
 # net, with its driver within SRAM_TAP_REACH of the pin, whose arrival at the
 # driver is nearest the lead plus the delay to the pin. That delay is first a guess and then
 # measured, and a tap more than 10 ps off is moved, for up to six rounds; one
-# more than 20 ps off may move to a net up to twice as far.
+# more than 20 ps off may move to a net up to twice as far, or for the masters
+# of SRAM_TAP_FAR_MASTERS up to SRAM_TAP_FAR_REACH.
 proc tree_nets {root} {
   set nets [list $root]
   set found {}
@@ -225,7 +248,7 @@ set reach [ord::microns_to_dbu $::env(SRAM_TAP_REACH)]
 set taps {}
 set sram_buffers {}
 foreach entry $macro_pins {
-  lassign $entry inst clock_pin clock_net
+  lassign $entry inst clock_pin clock_net gate
   set name [$inst getName]
   set inputs [get_pins -of_objects [sta::find_instance $name] -filter "direction == input && name != clk"]
   set register_clocks {}
@@ -246,7 +269,11 @@ foreach entry $macro_pins {
   # The driver of each tree net, by its distance from the SRAM's clock pin: the
   # buffer's input wire runs from there, so a far driver adds its wire to the
   # net's load and delay.
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set far_reach [expr {2 * $reach}]
+  if {[info exists ::env(SRAM_TAP_FAR_MASTERS)] && [lsearch -exact $::env(SRAM_TAP_FAR_MASTERS) [[$inst getMaster] getName]] >= 0} {
+    set far_reach [ord::microns_to_dbu $::env(SRAM_TAP_FAR_REACH)]
+  }
   set within {}
   set within_far {}
   set nearest {}
@@ -269,7 +296,7 @@ foreach entry $macro_pins {
     if {$distance <= $reach} {
       lappend within $candidate
     }
-    if {$distance <= 2 * $reach} {
+    if {$distance <= $far_reach} {
       lappend within_far $candidate
     }
   }
@@ -281,8 +308,14 @@ foreach entry $macro_pins {
     set within [list $nearest]
   }
 
-  set tap [best_tap $within [expr {$register_arrival - $lead - 25.0}]]
+  # A gate and the buffer after it take about 40 ps more than the buffer
+  # alone, so the first guess of a gated SRAM's tap is that much earlier.
+  set guess [expr {$gate eq "" ? 25.0 : 65.0}]
+  set tap [best_tap $within [expr {$register_arrival - $lead - $guess}]]
   $clock_pin connect [lindex $tap 0]
+  if {$gate ne ""} {
+    $gate setLocation $pin_x $pin_y
+  }
   set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [sta::find_pin "$name/clk"] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name sram_clock_buffer -net_name sram_clock]
@@ -290,7 +323,10 @@ foreach entry $macro_pins {
   if {[llength $within_far] == 0} {
     set within_far $within
   }
-  lappend taps [list $name $register_arrival [list $within $within_far] $tap $buffer_input {}]
+  # The tap is moved at the buffer's input, or at the gate's clock pin where
+  # a gate leads the buffer.
+  set tap_input [expr {$gate eq "" ? $buffer_input : $clock_pin}]
+  lappend taps [list $name $register_arrival [list $within $within_far] $tap $tap_input {} [sta::sta_to_db_inst $buffer]]
   lappend sram_buffers $buffer
 }
 
@@ -303,7 +339,7 @@ for {set round 0} {$round < 6} {incr round} {
   set moved 0
   set updated {}
   foreach entry $taps {
-    lassign $entry name register_arrival within tap buffer_input best
+    lassign $entry name register_arrival within tap tap_input best buffer
     set error [lead_error $name $register_arrival]
     if {$best eq "" || $error < [lindex $best 1]} {
       set best [list $tap $error]
@@ -314,13 +350,13 @@ for {set round 0} {$round < 6} {incr round} {
       set delay [expr {[clock_arrival [sta::find_pin "$name/clk"]] - [clock_arrival [sta_pin [lindex $tap 1]]]}]
       set better [best_tap $pool [expr {$register_arrival - $lead - $delay}]]
       if {[lindex $better 0] ne [lindex $tap 0]} {
-        $buffer_input disconnect
-        $buffer_input connect [lindex $better 0]
+        $tap_input disconnect
+        $tap_input connect [lindex $better 0]
         set tap $better
         incr moved
       }
     }
-    lappend updated [list $name $register_arrival $within $tap $buffer_input $best]
+    lappend updated [list $name $register_arrival $within $tap $tap_input $best $buffer]
   }
   set taps $updated
   utl::info FLW 164 "SRAM clock taps, round [expr {$round + 1}]: $moved moved"
@@ -333,10 +369,10 @@ for {set round 0} {$round < 6} {incr round} {
 estimate_parasitics -placement
 set updated {}
 foreach entry $taps {
-  lassign $entry name register_arrival within tap buffer_input best
+  lassign $entry name register_arrival within tap tap_input best
   if {[lead_error $name $register_arrival] > [lindex $best 1] + 2.0} {
-    $buffer_input disconnect
-    $buffer_input connect [lindex $best 0 0]
+    $tap_input disconnect
+    $tap_input connect [lindex $best 0 0]
     set entry [lreplace $entry 3 3 [lindex $best 0]]
   }
   lappend updated $entry
@@ -347,8 +383,7 @@ set taps $updated
 # whose lead is nearest the aim, which trims what the taps' steps leave.
 set db [ord::get_db]
 foreach entry $taps {
-  lassign $entry name register_arrival within tap buffer_input
-  set buffer [$buffer_input getInst]
+  lassign $entry name register_arrival within tap tap_input best buffer
   set best [list [[$buffer getMaster] getName] [lead_error $name $register_arrival]]
   foreach master_name $::env(SRAM_CLOCK_BUFFERS) {
     set master [$db findMaster $master_name]
@@ -366,7 +401,7 @@ foreach entry $taps {
 
 foreach entry $macro_pins {
   lassign $entry inst clock_pin
-  if {[$clock_pin getNet] eq "NULL"} {
+  if {[$clock_pin getNet] eq "NULL" || [[$inst findITerm clk] getNet] eq "NULL"} {
     utl::error FLW 165 "[$inst getName] is left without a clock"
   }
 }
@@ -379,7 +414,7 @@ foreach entry $taps {
   lassign $entry name drivers within tap
   lassign $tap net iterm distance
   set sram_clock [clock_arrival [sta::find_pin "$name/clk"]]
-  set buffer [[lindex $entry 4] getInst]
+  set buffer [lindex $entry 6]
   puts $report [format "%-46s %-22s %-20s %9.1f %9.1f %11.1f %9.1f %7.1f" $name [$net getName] \
     [[$buffer getMaster] getName] $drivers \
     [clock_arrival [sta_pin $iterm]] [ord::dbu_to_microns $distance] $sram_clock [expr {$drivers - $sram_clock}]]
@@ -387,12 +422,14 @@ foreach entry $taps {
 close $report
 
 # The tree is kept as built: its buffers, the delay line and the SRAM buffers
-# are held from sizing and removal by every later repair. The clock gates stay
-# free, since their enables are timed against the tree and repair may size them.
+# are held from sizing and removal by every later repair. The registers' clock
+# gates stay free, since their enables are timed against the tree and repair
+# may size them; an SRAM's own gate is held with its buffer, whose lead it sets.
 set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match sram_clock_buffer* $name]} {
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match sram_clock_buffer* $name]
+      || [lsearch -exact $sram_gates $inst] >= 0} {
     $inst setDoNotTouch 1
     incr kept
   }

@@ -71,10 +71,12 @@ set pixel_inputs [get_ports -filter "direction == input" {pix_prev_* pix_next_*}
 set pixel_registers [get_cells -of_objects [get_fanout -from $pixel_inputs -endpoints_only -flat]]
 puts $report [format "%-10s %s" pixel [summary [get_pins -of_objects $pixel_registers -filter "name == CLK"]]]
 puts $report ""
-puts $report [format "%-48s %8s %10s %8s" macro clock drivers lead]
+puts $report [format "%-48s %8s %10s %8s %8s" macro clock drivers lead slew]
 foreach entry [lsort -index 0 $leads] {
   lassign $entry name arrival drivers
-  puts $report [format "%-48s %8.1f %10.1f %8.1f" $name $arrival $drivers [expr {$drivers - $arrival}]]
+  set pin [get_pins $name/clk]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  puts $report [format "%-48s %8.1f %10.1f %8.1f %8.1f" $name $arrival $drivers [expr {$drivers - $arrival}] $slew]
 }
 
 # Top of the tree: each cell of the first levels below the clk port, where it

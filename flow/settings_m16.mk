@@ -32,11 +32,19 @@ export CLOCK_TRIM_CELLS = BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R 
                           BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 70
 export SRAM_TAP_REACH = 60
+# Behind its gate a vector store SRAM needs a tap about 40 ps earlier than
+# before, and the one at the east end of the row has no early enough tree net
+# within twice the reach (12 ps of lead at the tree stage). A vector store tap
+# more than 20 ps off may come from up to 160 um. The banks keep twice the
+# reach: given it too, three of them moved to upper tree nets 110 to 150 um
+# away and global routing rose from 631 to 920 edges over reserve.
+export SRAM_TAP_FAR_MASTERS = fakeram_256x64
+export SRAM_TAP_FAR_REACH = 160
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                             BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 GRADE_CTS_SETTINGS := CLOCK_INSERTION_TARGET CLOCK_DELAY_CELLS CLOCK_TRIM_CELLS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_NDR \
-                      SRAM_TAP_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS
+                      SRAM_TAP_REACH SRAM_TAP_FAR_MASTERS SRAM_TAP_FAR_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS
 
 # Repair
 # The grade's routed order, setup on the extracted wires by threshold and size
@@ -54,14 +62,17 @@ export ECO_HOLD_FROM = 8_eco_setup
 export FINISH_FROM = 8_eco_slew
 
 # Routing
-# Global route reads 274 gcell edges one track over the 15% of each layer that
-# it keeps in hand, with free tracks on every one, and the router ends clean.
-# They lie over the far edges of the end banks: over next-frame bank 7, where
-# the window's read data reaches crossbar cells at the west edge of the
-# southeast arm, and over both bank 0s at the west edge. A soft placement
-# blockage at the arm's west edge took the count to 189 but setup from +27.0
-# to +10.6 ps, so it was not kept.
-export ROUTE_OVERFLOW_EDGES = 300
+# Global route reads 654 gcell edges one track or so over the 15% of each
+# layer that it keeps in hand, with free tracks on every one, and the router
+# ends clean. Four fifths of them lie in the 20 um column at x = 200 to 220 um
+# from the south edge up to the notch, where the west arm meets the southeast
+# arm: next-frame crossbar and match cells crowd there, and the window's read
+# data crosses it. Release 1.3's layout read 274, mostly in the same column.
+# The gated netlist places 736 crossbar and 367 match cells in that column
+# against 618 and 218, and the clock taps of the SRAM gates appear in 3 of the
+# 654 edges. A soft placement blockage at the arm's west edge took release
+# 1.3's count to 189 but cost 16 ps of setup, so it was not kept.
+export ROUTE_OVERFLOW_EDGES = 700
 
 # Pixel inputs
 # Plain port buffers, as in the grade; the hold repair puts the delay beside
