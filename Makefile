@@ -163,14 +163,15 @@ finish: $(RESULTS_DIR)/final.odb
 
 # Clock report at each corner of a stage with a tree (make clock-report CLOCK_STAGE=final)
 CLOCK_STAGE ?= 7_cts
+CLOCK_CORNERS ?= slow fast
 
 .PHONY: clock-report
 clock-report: $(RESULTS_DIR)/$(CLOCK_STAGE).odb $(if $(filter final,$(CLOCK_STAGE)),$(RESULTS_DIR)/final.spef) | $(LOG_DIR) $(REPORTS_DIR)
-	for corner in slow fast; do \
+	for corner in $(CLOCK_CORNERS); do \
 		CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
 		$(call pnr_run,flow/report_clock.tcl,$(LOG_DIR)/clock_$(CLOCK_STAGE)_$$corner.log); \
 	done
-	cat $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_slow.rpt $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_fast.rpt
+	cat $(foreach corner,$(CLOCK_CORNERS),$(REPORTS_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
 
 # Hold buffers by where they sit (SRAM, pixel, vector and scan inputs, scan links, the rest) on a stage
 HOLD_STAGE ?= final
@@ -385,6 +386,7 @@ signoff-m16:
 	$(SIGNOFF) run $(M16_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_m16 \
 		|| status=1; \
 	$(MAKE) -j1 LAYOUT=m16 -k check-targets check-floorplan check-scan check-spares fetch-slack \
+		check-sram-clock-gate check-sram-clock-edges \
 		CHECKS_DIR=$(BUILD)/checks_m16 CHECK_DEFINES=$(M16_DEFINES) \
 		UTILIZATION_DEF=$(M16_RESULTS_DIR)/6_place_detail.def \
 		SLVT_NETLIST=$(M16_RESULTS_DIR)/final.v SCAN_NETLIST=$(M16_RESULTS_DIR)/final.v \

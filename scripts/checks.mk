@@ -37,7 +37,7 @@ $(LATENCY_DIR)/%.log: $(LATENCY_PROBE) $(LATENCY_CASE_DIR)/%/counts.hex
 		|| { tail -20 $(LATENCY_DIR)/$*.run.log; exit 1; }
 
 .PHONY: check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x check-scan-shift \
-	check-scan check-targets check-spares check-layers
+	check-scan check-targets check-spares check-layers check-sram-clock-gate check-sram-clock-edges
 
 check-fetch-latency:
 	@mkdir -p $(CHECKS_DIR)
@@ -98,6 +98,21 @@ check-spares:
 	python3 scripts/check_spares.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --settings flow/settings.mk \
 		$(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES)) --report $(CHECKS_DIR)/spares_$(LAYOUT).rst \
 		--result $(CHECKS_DIR)/spares_$(LAYOUT).txt $(SPARES_DEF)
+
+# Clock gate of every SRAM macro in the gated derivative's netlist, and its clock edges in the sign-off
+# power run against the macro's enabled cycles
+GATE_NETLIST ?= $(RESULTS_DIR)/final.v
+EDGES_ACTIVITY ?= $(BUILD)/signoff/$(TOP)_m16/activity/activity.tcl
+
+check-sram-clock-gate:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_sram_clock_gate.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--report $(CHECKS_DIR)/sram_clock_gate.rpt --result $(CHECKS_DIR)/sram_clock_gate.txt $(GATE_NETLIST)
+
+check-sram-clock-edges:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_sram_clock_edges.py --report $(CHECKS_DIR)/sram_clock_edges.rpt \
+		--result $(CHECKS_DIR)/sram_clock_edges.txt $(EDGES_ACTIVITY)
 
 # Mask layers of the changed layout's GDS against the base's: only metal and vias may differ.
 # Both files are read as they stand.

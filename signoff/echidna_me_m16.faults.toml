@@ -12,3 +12,17 @@ name = "loop_ahead_late"
 patch = "tests/faults/loop_ahead_late.patch"
 command = "make check-loop-latency CHECK_DEFINES=ME_MATCH_PIXELS=16"
 says = "ready 11 cycles after the slot 9 before it"
+
+[[fault]]
+name = "gate_enable_tied"
+build = "python3 tests/faults/gate_enable_tied.py"
+command = "make LAYOUT=m16 check-sram-clock-gate"
+says = "ENA comes from constant 1'b1"
+needs = ["build/echidna_me_m16/final.v"]
+
+[[fault]]
+name = "gate_shared"
+build = "python3 tests/faults/gate_shared.py"
+command = "make LAYOUT=m16 check-sram-clock-gate"
+says = "not the buffer alone"
+needs = ["build/echidna_me_m16/final.v"]

@@ -100,3 +100,185 @@ def test_design_variant_missing_fails(tmp_path):
     copy_designs(tmp_path)
     (tmp_path / "design_base.json").unlink()
     assert run_variants(tmp_path).returncode == 1
+
+
+def gated_netlist(macros=2, tie_enable=None, share=None, unbuffered=None, scan_from=None):
+    """A flat netlist of small macros, each clocked through a gate of its own and one buffer.
+    The enable register drives QN, an inverter and a hold delay to ce_in, and a buffer to ENA."""
+    ports = "clk, rst_n, scan_en, scan_in, scan_out"
+    lines = [f"/* gated SRAM clocks */\nmodule echidna_me ({ports});", "  input clk;", "  input rst_n;",
+             "  input scan_en;", "  input [1:0] scan_in;", "  output [1:0] scan_out;", "  wire clock_root;",
+             "  wire scan_root;", "  assign scan_out[0] = scan_in[1];", "  assign scan_out[1] = scan_in[0];",
+             "  HB1xp67_ASAP7_75t_R clkbuf_delay0 (.A(clk), .Y(clknet_delay0));",
+             "  BUFx12_ASAP7_75t_R clkbuf_0_clk (.A(clknet_delay0), .Y(clock_root));",
+             "  BUFx2_ASAP7_75t_R scan_buffer (.A(scan_en), .Y(scan_root));"]
+    for macro in range(macros):
+        bank = f"\\u_window_prev.g_bank[{macro}].u_bank"
+        lines += [
+            f"  SDFHx1_ASAP7_75t_R \\u_window_prev.bank_ce[{macro}]$_DFF_P_  (.CLK(clock_root), "
+            f".D(rst_n), .SE(scan_en), .SI(scan_in[0]), .QN(ce_register_{macro}));",
+            f"  INVx1_ASAP7_75t_R ce_inverter_{macro} (.A(ce_register_{macro}), .Y({bank}._010_ ));",
+            f"  wire {bank}.ce_alias ;",
+            f"  assign {bank}.ce_alias  = {bank}._010_ ;",
+            f"  HB1xp67_ASAP7_75t_R hold_{macro} (.A({bank}.ce_alias ), .Y(ce_{macro}));",
+            f"  BUFx2_ASAP7_75t_R enable_buffer_{macro} (.A({bank}._010_ ), .Y(enable_{macro}));",
+        ]
+        enable = "1'b1" if tie_enable == macro else f"enable_{macro}"
+        scan = scan_from if scan_from is not None and macro == 0 else "scan_root"
+        if share != macro:
+            lines.append(f"  ICGx1_ASAP7_75t_R {bank}.g_clock_gate.u_clock_gate.u_icg  (.CLK(clock_root), "
+                         f".ENA({enable}), .SE({scan}), .GCLK(gated_{macro}));")
+        if unbuffered == macro:
+            clock = f"gated_{macro}"
+        else:
+            source = "gated_0" if share == macro else f"gated_{macro}"
+            lines.append(f"  BUFx4_ASAP7_75t_R sram_clock_buffer{macro} (.A({source}), .Y(sram_clock{macro}));")
+            clock = f"sram_clock{macro}"
+        lines.append(f"  fakeram_256x128 {bank}.u_macro  (.rd_out({{read_{macro}[1], read_{macro}[0]}}), "
+                     f".wd_in(2'b00), .addr_in({{1'b0, 1'b1}}), .we_in(1'b0), .ce_in(ce_{macro}), "
+                     f".clk({clock}));")
+        lines.append(f"  TAPCELL_ASAP7_75t_R TAP_{macro} ();")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def check_gate(tmp_path, text, *options):
+    netlist = tmp_path / "final.v"
+    netlist.write_text(text)
+    return subprocess.run([sys.executable, str(ROOT / "scripts/check_sram_clock_gate.py"), str(netlist),
+                           "--macros", "2", "--result", str(tmp_path / "result.txt"), *options],
+                          capture_output=True, text=True)
+
+
+def test_sram_clock_gate_pass(tmp_path):
+    result = check_gate(tmp_path, gated_netlist())
+    assert result.returncode == 0, result.stdout
+    assert (tmp_path / "result.txt").read_text().startswith("PASS sram_clock_gate 2 macros")
+    assert "u_window_prev.bank_ce[1]$_DFF_P_.QN, 1 inverter" in result.stdout
+
+
+def test_sram_clock_gate_enable_tied(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(tie_enable=1))
+    assert result.returncode == 1
+    assert "ENA comes from constant 1'b1" in result.stdout
+
+
+def test_sram_clock_gate_enable_from_tie_cell(tmp_path):
+    text = gated_netlist(tie_enable=0).replace(".ENA(1'b1)", ".ENA(tie_high)").replace(
+        "endmodule", "  TIEHIx1_ASAP7_75t_R tie (.H(tie_high));\nendmodule")
+    result = check_gate(tmp_path, text)
+    assert result.returncode == 1
+    assert "ENA comes from tie.H (TIEHIx1_ASAP7_75t_R)" in result.stdout
+
+
+def test_sram_clock_gate_enable_from_other_register(tmp_path):
+    text = gated_netlist().replace("enable_buffer_1 (.A(\\u_window_prev.g_bank[1].u_bank._010_ )",
+                                   "enable_buffer_1 (.A(\\u_window_prev.g_bank[0].u_bank._010_ )")
+    result = check_gate(tmp_path, text)
+    assert result.returncode == 1
+    assert "ENA comes from u_window_prev.bank_ce[0]$_DFF_P_.QN" in result.stdout
+
+
+def test_sram_clock_gate_shared(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(share=1))
+    assert result.returncode == 1
+    assert "has 2 loads" in result.stdout
+
+
+def test_sram_clock_gate_missing_buffer(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(unbuffered=0))
+    assert result.returncode == 1
+    assert "no clock buffer: clk net gated_0 is driven by" in result.stdout
+
+
+def test_sram_clock_gate_scan_enable_elsewhere(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(scan_from="rst_n"))
+    assert result.returncode == 1
+    assert "SE comes from port rst_n" in result.stdout
+
+
+def test_sram_clock_gate_clock_elsewhere(tmp_path):
+    text = gated_netlist().replace("u_icg  (.CLK(clock_root)", "u_icg  (.CLK(rst_n)", 1)
+    result = check_gate(tmp_path, text)
+    assert result.returncode == 1
+    assert "CLK comes from port rst_n" in result.stdout
+
+
+def test_sram_clock_gate_macro_count(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(macros=3))
+    assert result.returncode == 2
+    assert "3 fakeram instances" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_clock_gate_unknown_cell(tmp_path):
+    text = gated_netlist().replace("BUFx4_ASAP7_75t_R sram_clock_buffer0", "CLKBUF sram_clock_buffer0")
+    assert check_gate(tmp_path, text).returncode == 2
+
+
+def test_sram_clock_gate_unparsed_statement(tmp_path):
+    text = gated_netlist().replace("assign scan_out[0] = scan_in[1];", "assign scan_out[0] = ~scan_in[1];")
+    result = check_gate(tmp_path, text)
+    assert result.returncode == 2
+    assert (tmp_path / "result.txt").read_text().startswith("FAIL sram_clock_gate cannot read")
+
+
+def test_sram_clock_gate_missing_netlist(tmp_path):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/check_sram_clock_gate.py"),
+                             str(tmp_path / "none.v")], capture_output=True, text=True)
+    assert result.returncode == 2
+
+
+def activity_file(gated=(True, True), enabled=(0.470833, 0.0289431), drop=None, extra=""):
+    """Activity of a short run at 1 GHz: a gated macro's clock toggles twice per enabled cycle."""
+    lines = ['set "::so::activity(clk)" {2e+09 0.499994}', 'set "::so::activity(scan_en)" {0 0}']
+    for macro, duty in enumerate(enabled):
+        name = f"u_window_prev.g_bank\\[{macro}\\].u_bank.u_macro"
+        toggles = 2e9 * duty if gated[macro] else 2e9
+        entries = {"ce_in": f"{{4.8e+08 {duty:.6g}}}", "clk": f"{{{toggles:.6g} 0.25}}",
+                   "rd_out\\[0\\]": "{1.2e+08 0.5}"}
+        for pin, figures in entries.items():
+            if (macro, pin) != drop:
+                lines.append(f'set "::so::activity({name}.{pin})" {figures}')
+    lines.append(extra)
+    lines += ["foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {",
+              "    foreach object $objects {",
+              "        set name [string map {\\\\ {} / .} [get_full_name $object]]",
+              "    }", "}"]
+    return "\n".join(lines) + "\n"
+
+
+def check_edges(tmp_path, text):
+    activity = tmp_path / "activity.tcl"
+    activity.write_text(text)
+    return subprocess.run([sys.executable, str(ROOT / "scripts/check_sram_clock_edges.py"), str(activity),
+                           "--macros", "2", "--result", str(tmp_path / "result.txt")],
+                          capture_output=True, text=True)
+
+
+def test_sram_clock_edges_pass(tmp_path):
+    result = check_edges(tmp_path, activity_file())
+    assert result.returncode == 0, result.stdout
+    assert (tmp_path / "result.txt").read_text().startswith("PASS sram_clock_edges 2 macros")
+
+
+def test_sram_clock_edges_ungated(tmp_path):
+    result = check_edges(tmp_path, activity_file(gated=(True, False)))
+    assert result.returncode == 1
+    assert "u_window_prev.g_bank[1].u_bank.u_macro edges a cycle 1," in result.stdout
+
+
+def test_sram_clock_edges_missing_enable(tmp_path):
+    result = check_edges(tmp_path, activity_file(drop=(0, "ce_in")))
+    assert result.returncode == 2
+    assert "has no ce_in" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_clock_edges_unparsed_line(tmp_path):
+    result = check_edges(tmp_path, activity_file(extra='set "::so::activity(vout_tvalid)" {4.8e+07}'))
+    assert result.returncode == 2
+    assert "cannot parse" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_clock_edges_macro_count(tmp_path):
+    result = check_edges(tmp_path, activity_file(gated=(True, True, True), enabled=(0.5, 0.5, 0.5)))
+    assert result.returncode == 2
