@@ -804,7 +804,7 @@ matched per cycle, 40 cycles a block (Echidna-ME specification, The 4K 120 Hz de
 the same ports, protocol, scan chains, reset, spare groups, constraints and port budgets as the
 1.0 GHz grade, at the same 1.0 GHz, on the same outline, pins and grid. Its hand-off views are made
 by ``make handoff LAYOUT=m16`` into ``build/handoff_m16/`` and checked as above (hand-off check PASS
-on the layout of commit ``a9a4fbd``). Its abstract's outline and 1,205 pins, in their order, equal
+on the layout of commit ``5b6e9a2``). Its abstract's outline and 1,205 pins, in their order, equal
 release 1.0's (``make compare-pins``), so nothing in the chip's floorplan changes.
 
 What the chip changes is its side of the streams and its timing:
@@ -814,10 +814,12 @@ What the chip changes is its side of the streams and its timing:
   previous-field row every 40 x W cycles. The block still takes up to one beat a cycle on each
   input, and a stream that runs faster is held off by its ``tready``.
 * The timing models are the derivative's own. Its tree is the grade's designed tree in LVT, with a
-  delay line that holds the registers' mean insertion at the slow corner near 425 ps; the chip
+  delay line that holds the registers' mean insertion at the slow corner near 440 ps; the chip
   balances its side of each interface to these figures, not to the 1.0 GHz grade's.
+* Each SRAM is clocked through its own clock gate, opened by ``scan_en``, so the block's clock
+  load and power follow the workload. Nothing changes at the ports.
 
-Insertion delay, from ``make handoff-clock LAYOUT=m16`` on the layout of ``a9a4fbd`` (one session a
+Insertion delay, from ``make handoff-clock LAYOUT=m16`` on the layout of ``5b6e9a2`` (one session a
 corner, extracted parasitics, functional constraints without port drivers):
 
 .. list-table:: Clock arrival in ps, 4K 120 Hz derivative
@@ -829,32 +831,33 @@ corner, extracted parasitics, functional constraints without port drivers):
      - Registers, latest
      - SRAM clock pins, mean
    * - slow
-     - 338.9
-     - 419.3
-     - 443.6
-     - 339.7
+     - 355.5
+     - 437.1
+     - 453.0
+     - 343.2
    * - typical
-     - 250.6
-     - 306.6
-     - 325.4
-     - 246.2
+     - 261.7
+     - 320.2
+     - 335.2
+     - 248.5
    * - fast
-     - 198.1
-     - 242.8
-     - 261.5
-     - 193.2
+     - 207.2
+     - 254.4
+     - 268.9
+     - 194.6
 
-The models' clock-to-output and minimum period read 716.2 and 973.0 ps at the slow corner, 505.3
-and 732.7 ps at the typical one and 384.8 and 663.0 ps at the fast one (hand-off check).
-Fetch-path setup slack at the slow corner is 96.2 ps at worst (next-frame bank 2, SRAM data to the
+The models' clock-to-output and minimum period read 731.5 and 979.3 ps at the slow corner, 517.3
+and 750.9 ps at the typical one and 394.4 and 649.9 ps at the fast one (hand-off check).
+Fetch-path setup slack at the slow corner is 68.0 ps at worst (next-frame bank 0, SRAM data to the
 bank select; ``make fetch-slack LAYOUT=m16``, table in ``build/echidna_me_m16/reports``).
 
-The derivative draws 132.3 mW on the sustained workload at the typical corner (sign-off power on
-the layout of ``a9a4fbd``), of which the SRAMs 114.6 mW, against 142.3 mW (SRAMs 116.2 mW) for the
-1.0 GHz grade. The cells fall from 26.1 to 17.8 mW. The SRAMs' figure hardly moves although each
-bank is read half as often, because 54 mW of it is the fixed figure per macro taken for the analysis
-and the macros' Liberty charges every clock edge, read or not. Its static drop reads 0.71% on VDD
-and 1.46% on VSS with the bumps assumed above.
+The derivative draws 96.8 mW on the sustained workload at the typical corner (sign-off power on
+the layout of ``5b6e9a2``), of which the SRAMs 79.4 mW, against 142.3 mW (SRAMs 116.2 mW) for the
+1.0 GHz grade. Release 1.3's derivative drew 132.3 mW, 114.6 mW of it in the SRAMs. The SRAMs'
+clock pins now take 20.8 mW in place of 54.0 mW, because each macro sees an edge only in a cycle in
+which it is enabled, 18.8 of 40 for a bank and about 1.25 of 40 for a vector store macro. The
+cells take 17.4 mW, and 54 mW of the SRAMs' figure is the fixed figure per macro taken for the
+analysis. Its static drop reads 0.54% on VDD and 1.13% on VSS with the bumps assumed above.
 
 What was not checked
 ====================

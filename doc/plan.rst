@@ -944,7 +944,8 @@ Read data now holds over a cycle in which the macro is disabled, where the simul
 to make it unknown, because the model sees no edge there. Nothing reads it in such a cycle. The
 crossbar takes a bank's data only in its ``read_valid`` cycles and the candidate unit takes store
 vectors only when they are valid. The bench's unknown-value checks on every output stay as they
-are, and its twelve runs at 16 with the gates show that no output changes.
+are. Its twelve runs at 16 pass with the gates on the RTL and on the synthesized and routed
+netlists in the sign-off run of ``5b6e9a2``, each against the model.
 
 Clock path and enable budget
 ----------------------------
@@ -972,7 +973,11 @@ that the gate's clock leads.
 Where a macro's lead cannot be reached within the tap reach, its inputs take hold delay at FF.
 The vector store macros are the likely case, since their routed leads were 41 to 94 ps in release
 1.3 and one had no tree net within reach at the tree stage. A longer tap reach for these four is
-the first remedy, and the delay cells for their 296 inputs fit the cell budget.
+the first remedy, and the delay cells for their 296 inputs fit the cell budget. With taps up to
+160 um away for the vector store (``SRAM_TAP_FAR_REACH``), every macro's lead at the tree stage
+lies within 7 ps of 70 ps, and the vector store's inputs take no delay cells. Routed, the leads
+read 76 to 110 ps at SS, because the extracted tap nets are faster than the placement estimate
+(record Power recovery of the 4K 120 Hz derivative).
 
 Expected power
 --------------
@@ -992,11 +997,20 @@ Expected power
 The workload should then read about 99.5 mW at TT, and the target is at most 105 mW by the
 sign-off's power figure on the same workload.
 
+The whole sign-off run of the gated derivative reads 96.8 mW (record Power recovery of the 4K 120
+Hz derivative, commit ``5b6e9a2``), below the estimate because the workload enables a bank 18.8
+cycles a block and a vector store macro 1.06 to 1.41. The SRAMs take 79.4 mW, their clock pins
+20.8 mW of it in place of 54.0 mW, and the gates with their buffers 0.14 mW. The own edge check
+(``make check-sram-clock-edges``) confirms from the same run's activity that each macro sees one
+edge per enabled cycle.
+
 The 32-pixel layouts
 --------------------
 
 At 32 the banks are enabled 19 of 20 cycles, so the gain there is about 12 mW, almost all of it in
-the vector store. The 1.0 GHz base layers are tape-out data under a metal-only change, and the
+the vector store. A trial laid out at 32 with the gates by the derivative's flow measured the
+SRAMs at 102.3 mW on the workload against 116.2 mW, 13.9 mW less, of which 10.1 mW in the vector
+store. The 1.0 GHz base layers are tape-out data under a metal-only change, and the
 1.2 GHz grade is released from the same netlist. A later full-layer revision takes the define. No
 32-pixel layout changes in this release, and their netlists stay byte-identical.
 

@@ -67,3 +67,10 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 066,2026-12-21,a9a4fbd,final,27.0,0,9.3,274,0,33828,6171,derivative without the last hold repair: flow reads no slew over the limit; 2413 hold cells, 721 clock cells, 544 spares and ties (record 022-derivative-m16)
 067,2026-12-21,a9a4fbd,signoff,27.3,0,9.3,274,0,33828,6171,derivative whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +27.3 ps SS; hold +9.3 ps FF; power 132.3 mW with SRAMs 114.6 mW; ir VDD 0.71% and VSS 1.46%; faults 12 of 12); own checks passed (record 022-derivative-m16)
 068,2026-12-21,8df7789,release,8.5,0,0.07,274,0,,,worst setup and hold of the four layouts (derivative: setup +27.3 ps and hold +9.3 ps); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30), change (31), 1.2 GHz grade (30) and 4K 120 Hz derivative (30) under the release bars; records 15/15/16/16; faults 10/10/10/12; own checks and three hand-off checks passed; base, change and grade DEF byte-identical to release 1.2's and GDS the same but for time stamps; the derivative identical to a9a4fbd's; 141 minutes (record 023-release-1-3)
+069,2026-12-21,4202d40,synthesis,,,,,,22985,4241,derivative with the SRAM clock gates (ME_SRAM_CLOCK_GATE=1): 59 clock gates; proved equal to its RTL; the 32-pixel netlists keep release 1.2's SHA-256; bench 12 runs, coverage 99.8/99.5%, mutants 27/30 and 19/20 (record 024-power-recovery-m16)
+070,2026-12-21,0fb3019,route,,,,631,,,,gated derivative, taps within twice the 60 um reach: tree-stage leads 64.5 to 76.2 ps and 12.2 ps on the east vector macro; route stage stopped at the limit of 300 (crossbar and match cells at the arms' junction) (record 024-power-recovery-m16)
+071,2026-12-21,0fb3019,route,,,,920,,,,taps more than 20 ps off may reach 160 um on every macro: three banks moved to far upper tree nets; not kept (record 024-power-recovery-m16)
+072,2026-12-21,0fb3019,final,15.6,0,10.7,654,0,33962,5901,160 um reach for the vector store alone: tree-stage leads 64.5 to 76.8 ps on all 20 macros; routed leads 76.3 to 110.3 ps; clock-pin slew at TT 52.5 ps at worst; 2613 hold cells (pixel 2291, vector 14); route limit 700 (record 024-power-recovery-m16)
+073,2026-12-21,0fb3019,final,,,,,,,,1.2 GHz grade rebuilt with the gated tree script: DEF byte-identical to the release 1.3 build's and GDS the same but for time stamps (record 024-power-recovery-m16)
+074,2026-12-21,5b6e9a2,signoff,17.1,0,10.7,654,0,33962,5901,gated derivative whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +17.1 ps SS; hold +10.7 ps FF; power 96.8 mW with SRAMs 79.4 mW and their clock pins 20.8 mW; ir VDD 0.54% and VSS 1.13%; faults 14 of 14); own checks passed with the scan shift fix of eaba8d1; hand-off check PASS (record 024-power-recovery-m16)
+075,2026-12-21,5b6e9a2,final,-22.6,-259.1,8.7,,,,,trial at 32 pixels with the gates on the derivative's flow, flow timing, sign-off power alone: 126.7 mW on the workload, SRAMs 102.3 mW against 116.2 mW; not a product (record 024-power-recovery-m16)
