@@ -142,45 +142,52 @@ Open, or seen and left alone:
 
 ### The 4K 120 Hz derivative
 
-The same RTL with `ME_MATCH_PIXELS=16` (`design_m16.json`, `signoff/echidna_me_m16.toml`,
-`make layout LAYOUT=m16`; `doc/plan.rst`, The 4K 120 Hz derivative), laid out at 1.0 GHz on the
-1.0 GHz outline, pins, grid and spare plan with the 1.2 GHz grade's designed tree in LVT. Its whole
-run with `--record` on the layout of commit `a9a4fbd` ended
+The same RTL with `ME_MATCH_PIXELS=16` and `ME_SRAM_CLOCK_GATE=1` (`design_m16.json`,
+`signoff/echidna_me_m16.toml`, `make layout LAYOUT=m16`; `doc/plan.rst`, The 4K 120 Hz derivative
+and Power recovery of the 4K 120 Hz derivative), laid out at 1.0 GHz on the 1.0 GHz outline, pins,
+grid and spare plan with the 1.2 GHz grade's designed tree in LVT. Each SRAM is clocked through a
+gate of its own, enabled by the register that drives its chip enable, so that it sees an edge only
+in a cycle in which it is enabled. The whole run with `--record` on the layout of commit `5b6e9a2`
+ended
 
     SIGNOFF PASS echidna_me_m16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-and its own checks passed (record `runs/022-derivative-m16.rst`, row 067). At 32 the parameterized
-RTL gives the design's and the base's netlists byte-identical to release 1.2's
-(`make compare-netlists`), and the three released layouts rebuilt from this checkout are
-byte-identical to a build of `325484c` (`make compare-release`).
+and the project's own checks passed, among them the gate structure on the routed netlist and each
+macro's clock edges against its enabled cycles (record `runs/024-power-recovery-m16.rst`, row 074).
+Release 1.3's derivative, without the gates, is described by record `runs/022-derivative-m16.rst`;
+the two stand side by side under Release 1.4.
 
-| Figure at 1.0 GHz | 4K 120 Hz derivative (16 pixels) | 1.0 GHz change (32 pixels) |
+| Figure at 1.0 GHz | 4K 120 Hz derivative (16 pixels, gated SRAM clocks) | 1.0 GHz change (32 pixels) |
 |---|---|---|
 | Cycles per block; M blocks/s | 40.00; 25.0 (4K at 120 Hz needs 23.3) | 20.00; 50.0 |
-| Setup (SS), hold (FF) | +27.3 ps, +9.3 ps | +22.8 ps, +0.07 ps |
-| Power on the workload, typical corner; SRAMs | 132.3 mW; 114.6 mW (cells 17.8 mW) | 142.3 mW; 116.2 mW (cells 26.1 mW) |
-| Cells synthesized; placed (taps and fill aside) | 23,044; 33,828 | 26,482; 37,999 |
-| SLVT share | 0% (LVT 18.7%) | 0% (LVT 14.1%) |
-| Clock buffers; mean insertion at SS | 721 (tree 700, the delay line, 20 SRAM buffers); 424.9 ps | 1,319; 430.7 ps |
-| Hold buffers: pixel, vector, scan inputs; all | 1,621, 18, 0; 2,413 | 1,926, 25, 0; 2,847 (and 1,028 port delay cells) |
-| Static IR drop VDD, VSS | 0.71%, 1.46% | 0.74%, 1.67% |
+| Setup (SS), hold (FF) | +17.1 ps, +10.7 ps | +22.8 ps, +0.07 ps |
+| Power on the workload, typical corner; SRAMs | 96.8 mW; 79.4 mW (clock pins 20.8 mW, cells 17.4 mW) | 142.3 mW; 116.2 mW (cells 26.1 mW) |
+| Cells synthesized; placed (taps and fill aside) | 22,985; 33,962 | 26,482; 37,999 |
+| SLVT share | 0% (LVT 17.3%) | 0% (LVT 14.1%) |
+| Clock buffers; mean insertion at SS | 667 (tree and delay line 647, 20 SRAM buffers) and 20 SRAM gates; 437.1 ps | 1,319; 430.7 ps |
+| Hold buffers: pixel, vector, scan inputs; all | 2,291, 14, 0; 2,613 | 1,926, 25, 0; 2,847 (and 1,028 port delay cells) |
+| Static IR drop VDD, VSS | 0.54%, 1.13% | 0.74%, 1.67% |
 | Utilization over the L core | 49.1% | 50.0% |
-| Run | sign-off, a9a4fbd (record 022); `make hold-buffers`, `make clock-report`, `make check-slvt`, `make check-utilization` | as under Status |
+| Run | sign-off, 5b6e9a2 (record 024); `make hold-buffers`, `make handoff-clock`, `make check-slvt`, `make check-utilization` | as under Status |
 
-The SRAMs' power hardly falls although each bank is read half as often: 54 mW of it is the fixed
-figure per macro of the analysis, and the macros' Liberty charges every clock edge. Fetch latency
-is 4 cycles from all 16 banks in every quarter, and the candidate loop 10 cycles in all 1,409
-back-to-back pairs, measured to the slot-4 addresses that are computed ahead for both possible
-winners. The tree built 700 and 679 buffers with and without the spare groups, at 385.9 and
-385.5 ps of mean insertion below its delay line. Coverage reached 99.8% of lines and 99.5% of
-branches at 16, and 27 of 30 and 19 of 20 mutants were caught; the survivors are the design's
-documented ones.
+Every SRAM leads its drivers by 64.5 to 76.8 ps at the tree stage against the 70 ps aim, and by
+76 to 110 ps routed; its clock-pin slew at TT is 52.5 ps at worst against the 60 ps limit. Fetch
+latency is 4 cycles from all 16 banks in every quarter, and the candidate loop 10 cycles in all
+1,409 back-to-back pairs, measured to the slot-4 addresses that are computed ahead for both
+possible winners. Coverage reached 99.8% of lines and 99.5% of branches at 16, and 27 of 30 and 19
+of 20 mutants were caught; the survivors are the design's documented ones.
 
-Open on the derivative: global routing reads 274 gcell edges one track over its 15% reserve (the
-router ends clean), from the read data that reaches crossbar cells beyond next-frame bank 7 and
-both bank 0s; its global placement leaves 24 crossbar cells inside the notch, which legalization
-takes out; one vector store SRAM leads its drivers by 5 ps at the tree stage (41 ps routed) in
-place of 70; the loop is not measured after a stall, since the cases have no spaced block pairs.
+Open on the derivative:
+
+- Global routing reads 654 gcell edges about one track over its 15% reserve, against 274 in release
+  1.3, four fifths of them where the west arm meets the southeast arm. The router ends clean.
+- The routed SRAM leads exceed the 70 ps aim by up to 40 ps, as in release 1.3, since the tap nets
+  extract faster than the placement estimate. Fetch-path slack is 68.0 ps at worst (96.2 ps in
+  release 1.3).
+- The pixel inputs take 2,291 hold cells against 1,621; the cause was not traced.
+- Global placement leaves 79 cells up to 38 um inside the notch (24 in release 1.3), which
+  legalization takes out; the floorplan rules pass on the detailed placement.
+- The loop is not measured after a stall, since the cases have no spaced block pairs.
 
 ## Release 1.3
 
@@ -374,8 +381,9 @@ inputs changes. The main targets:
 | `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`); `LAYOUT=1200` and `LAYOUT=m16` make the grade's and the derivative's in `build/handoff_1200/` and `build/handoff_m16/` |
 | `make fetch-slack LAYOUT=eco` | the per-bank fetch-path slack table (`LAYOUT=1200` for the grade) |
 | `make check-spares`, `make check-layers`, `make eco-paths LAYOUT=eco` | the spare cells and their use, the mask layers that the change alters, the slack through the changed nets |
-| `make clock-report CLOCK_STAGE=final` | clock arrival, each SRAM's lead and the top of the tree at both corners |
+| `make clock-report CLOCK_STAGE=final` | clock arrival, each SRAM's lead and clock-pin slew, and the top of the tree, at the corners of `CLOCK_CORNERS` (slow and fast unless given) |
 | `make hold-buffers` | hold cells by where they sit: SRAM, pixel, vector and scan inputs, scan links, the rest |
+| `make check-sram-clock-gate LAYOUT=m16`, `make check-sram-clock-edges` | each SRAM of the derivative clocked through one buffer by its own gate, enabled by its chip-enable register and opened by `scan_en`, on the routed netlist; each SRAM's clock edges in the sign-off power run against its enabled cycles |
 | `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the base's, the change's and the grade's DEF and GDS against another build; the design's and the base's netlists against release 1.2's |
 | `make signoff` | the four layouts, the hand-off views of the change, the grade and the derivative, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
 
