@@ -250,3 +250,42 @@ changed made it fail (``FAIL netlists differ from release 1.2's``).
 
 What is not covered at 16: the gap resets use one delay each; the probe's cases have no block pair
 with a gap between the blocks, so the loop is not measured after a stall.
+
+SRAM clock gates of the derivative
+----------------------------------
+
+With ``ME_SRAM_CLOCK_GATE=1`` each SRAM wrapper holds a clock gate (Echidna-ME specification,
+Power recovery of the 4K 120 Hz derivative). The bench and its models are those of release 1.3, so
+the function is judged by the same twelve runs at 16, on the RTL and on the synthesized and routed
+netlists. The locked SRAM model makes its read data unknown at an edge where the macro is
+disabled. Behind the gate it sees no such edge, so its data holds, and the bench's checks of
+unknown values on every output show that nothing reads it there. In the sign-off run of
+``5b6e9a2`` coverage reads 99.8% of lines and 99.5% of branches and the mutants 27 of 30 and 19 of
+20. The draw took the wrappers' new lines: the gate's output inverted at a macro's clock pin was
+caught by ``test=smallest``.
+
+Two own checks cover the gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How
+   * - gate structure (``make check-sram-clock-gate LAYOUT=m16``)
+     - on the routed netlist, each macro's clock pin is driven through exactly one buffer by the
+       output of a clock gate that drives nothing else. The gate's enable and the macro's
+       ``ce_in`` trace back through buffers, delay cells and inverters to the same register with
+       the same polarity, its test enable to ``scan_en`` without inversion, and its clock to
+       ``clk``
+   * - clock edges (``make check-sram-clock-edges``)
+     - from the activity of the sign-off power run on the workload, each macro's rising clock edges
+       per cycle against the duty of its ``ce_in``, within 2 edges in the run plus rounding
+
+The gate check fails on the planted faults of ``signoff/echidna_me_m16.faults.toml``: one gate's
+enable tied to ``1'b1``, and one gate driving two macros' buffers. It also fails on the synthesized
+netlist, where no buffer stands between gate and pin, and on release 1.3's routed netlist, which has
+no gates. The edge check fails on release 1.3's activity, where every macro sees 40 edges a block
+against 18.8 or about 1.25 enabled cycles. ``tests/test_release_checks.py`` runs both on small
+netlists and activity files with each bad input (in CI). The edge check assumes the run's length of
+about 41,000 cycles for its tolerance, and the gate check fails, as intended, on any other cell
+between gate and buffer.
