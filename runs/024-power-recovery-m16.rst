@@ -185,6 +185,115 @@ Power against release 1.3's whole run, from the instance tables (mW):
      -
      - 0.14
 
+.. list-table:: Each SRAM on the workload at TT, from the instance tables (mW, before the limits' 3.0 or 1.5 mW a macro)
+   :header-rows: 1
+
+   * - Macro
+     - Release 1.3, internal (clock pin)
+     - Release 1.3, total
+     - Gated, internal (clock pin)
+     - Gated, total
+   * - vector store 0
+     - 2.69
+     - 2.82
+     - 0.08
+     - 0.21
+   * - vector store 1
+     - 2.69
+     - 2.82
+     - 0.07
+     - 0.20
+   * - vector store 2
+     - 2.69
+     - 2.82
+     - 0.07
+     - 0.20
+   * - vector store 3
+     - 2.69
+     - 2.82
+     - 0.10
+     - 0.23
+   * - previous-frame bank 0
+     - 2.70
+     - 3.11
+     - 1.28
+     - 1.55
+   * - previous-frame bank 1
+     - 2.70
+     - 3.08
+     - 1.28
+     - 1.52
+   * - previous-frame bank 2
+     - 2.70
+     - 3.18
+     - 1.28
+     - 1.56
+   * - previous-frame bank 3
+     - 2.70
+     - 3.05
+     - 1.28
+     - 1.52
+   * - previous-frame bank 4
+     - 2.70
+     - 3.02
+     - 1.28
+     - 1.49
+   * - previous-frame bank 5
+     - 2.70
+     - 3.02
+     - 1.28
+     - 1.50
+   * - previous-frame bank 6
+     - 2.70
+     - 2.96
+     - 1.28
+     - 1.48
+   * - previous-frame bank 7
+     - 2.70
+     - 2.96
+     - 1.28
+     - 1.49
+   * - next-frame bank 0
+     - 2.70
+     - 3.07
+     - 1.28
+     - 1.53
+   * - next-frame bank 1
+     - 2.70
+     - 3.02
+     - 1.28
+     - 1.51
+   * - next-frame bank 2
+     - 2.70
+     - 3.14
+     - 1.28
+     - 1.54
+   * - next-frame bank 3
+     - 2.70
+     - 3.24
+     - 1.28
+     - 1.64
+   * - next-frame bank 4
+     - 2.70
+     - 3.15
+     - 1.28
+     - 1.58
+   * - next-frame bank 5
+     - 2.70
+     - 3.15
+     - 1.28
+     - 1.58
+   * - next-frame bank 6
+     - 2.70
+     - 3.05
+     - 1.28
+     - 1.53
+   * - next-frame bank 7
+     - 2.70
+     - 3.06
+     - 1.28
+     - 1.54
+
 The 96.8 mW meets the 105 mW target and beats the 99.5 mW estimate, because a bank is enabled
 18.8 cycles a block on the workload and a vector store macro 1.06 to 1.41. The own checks passed
 on the routed netlist, among them the two new ones:
