@@ -74,3 +74,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 073,2026-12-21,0fb3019,final,,,,,,,,1.2 GHz grade rebuilt with the gated tree script: DEF byte-identical to the release 1.3 build's and GDS the same but for time stamps (record 024-power-recovery-m16)
 074,2026-12-21,5b6e9a2,signoff,17.1,0,10.7,654,0,33962,5901,gated derivative whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +17.1 ps SS; hold +10.7 ps FF; power 96.8 mW with SRAMs 79.4 mW and their clock pins 20.8 mW; ir VDD 0.54% and VSS 1.13%; faults 14 of 14); own checks passed with the scan shift fix of eaba8d1; hand-off check PASS (record 024-power-recovery-m16)
 075,2026-12-21,5b6e9a2,final,-22.6,-259.1,8.7,,,,,trial at 32 pixels with the gates on the derivative's flow, flow timing, sign-off power alone: 126.7 mW on the workload, SRAMs 102.3 mW against 116.2 mW; not a product (record 024-power-recovery-m16)
+076,2026-12-22,ced2da4,release,8.5,0,0.07,654,0,,,worst setup and hold of the four layouts (gated derivative: setup +17.1 ps and hold +10.7 ps; 96.8 mW); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30), change (31), 1.2 GHz grade (30) and gated 4K 120 Hz derivative (30) under the release bars; records 15/15/16/16; faults 10/10/10/14; own checks and three hand-off checks passed; base, change and grade DEF byte-identical to release 1.3's and GDS the same but for time stamps; the derivative identical to 5b6e9a2's; 140 minutes (record 025-release-1-4)

@@ -24,18 +24,19 @@ arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 ## Status
 
 The block serves three products on one outline and one set of pins: 4K at 240 Hz at 1.0 GHz and
-at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three are **signed off** as release 1.3, commit
-`8df7789`. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` built the four layouts
+at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three are **signed off** as release 1.4, commit
+`ced2da4`. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` built the four layouts
 and ran their whole sign-off runs under the release bars, with the project's own checks (record
-`runs/023-release-1-3.rst`):
+`runs/025-release-1-4.rst`):
 
     SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS echidna_me_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS echidna_me_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The first three layouts are release 1.2's, rebuilt byte for byte; the 4K 120 Hz derivative is new
-(below, The 4K 120 Hz derivative, and Release 1.3). The 32-pixel design comes in two grades:
+The first three layouts are release 1.2's, rebuilt byte for byte. The 4K 120 Hz derivative now
+clocks each SRAM through a gate of its own and draws 96.8 mW in place of 132.3 mW (below, The 4K
+120 Hz derivative, and Release 1.4). The 32-pixel design comes in two grades:
 
 - 1.0 GHz, in two steps: the base layers, built with release 1.0's update table and 32 groups of
   spare cells, and the change of the update table to vertical steps of 3, made in metal alone on
@@ -189,6 +190,74 @@ Open on the derivative:
   legalization takes out; the floorplan rules pass on the detailed placement.
 - The loop is not measured after a stall, since the cases have no spaced block pairs.
 
+## Release 1.4
+
+Release 1.4 of `echidna_me` is commit `ced2da4`. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+synthesized the three netlists, built the base, the change, the 1.2 GHz grade and the gated 4K
+120 Hz derivative to GDS, made the hand-off views of the change, the grade and the derivative
+(three hand-off checks PASS), and ran the four sign-off runs under the release bars, two at a time.
+All four ended SIGNOFF PASS (under Status), with record checks of 15, 15, 16 and 16 figures against
+`runs/signoff.csv` and planted faults of 10, 10, 10 and 14. The project's own checks passed on all
+four, and make exited 0 after 140 minutes (record `runs/025-release-1-4.rst`, row 076). The base's,
+the change's and the grade's DEF are byte-identical to those of the release 1.3 build and their GDS
+the same but for time stamps (`make compare-release`). The design's and the base's netlists equal
+release 1.2's (`make compare-netlists`). The derivative's layout is byte-identical to that of
+`5b6e9a2`, whose figures stand below. CI (`make ci`, from a fresh clone with an empty HOME) passed
+on `ced2da4`: 19 passed, 0 failed, 14 minutes.
+
+| The 4K 120 Hz derivative | Release 1.3 (`8df7789`, layout of `a9a4fbd`) | Release 1.4 (`ced2da4`, layout of `5b6e9a2`) |
+|---|---|---|
+| Power on the workload, typical corner | 132.3 mW | 96.8 mW (target at most 105 mW) |
+| SRAMs, with the limits' 54 mW; their clock pins | 114.6 mW; 54.0 mW | 79.4 mW; 20.8 mW |
+| Each window bank; each vector store macro (instance table) | 2.96 to 3.24 mW; 2.82 mW | 1.48 to 1.64 mW; 0.20 to 0.23 mW |
+| Cells synthesized; placed (taps and fill aside) | 23,044; 33,828 | 22,985 (20 SRAM clock gates); 33,962 |
+| Clock buffers; mean insertion at SS (hand-off clock report) | 721; 419.3 ps | 667 and 20 SRAM gates; 437.1 ps |
+| SRAM leads at SS, tree stage; routed | 5 to 80 ps; 41 to 102 ps | 64.5 to 76.8 ps; 76 to 110 ps (aim 70 ps) |
+| SRAM clock-pin slew at TT, worst | not reported | 52.5 ps (limit 60 ps) |
+| Hold buffers: pixel, vector inputs; all | 1,621, 18; 2,413 | 2,291, 14; 2,613 |
+| Setup (SS), hold (FF) | +27.3 ps, +9.3 ps | +17.1 ps, +10.7 ps |
+| Static IR drop VDD, VSS | 0.71%, 1.46% | 0.54%, 1.13% |
+| Global route, edges over the 15% reserve (router clean) | 274 | 654 |
+| Run | sign-off of a9a4fbd (record 022) | sign-off of 5b6e9a2 (record 024); `make clock-report`, `make hold-buffers`, `make handoff-clock` |
+
+Since release 1.3:
+
+- `ME_SRAM_CLOCK_GATE` (0 or 1, 0 unless given) puts a clock gate inside each SRAM wrapper, enabled
+  by the registered chip enable and opened by `scan_en`; `design_m16.json` sets it. At 0 the
+  netlists are byte-identical to release 1.2's. The specification's section Power recovery of the
+  4K 120 Hz derivative and the review's findings 15 to 17 (`doc/design_review.rst`) describe it.
+- The designed tree's script takes a gate's clock pin off the tree where a gate drives an SRAM
+  clock, taps it for the SRAM's lead at the macro pin, and holds gate and buffer. The vector store's
+  taps may reach 160 um. The grade, which runs the same script, rebuilds byte for byte.
+- Own checks of the gates on the routed netlist (`make check-sram-clock-gate`) and of each SRAM's
+  clock edges against its enabled cycles (`make check-sram-clock-edges`), with planted faults and
+  tests. The clock report gives each SRAM's clock-pin slew. The scan shift check takes the kit's
+  model for an `ICGx1` of another Vt.
+- The derivative's routing limit is 700 edges over the reserve, with the congestion's cause in
+  `flow/settings_m16.mk`.
+
+Closed in this release: the derivative's SRAMs clocked only when enabled, 35.5 mW saved and the
+105 mW target met, every SRAM's lead within 7 ps of 70 ps at the tree stage and its clock-pin slew
+within the limit, the vector store's inputs without delay cells, and the three released layouts
+rebuilt unchanged. Open: the items under Status and under The 4K 120 Hz derivative. A 32-pixel
+trial with the gates measured 13.9 mW less in the SRAMs (record 024), and no 32-pixel layout
+changes until a full-layer revision.
+
+How earlier releases are rebuilt: release 1.3 is commit `8df7789`, release 1.2 `325484c`, release
+1.1 `8d386b7` and release 1.0 `f532723`. Release 1.3's derivative, without the gates, is rebuilt
+only from its own commit, in a work tree of its own, so that this checkout's `build/` stays apart:
+
+    git worktree add ../echidna_me-1.3 8df7789
+    cd ../echidna_me-1.3
+    make signoff SIGNOFF_ARGS=--release
+
+and likewise for the others. This release's own `make signoff` rebuilds release 1.3's base, change
+and grade too, and `make compare-release RELEASE_BUILD=../echidna_me-1.3/build` shows them
+unchanged.
+
 ## Release 1.3
 
 Release 1.3 of `echidna_me` is commit `8df7789`. From a clean checkout of it, with `build/` empty,
@@ -204,7 +273,7 @@ four, and make exited 0 after 141 minutes (record `runs/023-release-1-3.rst`, ro
 the change's and the grade's DEF are byte-identical to those of a build of release 1.2's commit and
 their GDS the same but for time stamps (`make compare-release`); the design's and the base's
 netlists equal release 1.2's (`make compare-netlists`); the derivative's layout is byte-identical to
-that of `a9a4fbd`, whose figures stand under The 4K 120 Hz derivative. CI (`make ci`, from a fresh
+that of `a9a4fbd`, whose figures stand in record 022 and under Release 1.4. CI (`make ci`, from a fresh
 clone with an empty HOME) passed on `8df7789`: 19 passed, 0 failed, 13 minutes.
 
 Since release 1.2:
