@@ -266,3 +266,59 @@ vectors only when they are valid, so no held read data is used. Reset clears bot
 gates are shut in reset and the first access after it falls on the same edge as before.
 ``scan_en`` opens every gate in shift. A staging entry refilled on the macro's capture edge is
 still covered by the lead. The 105 mW target follows from 132.3 - 22.6 - 10.2, about 99.5 mW.
+
+Review of revision B0 of the 4K 240 Hz product
+==============================================
+
+The plan's section on revision B0 was reviewed by reading it against the requirements, the rest of
+the plan, the flow's shared tree, spare and route scripts, the fetch-slack report and the records
+of the gated 32-pixel trial and of the derivative's leads. No budget fails on the figures. The
+serious finding is in the rebuild of what is already released. The findings continue the numbering
+above (the plan's review numbers them 16 to 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - B0's flow changes can move released layouts without any check failing. A tap choice on
+       routed estimates put in the gated branch of the tree script moves the derivative's 20 taps
+       too, and one put in the shared lead estimate moves the grade's. The spare and route scripts
+       are shared in the same way, and ``make compare-release`` compared only A0, A1 and the
+       grade, so the release run would pass with the derivative changed.
+     - serious
+     - Every behaviour that only B0 uses is taken only where ``flow/settings_b0.mk`` sets it.
+       ``make compare-release`` covers the derivative, and B0's flow is taken only after all four
+       compare byte-identical to release 1.4's build.
+     - ``make compare-release`` with the derivative, before B0's flow lands and in the release run
+   * - 19
+     - One tree-to-routed offset cannot hold the routed leads to 70 ps within 15 ps. The
+       derivative's offsets run from +6.2 ps (next-frame bank 7) to +33.5 ps (previous-frame bank
+       0), 24 ps on average, so subtracting the mean leaves bank 7 near 52 ps routed before the
+       tree stage's own 7 ps of error.
+     - minor
+     - Each macro's tap is chosen from its own offset, measured on B0's routed layout, and every
+       macro's routed lead is recorded.
+     - the per-macro lead report at the tree stage (``sram_clock_taps.txt``) and routed (``make
+       clock-report CLOCK_STAGE=final``)
+   * - 20
+     - The fetch-slack table times only address, chip enable and write enable into the macros,
+       so it cannot show what the lead costs on the write data, whose staging entry is refilled
+       on the macro's capture edge, or on the gates' enable checks.
+     - minor
+     - The table gains the write data from the staging registers to the macros' data pins and
+       each SRAM gate's enable check, and a table of the vector store's four macros.
+     - B0's fetch-slack table beside the sign-off's slack report
+
+The review also checked points that hold. Power of 126.7 to 128.4 mW against the 130 mW target
+follows from the trial's SRAMs and the cells of the trial and of A1, with SLVT leakage negligible.
+IR drop stays below A1's 1.67% on the same grid at less power. Setup at SS can be closed with SLVT
+by slack well under 35%, as the grade closed 833 ps with 9.8%. Hold of 5 ps at FF follows the
+derivative's pixel method. The port budgets, the SRAMs' 50 ps input hold under the lead, the gate
+enable check at about 780 ps and the fetch path's three stages are unchanged. Cells and utilization
+stay near A1's. A release run of five layouts should take 190 to 200 minutes, two at a time.

@@ -1014,6 +1014,125 @@ store. The 1.0 GHz base layers are tape-out data under a metal-only change, and 
 1.2 GHz grade is released from the same netlist. A later full-layer revision takes the define. No
 32-pixel layout changes in this release, and their netlists stay byte-identical.
 
+Revision B0 of the 4K 240 Hz product
+====================================
+
+The 4K 240 Hz product at 1.0 GHz is still release 1.1's base layers (A0) with their metal-only
+change (A1). Revision B0 is the next base-layer tape-out of that product. It lays out the change's
+function again with a clock gate at every SRAM and the designed tree, on the same outline, pins,
+grid and spare plan, and is released as 2.0. A0, A1, the 1.2 GHz grade and the derivative are not
+touched and rebuild byte for byte.
+
+Why a base-layer revision
+-------------------------
+
+Release 1.4's whole runs show what A0 and A1 carry and no metal change can mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 and A1 (release 1.4)
+     - What B0 does
+   * - clock tree
+     - the builder's, 1,319 buffers, 430.7 ps mean insertion at SS, rebuilt differently by every
+       placement
+     - the designed tree, kept, with the delay line at the root to a fixed mean
+   * - hold at FF by sign-off
+     - +0.18 ps on A0, +0.07 ps on A1
+     - aim at least 5 ps
+   * - pixel inputs
+     - 1,028 delay cells at the ports on top of 1,926 pixel hold cells
+     - plain port buffers and one delay beside each pixel register
+   * - SRAM clocks
+     - every edge, 142.3 mW on the workload, 116.2 mW of it in the SRAMs
+     - a clock gate at every SRAM, as in release 1.4's derivative
+
+Names and netlist
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name or value
+   * - level and configuration
+     - ``echidna_me_b0``, ``signoff/echidna_me_b0.toml``, with the locked
+       ``echidna_me_b0.limits.toml`` (the 1.0 GHz limits and a goal of at least 50 M blocks/s)
+   * - design file
+     - ``design_b0.json``, the design's file with ``ME_SRAM_CLOCK_GATE=1`` for design and bench
+   * - layout and settings
+     - ``make layout LAYOUT=b0``, ``flow/settings_b0.mk``
+   * - netlist
+     - ``B0_DEFINES`` (``make synth-b0``), 32 pixels and the change's update table with the gates
+
+There is no RTL change. B0's netlist is the design's plus the 20 SRAM gates, and it is proved
+against its RTL by the equivalence job (``make equivalence-synth-b0``). The design's, the base's
+and the derivative's netlists stay byte-identical to release 1.4's (``make compare-netlists``
+against ``runs/release-1-4-netlists.sha256``). The bench runs its twelve runs at 32 with the gates.
+At 20 cycles a block the throughput goal is exactly 50.0 M blocks/s, since any stall on the
+workload run shows in the figure.
+
+Layout plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Plan
+   * - floorplan, grid, spares
+     - those of the 1.0 GHz layouts: the base's 32 spare groups of the same cells, placed by the
+       same rule on B0's own placement, so that a metal-only change of B0 finds a spare of every
+       kind within reach
+   * - clock tree
+     - the designed tree of the grade and the derivative in LVT at 1.0 GHz with the gated branch.
+       The mean insertion is brought to 440 ps at SS by the delay line, which keeps the chip's
+       clock within 10 ps of where A1's builder tree put it.
+   * - Vt
+     - RVT and LVT, with SLVT open to the repairs, which take it by slack (limit 35%). The gated
+       32-pixel trial read -22.6 ps of setup in RVT and LVT alone.
+   * - hold
+     - aim at least 5 ps at FF by sign-off, so the routed hold repair takes a margin of 6 ps. A
+       pixel input needs about 27 ps (0 ps minimum input delay from the mean arrival, the hold
+       uncertainty, the scan flop's hold and the early derate), which the hold repair puts beside
+       each pixel register. The port buffers stay plain buffers.
+   * - repairs
+     - the derivative's routed order: setup by threshold and size, hold, then slew with the delay
+       cells held
+   * - routing
+     - within the 1.0 GHz flow's limit of 30 gcell edges over reserve, read at global route
+       before anything else. The grade reads 6 and A0 22 on the same floorplan. The match unit
+       must sit at the east end of the middle band, as in the grade.
+
+Expected power is about 127 mW on the workload at TT, from the gated 32-pixel trial of release 1.4
+(126.7 mW, SRAMs 102.3 mW). The target is at most 130 mW by the sign-off's power figure.
+
+SRAM leads
+----------
+
+Each SRAM is clocked 70 ps at SS ahead of the registers that drive it, through its gate and its
+own buffer, as in the derivative. In release 1.4 the derivative's routed leads came out 6 to 34 ps
+above its leads at the tree stage (24 ps on average), because the extracted tap nets are faster
+than the placement estimate, and by a different amount at every macro. A single offset therefore
+cannot hold every macro to 70 ps within 15 ps routed.
+
+B0 measures each macro's offset on its own routed layout. ``scripts/lead_offsets.py`` takes the
+lead at the tree stage (``sram_clock_taps.txt``) and the routed lead at SS (the final clock
+report) and writes one offset a macro into ``flow/sram_lead_offsets_b0.txt``. ``flow/settings_b0.mk``
+names that file in ``SRAM_LEAD_OFFSETS``, and the tree script then aims each macro at 70 ps less
+its offset. The offsets depend on the tap that is chosen, so they are measured again on the layout
+that uses them until every routed lead lies within 15 ps of 70 ps. Without the setting the script
+aims every macro at the lead itself, as in release 1.4.
+
+Released layouts
+----------------
+
+The tree, spare and route scripts are shared by every layout. Each behaviour that only B0 uses is
+taken only where ``flow/settings_b0.mk`` sets it, and the scripts otherwise do what release 1.4's
+did. ``make compare-release`` covers the derivative as well as A0, A1 and the grade, and shows all
+four byte-identical to release 1.4's build before B0's flow is taken.
+
 Clocking
 ========
 
