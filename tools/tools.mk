@@ -46,6 +46,12 @@ M16_DEFINES ?= ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1
 M16_SYNTH_DIR = $(BUILD)/synth_m16
 M16_SYNTH_NETLIST = $(M16_SYNTH_DIR)/$(TOP).v
 
+# Revision B0 of the 4K 240 Hz product: the design's RTL with a clock gate at every SRAM (Echidna-ME
+# specification, Revision B0).
+B0_DEFINES ?= ME_SRAM_CLOCK_GATE=1
+B0_SYNTH_DIR = $(BUILD)/synth_b0
+B0_SYNTH_NETLIST = $(B0_SYNTH_DIR)/$(TOP).v
+
 # Clock period (ps) at which both netlists are made; the 1.2 GHz grade is laid out from the design's
 # netlist (Echidna-ME specification, The 1.2 GHz grade).
 DESIGN_PERIOD ?= 1000
@@ -69,11 +75,13 @@ endef
 $(eval $(call synthesis,$(SYNTH_DIR),,$(DESIGN_PERIOD)))
 $(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_DEFINES),$(DESIGN_PERIOD)))
 $(eval $(call synthesis,$(M16_SYNTH_DIR),$(M16_DEFINES),$(DESIGN_PERIOD)))
+$(eval $(call synthesis,$(B0_SYNTH_DIR),$(B0_DEFINES),$(DESIGN_PERIOD)))
 
-.PHONY: synth synth-base synth-m16
+.PHONY: synth synth-base synth-m16 synth-b0
 synth: $(SYNTH_NETLIST)
 synth-base: $(BASE_SYNTH_NETLIST)
 synth-m16: $(M16_SYNTH_NETLIST)
+synth-b0: $(B0_SYNTH_NETLIST)
 
 # Timing of the synthesized netlist with the sign-off SDC (ideal clock, no wires)
 $(SYNTH_DIR)/timing_func.txt: $(SYNTH_NETLIST) scripts/synth_timing.tcl $(FUNC_SDC)
@@ -111,12 +119,15 @@ define eqcheck_job
 	tail -5 $$job/eqcheck.log && exit $$status
 endef
 
-.PHONY: eqcheck-synth eqcheck-synth-m16 eqcheck-placed
+.PHONY: eqcheck-synth eqcheck-synth-m16 eqcheck-synth-b0 eqcheck-placed
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST),$(SYNTH_DIR),)
 
 eqcheck-synth-m16: $(M16_SYNTH_NETLIST)
 	$(call eqcheck_job,synth_m16,$(M16_SYNTH_NETLIST),$(M16_SYNTH_DIR),$(M16_DEFINES))
+
+eqcheck-synth-b0: $(B0_SYNTH_NETLIST)
+	$(call eqcheck_job,synth_b0,$(B0_SYNTH_NETLIST),$(B0_SYNTH_DIR),$(B0_DEFINES))
 
 # The placed netlist is the base's.
 eqcheck-placed: $(PLACED_NETLIST) $(BASE_SYNTH_NETLIST)
@@ -131,7 +142,8 @@ PNR_THREADS ?= 6
 pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # Tool-neutral names for the equivalence jobs
-.PHONY: equivalence-synth equivalence-synth-m16 equivalence-placed
+.PHONY: equivalence-synth equivalence-synth-m16 equivalence-synth-b0 equivalence-placed
 equivalence-synth: eqcheck-synth
 equivalence-synth-m16: eqcheck-synth-m16
+equivalence-synth-b0: eqcheck-synth-b0
 equivalence-placed: eqcheck-placed
