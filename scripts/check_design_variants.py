@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hold the design descriptions of the base, the 1.2 GHz grade and the derivative to design.json.
+"""Hold the design descriptions of the base, the 1.2 GHz grade, the derivative and B0 to design.json.
 
-design_base.json and design_m16.json may add only their defines (for the design and the bench),
+design_base.json, design_m16.json and design_b0.json may add only their defines (for the design and the bench),
 and design_1200.json may change only the clock's period and target. Any other
 difference, a missing file or one that does not parse fails (exit 1).
 """
@@ -13,6 +13,7 @@ VARIANTS = {
     "design_base.json": {"add": [("defines",), ("bench", "defines")], "change": []},
     "design_1200.json": {"add": [], "change": [("clocks", 0, "period_ns"), ("clocks", 0, "target_ns")]},
     "design_m16.json": {"add": [("defines",), ("bench", "defines")], "change": []},
+    "design_b0.json": {"add": [("defines",), ("bench", "defines")], "change": []},
 }
 
 
