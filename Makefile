@@ -18,13 +18,15 @@ export DESIGN_NAME := $(TOP)
 # The 1.2 GHz grade (LAYOUT=1200) is a layout of its own from the design's netlist, at its own period,
 # with the settings of flow/settings_1200.mk over the base's. The 4K 120 Hz derivative (LAYOUT=m16) is
 # the same RTL at 16 pixels a cycle, at 1.0 GHz, with flow/settings_m16.mk; it and the grade have the
-# designed clock tree and its routed repairs.
+# designed clock tree and its routed repairs. Revision B0 of the 4K 240 Hz product (LAYOUT=b0) lays out
+# the design's function with a clock gate at every SRAM anew, with flow/settings_b0.mk and the designed tree.
 LAYOUT ?= base
 BASE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)
 ECO_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_eco
 GRADE_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_1200
 M16_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_m16
-DESIGNED_TREE_LAYOUTS := 1200 m16
+B0_RESULTS_DIR := $(CURDIR)/$(BUILD)/$(DESIGN_NAME)_b0
+DESIGNED_TREE_LAYOUTS := 1200 m16 b0
 ifeq ($(LAYOUT),eco)
 export RESULTS_DIR := $(ECO_RESULTS_DIR)
 else ifeq ($(LAYOUT),base)
@@ -35,8 +37,11 @@ include flow/settings_1200.mk
 else ifeq ($(LAYOUT),m16)
 export RESULTS_DIR := $(M16_RESULTS_DIR)
 include flow/settings_m16.mk
+else ifeq ($(LAYOUT),b0)
+export RESULTS_DIR := $(B0_RESULTS_DIR)
+include flow/settings_b0.mk
 else
-$(error LAYOUT is base, eco, 1200 or m16)
+$(error LAYOUT is base, eco, 1200, m16 or b0)
 endif
 export BASE_RESULTS_DIR
 export ECO_CHANGES := flow/eco/vertical_update_step.txt
@@ -49,6 +54,9 @@ export SYNTH_NETLIST_FILES := $(SYNTH_NETLIST)
 else ifeq ($(LAYOUT),m16)
 export CLOCK_PERIOD := $(DESIGN_PERIOD)
 export SYNTH_NETLIST_FILES := $(M16_SYNTH_NETLIST)
+else ifeq ($(LAYOUT),b0)
+export CLOCK_PERIOD := $(DESIGN_PERIOD)
+export SYNTH_NETLIST_FILES := $(B0_SYNTH_NETLIST)
 else
 export CLOCK_PERIOD := $(DESIGN_PERIOD)
 export SYNTH_NETLIST_FILES := $(BASE_SYNTH_NETLIST)
@@ -115,7 +123,7 @@ SPARE_SETTINGS := SPARE_GROUPS SPARE_TILE SPARE_DENSE_UNITS SPARE_DENSE_WEIGHT S
 $(eval $(call stage,6_place_detail,place_detail,5_scan_stitch,$(SDC_FILE) flow/spares.tcl, \
   DONT_USE_CELLS SET_RC_TCL PIXEL_INPUT_BUFFER $(SPARE_SETTINGS)))
 
-$(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE) flow/$(CLOCK_TREE_TCL), \
+$(eval $(call stage,7_cts,cts,6_place_detail,$(SDC_FILE) flow/$(CLOCK_TREE_TCL) $(SRAM_LEAD_OFFSETS), \
   FAST_LIB_FILES DONT_USE_CELLS SET_RC_TCL CTS_BUF_CELL CTS_BUF_LIST CTS_MAX_SKEW SRAM_CLOCK_LEAD CTS_TOOL_ARGS \
   HOLD_BUFFER_CELLS HOLD_SLACK_MARGIN HOLD_REPAIR_APART CLOCK_TREE_TCL $(GRADE_CTS_SETTINGS)))
 
@@ -280,9 +288,11 @@ power-sources: $(RESULTS_DIR)/2_pdn.odb
 .PHONY: ci-flow
 # The floorplan rules at global placement, where only a cell deeper than the legalizer's reach in a
 # hard blockage fails. The derivative's global placement leaves 24 crossbar cells of
-# the previous frame up to 41 um inside the notch, east of bank 7, beyond that allowance; its
-# legalizer takes every one out, so its rules are checked on the detailed placement.
-ifeq ($(LAYOUT),m16)
+# the previous frame up to 41 um inside the notch, east of bank 7, beyond that allowance, and B0's
+# leaves 3 or 4 match cells about 12 um inside the notch's corner, beside the match unit at the east
+# end of the middle band. The legalizer takes every one out, so their rules are checked on the
+# detailed placement.
+ifneq ($(filter $(LAYOUT),m16 b0),)
 CI_FLOORPLAN_STAGE := 6_place_detail
 CI_FLOORPLAN_FLAGS :=
 else
@@ -307,13 +317,13 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 6
 
-# Constraints and taps on the placed layout, before routing (the base, LAYOUT=1200 or LAYOUT=m16)
-EARLY_SIGNOFF_CONFIG = $(if $(filter 1200,$(LAYOUT)),$(GRADE_SIGNOFF_CONFIG),$(if $(filter m16,$(LAYOUT)),$(M16_SIGNOFF_CONFIG),$(BASE_SIGNOFF_CONFIG)))
+# Constraints and taps on the placed layout, before routing (the base, LAYOUT=1200, m16 or b0)
+EARLY_SIGNOFF_CONFIG = $(if $(filter 1200,$(LAYOUT)),$(GRADE_SIGNOFF_CONFIG),$(if $(filter m16,$(LAYOUT)),$(M16_SIGNOFF_CONFIG),$(if $(filter b0,$(LAYOUT)),$(B0_SIGNOFF_CONFIG),$(BASE_SIGNOFF_CONFIG))))
 
 .PHONY: signoff-early
 signoff-early: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run $(EARLY_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS_DIR)/5_scan_stitch.def \
-		--out $(BUILD)/signoff/early$(if $(filter 1200 m16,$(LAYOUT)),_$(LAYOUT))
+		--out $(BUILD)/signoff/early$(if $(filter 1200 m16 b0,$(LAYOUT)),_$(LAYOUT))
 
 # Equivalence of the last netlist of the CI flow with the RTL
 .PHONY: equivalence-ci
@@ -332,10 +342,11 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 BASE_SIGNOFF_CONFIG := signoff/$(TOP)_base.toml
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
 M16_SIGNOFF_CONFIG := signoff/$(TOP)_m16.toml
+B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml
 SIGNOFF_RUNS ?= 2
 SCAN_CHAIN_REPORT := $(BASE_RESULTS_DIR)/reports/scan_chains_cts.txt
 
-.PHONY: layouts signoff signoff-base signoff-eco signoff-1200 signoff-m16
+.PHONY: layouts signoff signoff-base signoff-eco signoff-1200 signoff-m16 signoff-b0
 # The change's sign-off compares its netlist with the design's own synthesis, from which the grade is
 # also laid out.
 layouts:
@@ -344,13 +355,15 @@ layouts:
 	$(MAKE) synth
 	$(MAKE) LAYOUT=1200 layout
 	$(MAKE) LAYOUT=m16 layout
+	$(MAKE) LAYOUT=b0 layout
 
 signoff: layouts
 	status=0; \
 	$(MAKE) LAYOUT=eco handoff || status=1; \
 	$(MAKE) LAYOUT=1200 handoff || status=1; \
 	$(MAKE) LAYOUT=m16 handoff || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco signoff-1200 signoff-m16 || status=1; \
+	$(MAKE) LAYOUT=b0 handoff || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_RUNS) signoff-base signoff-eco signoff-1200 signoff-m16 signoff-b0 || status=1; \
 	exit $$status
 
 signoff-base:
@@ -393,39 +406,52 @@ signoff-m16:
 		SCAN_REPORT=$(M16_RESULTS_DIR)/reports/scan_chains_cts.txt || status=1; \
 	exit $$status
 
-# The released layouts rebuilt: the base's, the change's and the 1.2 GHz grade's DEF byte for byte,
-# and their GDS record for record but for the time stamps, against another build folder, such as one
-# made from release 1.2's own commit (make compare-release RELEASE_BUILD=FOLDER)
+signoff-b0:
+	status=0; \
+	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_b0 \
+		|| status=1; \
+	$(MAKE) -j1 LAYOUT=b0 -k check-targets check-floorplan check-scan check-spares fetch-slack \
+		check-sram-clock-gate check-sram-clock-edges \
+		CHECKS_DIR=$(BUILD)/checks_b0 CHECK_DEFINES=$(B0_DEFINES) \
+		UTILIZATION_DEF=$(B0_RESULTS_DIR)/6_place_detail.def \
+		SLVT_NETLIST=$(B0_RESULTS_DIR)/final.v SCAN_NETLIST=$(B0_RESULTS_DIR)/final.v \
+		SCAN_REPORT=$(B0_RESULTS_DIR)/reports/scan_chains_cts.txt \
+		EDGES_ACTIVITY=$(BUILD)/signoff/$(TOP)_b0/activity/activity.tcl || status=1; \
+	exit $$status
+
+# The released layouts rebuilt: the base's, the change's, the 1.2 GHz grade's and the derivative's DEF
+# byte for byte, and their GDS record for record but for the time stamps, against another build folder,
+# such as one made from release 1.4's own commit (make compare-release RELEASE_BUILD=FOLDER)
 .PHONY: compare-release
 compare-release:
 	@test -n "$(RELEASE_BUILD)" || { echo "FAIL release no RELEASE_BUILD given"; exit 1; }
 	@status=0; \
-	for layout in $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_1200; do \
+	for layout in $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_1200 $(DESIGN_NAME)_m16; do \
 		cmp $(RELEASE_BUILD)/$$layout/final.def $(BUILD)/$$layout/final.def \
 			&& echo "same: $$layout/final.def" || status=1; \
 		python3 scripts/compare_gds.py $(RELEASE_BUILD)/$$layout/final.gds $(BUILD)/$$layout/final.gds || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS release base, change and 1.2 GHz grade as released"; \
-	else echo "FAIL release base, change or 1.2 GHz grade differs"; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS release base, change, 1.2 GHz grade and derivative as released"; \
+	else echo "FAIL release base, change, 1.2 GHz grade or derivative differs"; fi; \
 	exit $$status
 
-# The 32-pixel netlists of the design and the base as released in 1.2: by the SHA-256 recorded from
-# release 1.2's build, or byte for byte against another build folder (RELEASE_BUILD=FOLDER)
-NETLIST_RECORD ?= runs/release-1-2-netlists.sha256
+# The netlists of the design, the base and the derivative as released in 1.4: by the SHA-256 recorded
+# from release 1.4's build, or byte for byte against another build folder (RELEASE_BUILD=FOLDER)
+NETLIST_RECORD ?= runs/release-1-4-netlists.sha256
 .PHONY: compare-netlists
-compare-netlists: $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST)
+compare-netlists: $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST)
 	@status=0; \
 	if [ -n "$(RELEASE_BUILD)" ]; then \
-		for netlist in $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST); do \
+		for netlist in $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST); do \
 			cmp $(RELEASE_BUILD)/$${netlist#$(BUILD)/} $$netlist && echo "same: $$netlist" || status=1; \
 		done; \
 	else \
 		test -s $(NETLIST_RECORD) || { echo "FAIL netlists no record $(NETLIST_RECORD)"; exit 1; }; \
 		grep -v '^#' $(NETLIST_RECORD) | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - || status=1; \
-		test $$(grep -vc '^#' $(NETLIST_RECORD)) -eq 2 || { echo "the record names $$(grep -vc '^#' $(NETLIST_RECORD)) netlists, not 2"; status=1; }; \
+		test $$(grep -vc '^#' $(NETLIST_RECORD)) -eq 3 || { echo "the record names $$(grep -vc '^#' $(NETLIST_RECORD)) netlists, not 3"; status=1; }; \
 	fi; \
-	if [ $$status -eq 0 ]; then echo "PASS netlists of the design and the base as released in 1.2"; \
-	else echo "FAIL netlists differ from release 1.2's"; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS netlists of the design, the base and the derivative as released in 1.4"; \
+	else echo "FAIL netlists differ from release 1.4's"; fi; \
 	exit $$status
 
 # Checks run on every landing

@@ -218,7 +218,8 @@ proc tree_nets {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || !([string match BUF* $master_name] || [string match HB* $master_name])} {
+      if {![$iterm isInputSignal] || !([string match BUF* $master_name] || [string match HB* $master_name])
+          || [string match sram_tap_buffer* [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -245,6 +246,67 @@ proc best_tap {candidates target} {
 
 set lead $::env(SRAM_CLOCK_LEAD)
 set reach [ord::microns_to_dbu $::env(SRAM_TAP_REACH)]
+
+# Routed lead offsets
+# The extracted tap nets are faster than the placement estimate, by an amount
+# that differs from macro to macro. Where SRAM_LEAD_OFFSETS names a file of
+# offsets measured on a routed layout (macro, ps), each macro is aimed here at
+# the lead less its offset, so that its routed lead comes out at the lead.
+set lead_offsets [dict create]
+if {[info exists ::env(SRAM_LEAD_OFFSETS)] && $::env(SRAM_LEAD_OFFSETS) ne ""} {
+  set handle [open $::env(SRAM_LEAD_OFFSETS)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s*$} $line -> macro offset]} {
+      utl::error FLW 175 "$::env(SRAM_LEAD_OFFSETS): cannot read the line '$line'"
+    }
+    dict set lead_offsets [string map {\\ {}} $macro] $offset
+  }
+  close $handle
+  if {[dict size $lead_offsets] != 20} {
+    utl::error FLW 176 "$::env(SRAM_LEAD_OFFSETS): [dict size $lead_offsets] macros, expected 20"
+  }
+}
+
+# Tap buffers
+# Where SRAM_TAP_BUFFER names a cell, a gated SRAM's tap wire is driven by a
+# buffer of that cell beside the tree net's driver, so that the tree net
+# carries one short stub in place of the long wire to the gate. Routed, long
+# tap wires on the upper tree nets slowed every register below them by some
+# 18 ps, which the placement estimate did not see.
+set tap_buffer_cell [expr {[info exists ::env(SRAM_TAP_BUFFER)] ? $::env(SRAM_TAP_BUFFER) : ""}]
+
+# Where SRAM_GATE_CELL names a cell, each SRAM's clock gate takes it: a
+# stronger gate drives the SRAM buffer with less delay, which the far taps need.
+set gate_master {}
+if {[info exists ::env(SRAM_GATE_CELL)] && $::env(SRAM_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 178 "no cell $::env(SRAM_GATE_CELL)"
+  }
+}
+
+proc place_tap_buffer {tap_input tap} {
+  set inst [$tap_input getInst]
+  if {[string match sram_tap_buffer* [$inst getName]]} {
+    lassign [[lindex $tap 1] getAvgXY] found x y
+    $inst setLocation $x $y
+  }
+}
+
+proc macro_lead {name} {
+  if {[dict size $::lead_offsets] == 0} {
+    return $::lead
+  }
+  set name [string map {\\ {}} $name]
+  if {![dict exists $::lead_offsets $name]} {
+    utl::error FLW 177 "$name has no routed lead offset"
+  }
+  return [expr {$::lead - [dict get $::lead_offsets $name]}]
+}
+
 set taps {}
 set sram_buffers {}
 foreach entry $macro_pins {
@@ -310,11 +372,21 @@ foreach entry $macro_pins {
 
   # A gate and the buffer after it take about 40 ps more than the buffer
   # alone, so the first guess of a gated SRAM's tap is that much earlier.
-  set guess [expr {$gate eq "" ? 25.0 : 65.0}]
-  set tap [best_tap $within [expr {$register_arrival - $lead - $guess}]]
+  set guess [expr {$gate eq "" ? 25.0 : ($tap_buffer_cell eq "" ? 65.0 : 80.0)}]
+  set tap [best_tap $within [expr {$register_arrival - [macro_lead $name] - $guess}]]
   $clock_pin connect [lindex $tap 0]
   if {$gate ne ""} {
     $gate setLocation $pin_x $pin_y
+    if {$gate_master ne ""} {
+      $gate swapMaster $gate_master
+    }
+  }
+  set tap_buffer {}
+  if {$gate ne "" && $tap_buffer_cell ne ""} {
+    lassign [[lindex $tap 1] getAvgXY] found driver_x driver_y
+    set tap_buffer [insert_buffer -buffer_cell $tap_buffer_cell -load_pins [sta::find_pin "[$gate getName]/CLK"] \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name sram_tap_buffer -net_name sram_tap]
   }
   set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [sta::find_pin "$name/clk"] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
@@ -324,14 +396,17 @@ foreach entry $macro_pins {
     set within_far $within
   }
   # The tap is moved at the buffer's input, or at the gate's clock pin where
-  # a gate leads the buffer.
+  # a gate leads the buffer, or at the tap buffer's input where there is one.
   set tap_input [expr {$gate eq "" ? $buffer_input : $clock_pin}]
+  if {$tap_buffer ne ""} {
+    set tap_input [[sta::sta_to_db_inst $tap_buffer] findITerm A]
+  }
   lappend taps [list $name $register_arrival [list $within $within_far] $tap $tap_input {} [sta::sta_to_db_inst $buffer]]
   lappend sram_buffers $buffer
 }
 
 proc lead_error {name register_arrival} {
-  return [expr {abs($register_arrival - [clock_arrival [sta::find_pin "$name/clk"]] - $::lead)}]
+  return [expr {abs($register_arrival - [clock_arrival [sta::find_pin "$name/clk"]] - [macro_lead $name])}]
 }
 
 for {set round 0} {$round < 6} {incr round} {
@@ -348,10 +423,11 @@ for {set round 0} {$round < 6} {incr round} {
       # Past 20 ps off, nets twice as far are taken too.
       set pool [lindex $within [expr {$error > 20.0 ? 1 : 0}]]
       set delay [expr {[clock_arrival [sta::find_pin "$name/clk"]] - [clock_arrival [sta_pin [lindex $tap 1]]]}]
-      set better [best_tap $pool [expr {$register_arrival - $lead - $delay}]]
+      set better [best_tap $pool [expr {$register_arrival - [macro_lead $name] - $delay}]]
       if {[lindex $better 0] ne [lindex $tap 0]} {
         $tap_input disconnect
         $tap_input connect [lindex $better 0]
+        place_tap_buffer $tap_input $better
         set tap $better
         incr moved
       }
@@ -373,6 +449,7 @@ foreach entry $taps {
   if {[lead_error $name $register_arrival] > [lindex $best 1] + 2.0} {
     $tap_input disconnect
     $tap_input connect [lindex $best 0 0]
+    place_tap_buffer $tap_input [lindex $best 0]
     set entry [lreplace $entry 3 3 [lindex $best 0]]
   }
   lappend updated $entry
@@ -429,6 +506,7 @@ set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match clkbuf* $name] || [string match clkload* $name] || [string match sram_clock_buffer* $name]
+      || [string match sram_tap_buffer* $name]
       || [lsearch -exact $sram_gates $inst] >= 0} {
     $inst setDoNotTouch 1
     incr kept

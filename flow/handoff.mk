@@ -3,7 +3,7 @@
 # FUNC_SDC, KLAYOUT_TECH_FILE, PYTHON_EXE and pnr_run it uses.
 
 # The 1.2 GHz grade's views have a folder of their own.
-HANDOFF_DIR := $(BUILD)/handoff$(if $(filter 1200 m16,$(LAYOUT)),_$(LAYOUT))
+HANDOFF_DIR := $(BUILD)/handoff$(if $(filter 1200 m16 b0,$(LAYOUT)),_$(LAYOUT))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 

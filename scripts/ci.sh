@@ -60,6 +60,13 @@ step m16_bench signoff run signoff/echidna_me_m16.toml --only lock,design,bench 
 step m16_global_place make LAYOUT=m16 ci-flow
 step m16_signoff_early make LAYOUT=m16 signoff-early
 
+# Revision B0 of the 4K 240 Hz product: its bench with the SRAM clock gates, the equivalence of its
+# netlist, global placement and early sign-off
+step b0_bench signoff run signoff/echidna_me_b0.toml --only lock,design,bench --out "$build/ci/b0_bench"
+step b0_equivalence make equivalence-synth-b0
+step b0_global_place make LAYOUT=b0 ci-flow
+step b0_signoff_early make LAYOUT=b0 signoff-early
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failed_names[*]}"

@@ -66,7 +66,7 @@ def run_variants(folder):
 
 
 def copy_designs(tmp_path):
-    for name in ("design.json", "design_base.json", "design_1200.json", "design_m16.json"):
+    for name in ("design.json", "design_base.json", "design_1200.json", "design_m16.json", "design_b0.json"):
         shutil.copy(ROOT / name, tmp_path / name)
 
 
@@ -94,6 +94,16 @@ def test_derivative_drift_fails(tmp_path):
     result = run_variants(tmp_path)
     assert result.returncode == 1
     assert "design_m16.json: differs" in result.stdout
+
+
+def test_b0_drift_fails(tmp_path):
+    copy_designs(tmp_path)
+    revision = json.loads((tmp_path / "design_b0.json").read_text())
+    revision["bench"]["plusargs"].pop()
+    (tmp_path / "design_b0.json").write_text(json.dumps(revision))
+    result = run_variants(tmp_path)
+    assert result.returncode == 1
+    assert "design_b0.json: differs" in result.stdout
 
 
 def test_design_variant_missing_fails(tmp_path):
@@ -282,3 +292,57 @@ def test_sram_clock_edges_unparsed_line(tmp_path):
 def test_sram_clock_edges_macro_count(tmp_path):
     result = check_edges(tmp_path, activity_file(gated=(True, True, True), enabled=(0.5, 0.5, 0.5)))
     assert result.returncode == 2
+
+
+# Routed lead offsets of revision B0's SRAMs
+MACRO_NAMES = ([f"u_vector_store.g_macro[{index}].u_sram.u_macro" for index in range(4)]
+               + [f"u_window_{frame}.g_bank[{bank}].u_bank.u_macro" for frame in ("next", "prev") for bank in range(8)])
+
+
+def tap_report(leads):
+    lines = ["macro tap_net buffer drivers tap_driver distance_um sram_clk lead"]
+    for name, lead in leads.items():
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"{escaped} clknet_3_1__f_clk BUFx4_ASAP7_75t_L 440.0 262.4 50.0 {440.0 - lead:.1f} {lead:.1f}")
+    return "\n".join(lines) + "\n"
+
+
+def routed_report(leads):
+    lines = ["# Clock arrival at slow on final, max rise, ps", "", "macro clock drivers lead slew"]
+    for name, lead in leads.items():
+        lines.append(f"{name} {450.0 - lead:.1f} 450.0 {lead:.1f} 40.0")
+    return "\n".join(lines + ["", "# Top of the tree"]) + "\n"
+
+
+def lead_offsets(tmp_path, taps, routed):
+    (tmp_path / "taps.txt").write_text(taps)
+    (tmp_path / "routed.rpt").write_text(routed)
+    return subprocess.run([sys.executable, str(ROOT / "scripts/lead_offsets.py"), "--taps", str(tmp_path / "taps.txt"),
+                           "--routed", str(tmp_path / "routed.rpt"), "--out", str(tmp_path / "offsets.txt")],
+                          capture_output=True, text=True)
+
+
+def test_lead_offsets_pass(tmp_path):
+    tree = {name: 70.0 for name in MACRO_NAMES}
+    routed = {name: 70.0 + index for index, name in enumerate(MACRO_NAMES)}
+    result = lead_offsets(tmp_path, tap_report(tree), routed_report(routed))
+    assert result.returncode == 0, result.stdout
+    lines = [line for line in (tmp_path / "offsets.txt").read_text().splitlines() if not line.startswith("#")]
+    assert len(lines) == 20
+    assert "u_window_prev.g_bank[7].u_bank.u_macro 19.0" in lines
+
+
+def test_lead_offsets_missing_macro(tmp_path):
+    tree = {name: 70.0 for name in MACRO_NAMES}
+    routed = {name: 80.0 for name in MACRO_NAMES[1:]}
+    result = lead_offsets(tmp_path, tap_report(tree), routed_report(routed))
+    assert result.returncode == 1
+    assert "FAIL lead_offsets" in result.stdout
+
+
+def test_lead_offsets_unparsed_line(tmp_path):
+    tree = {name: 70.0 for name in MACRO_NAMES}
+    routed = routed_report(tree).replace("40.0\n", "40.0 extra\n", 1)
+    result = lead_offsets(tmp_path, tap_report(tree), routed)
+    assert result.returncode == 1
+    assert "cannot read" in result.stdout

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""deliberate test bug: one SRAM clock gate's enable tied high in the gated derivative's routed netlist, so its macro sees every clock edge."""
+"""deliberate test bug: one SRAM clock gate's enable tied high in a gated routed netlist (the derivative's unless another is named), so its macro sees every clock edge."""
 
 import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/echidna_me_m16/final.v")
+NETLIST = Path(sys.argv[1] if len(sys.argv) > 1 else "build/echidna_me_m16/final.v")
 
 text = NETLIST.read_text()
 gate = re.search(r"^\s*ICG\w+\s+(\\\S+\.g_clock_gate\.u_clock_gate\.u_icg)\s*\((.*?)\);", text, re.S | re.M)

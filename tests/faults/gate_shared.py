@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""deliberate test bug: one SRAM clock gate removed from the gated derivative's routed netlist and its macro's clock buffer fed from a neighbouring macro's gate."""
+"""deliberate test bug: one SRAM clock gate removed from a gated routed netlist (the derivative's unless another is named) and its macro's clock buffer fed from a neighbouring macro's gate."""
 
 import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/echidna_me_m16/final.v")
+NETLIST = Path(sys.argv[1] if len(sys.argv) > 1 else "build/echidna_me_m16/final.v")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n?", re.S | re.M)
 
 text = NETLIST.read_text()
