@@ -26,6 +26,20 @@ echidna_me_1200,setup_slack_ns,0.008493
 echidna_me_1200,synth_cells,26482
 echidna_me_1200,timed_endpoints,44346
 echidna_me_1200,wire_length_um,865306
+echidna_me_b0,bench_cycles_per_block,20
+echidna_me_b0,cell_area_um2,6312.45
+echidna_me_b0,core_area_um2,85014.2
+echidna_me_b0,die_area_um2,86400
+echidna_me_b0,excepted_endpoints,0
+echidna_me_b0,exceptions,2
+echidna_me_b0,hold_slack_ns,0.007958
+echidna_me_b0,mblocks_per_s,50
+echidna_me_b0,period_ns,1
+echidna_me_b0,power_mw,127.292
+echidna_me_b0,setup_slack_ns,0.033245
+echidna_me_b0,synth_cells,26543
+echidna_me_b0,timed_endpoints,44386
+echidna_me_b0,wire_length_um,847716
 echidna_me_base,bench_cycles_per_block,20
 echidna_me_base,cell_area_um2,6492.84
 echidna_me_base,core_area_um2,85014.2
