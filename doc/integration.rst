@@ -859,6 +859,67 @@ which it is enabled, 18.8 of 40 for a bank and about 1.25 of 40 for a vector sto
 cells take 17.4 mW, and 54 mW of the SRAMs' figure is the fixed figure per macro taken for the
 analysis. Its static drop reads 0.54% on VDD and 1.13% on VSS with the bumps assumed above.
 
+Revision B0 of the 4K 240 Hz product
+====================================
+
+Revision B0, ``echidna_me_b0``, is the next base-layer tape-out of the 4K 240 Hz product at
+1.0 GHz, released as 2.0 (Echidna-ME specification, Revision B0 of the 4K 240 Hz product). It has
+the change's function, ports, protocol, scan chains, reset, spare groups, constraints and port
+budgets, on the same outline, pins and grid. Its hand-off views are made by ``make handoff
+LAYOUT=b0`` into ``build/handoff_b0/`` and checked as above (hand-off check PASS on the layout of
+``11ef8bb``). Its abstract's outline and 1,205 pins, in their order, equal release 1.0's (``make
+compare-pins``), so the chip's floorplan does not change from A1.
+
+What the chip changes against A1 is its timing and power:
+
+* The timing models are B0's own. Its clock tree is the designed tree in LVT, with a delay line
+  that holds the registers' mean insertion at the slow corner near A1's, and each SRAM is clocked
+  through its own clock gate, opened by ``scan_en``.
+* There are no delay cells at the pixel ports. The pixel inputs' hold is met beside each register,
+  so the pins' input load is that of a plain buffer.
+* The block's clock load and power follow the workload. Nothing changes at the ports.
+
+Insertion delay, from ``make handoff-clock LAYOUT=b0`` on the layout of ``11ef8bb`` (one session a
+corner, extracted parasitics, functional constraints without port drivers), with A1's of release
+1.4 in parentheses:
+
+.. list-table:: Clock arrival in ps, revision B0 (A1)
+   :header-rows: 1
+
+   * - Corner
+     - Registers, earliest
+     - Registers, mean
+     - Registers, latest
+     - SRAM clock pins, mean
+   * - slow
+     - 344.8 (369.2)
+     - 420.7 (430.7)
+     - 434.5 (440.1)
+     - 356.1 (373.4)
+   * - typical
+     - 251.8 (274.2)
+     - 306.7 (320.8)
+     - 320.4 (327.0)
+     - 258.0 (277.8)
+   * - fast
+     - 197.5 (218.4)
+     - 242.4 (257.5)
+     - 256.1 (264.1)
+     - 202.7 (222.4)
+
+The models' clock-to-output and minimum period read 749.6 and 943.1 ps at the slow corner, 531.2
+and 661.2 ps at the typical one and 399.4 and 557.3 ps at the fast one (hand-off check), against
+A1's 692.8 and 964.7, 491.0 and 665.2, and 377.8 and 598.2 ps. Fetch-path setup slack at the slow
+corner is 147.1 ps at worst on the fetch stages and 137.5 ps on the SRAMs' write data (``make
+fetch-slack LAYOUT=b0``).
+
+B0 draws 127.3 mW on the sustained workload at the typical corner (sign-off power on the layout of
+``11ef8bb``), against A1's 142.3 mW. The SRAMs take 102.4 mW in place of 116.2 mW, their clock pins
+41.0 mW of it in place of 54.0 mW, because each SRAM sees an edge only in a cycle in which it is
+enabled: 18.7 of 20 for a bank and 1.1 to 1.4 of 20 for a vector store SRAM. The cells take
+24.9 mW. The static drop reads 0.71% on VDD and 1.64% on VSS with the bumps assumed above (A1
+0.74% and 1.67%).
+
 What was not checked
 ====================
 

@@ -1133,6 +1133,25 @@ taken only where ``flow/settings_b0.mk`` sets it, and the scripts otherwise do w
 did. ``make compare-release`` covers the derivative as well as A0, A1 and the grade, and shows all
 four byte-identical to release 1.4's build before B0's flow is taken.
 
+Measured
+--------
+
+The whole sign-off run of B0 reads 127.3 mW on the workload, the SRAMs 102.4 mW and their clock pins
+41.0 mW, setup +33.2 ps at SS and hold +8.0 ps at FF (record Revision B0 of the 4K 240 Hz product,
+commit ``44b8441``). The netlist has 26,563 cells against A1's 26,482, and the routed layout 36,134
+against 37,999. Global routing reads 13 edges over the reserve, the match unit stays at the east end
+of the middle band, SLVT is 2.6% of the cells and utilization 49.9%.
+
+The leads needed two changes to the tree's gated branch, both set only for B0. Tap wires hung
+straight on the upper tree nets slowed every register by about 18 ps once routed, which the
+placement estimate did not see, so each offset moved with the other SRAMs' taps. A buffer beside
+the tree net's driver now drives each tap wire (``SRAM_TAP_BUFFER``), after which the offsets held
+within a few ps from one layout to the next. The vector store's taps then run 270 to 330 um from the
+level-2 tree net, which the netlist's ``ICGx1`` could not drive in time, so the gates take
+``ICGx4`` in LVT (``SRAM_GATE_CELL``) and the reach is 360 um. With offsets measured three times,
+19 SRAMs lead by 59.7 to 83.4 ps routed. Vector store SRAM 3, at the east end of its row, reads
+51.0 ps, since no earlier tree net lies within reach.
+
 Clocking
 ========
 

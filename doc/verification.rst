@@ -289,3 +289,27 @@ against 18.8 or about 1.25 enabled cycles. ``tests/test_release_checks.py`` runs
 netlists and activity files with each bad input (in CI). The edge check assumes the run's length of
 about 41,000 cycles for its tolerance, and the gate check fails, as intended, on any other cell
 between gate and buffer.
+
+Revision B0
+-----------
+
+B0 is the design built with ``ME_SRAM_CLOCK_GATE=1`` at 32 pixels (``design_b0.json``; Echidna-ME
+specification, Revision B0 of the 4K 240 Hz product). ``scripts/check_design_variants.py`` holds
+its file to ``design.json`` but for the defines, and fails on any other difference (in CI, with a
+drifted copy in ``tests/test_release_checks.py``). The bench's twelve runs at 32 pass with the
+gates on the RTL and on the synthesized and routed netlists in the sign-off run of ``44b8441``,
+which read 99.8% of lines, 99.5% of branches and mutants 27 of 30 and 19 of 20, as the design's
+runs do. The equivalence job proves B0's synthesized netlist against its RTL (``make
+equivalence-synth-b0``, in CI).
+
+The gate checks of the derivative run on B0 too. ``signoff/echidna_me_b0.faults.toml`` plants
+their two faults on B0's routed netlist, and both were caught in the sign-off run (faults 12 of
+12). The edge check passed on the activity of B0's power run: 0.933 edges a cycle at each bank and
+0.053 to 0.070 at the vector store SRAMs, each equal to the duty of its ``ce_in``. Its report's
+per-block columns count 40-cycle blocks.
+
+``scripts/lead_offsets.py`` writes the SRAM lead offsets from a layout's tap report and routed clock
+report. It fails on a missing macro and on a line it cannot read (``tests/test_release_checks.py``).
+``make compare-release`` now covers the derivative. It was seen to fail with release 1.3's
+derivative in place of release 1.4's, and ``make compare-netlists`` holds the derivative's netlist
+as well, by the SHA-256 recorded from release 1.4's build (``runs/release-1-4-netlists.sha256``).

@@ -75,3 +75,14 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 074,2026-12-21,5b6e9a2,signoff,17.1,0,10.7,654,0,33962,5901,gated derivative whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +17.1 ps SS; hold +10.7 ps FF; power 96.8 mW with SRAMs 79.4 mW and their clock pins 20.8 mW; ir VDD 0.54% and VSS 1.13%; faults 14 of 14); own checks passed with the scan shift fix of eaba8d1; hand-off check PASS (record 024-power-recovery-m16)
 075,2026-12-21,5b6e9a2,final,-22.6,-259.1,8.7,,,,,trial at 32 pixels with the gates on the derivative's flow, flow timing, sign-off power alone: 126.7 mW on the workload, SRAMs 102.3 mW against 116.2 mW; not a product (record 024-power-recovery-m16)
 076,2026-12-22,ced2da4,release,8.5,0,0.07,654,0,,,worst setup and hold of the four layouts (gated derivative: setup +17.1 ps and hold +10.7 ps; 96.8 mW); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS base (30), change (31), 1.2 GHz grade (30) and gated 4K 120 Hz derivative (30) under the release bars; records 15/15/16/16; faults 10/10/10/14; own checks and three hand-off checks passed; base, change and grade DEF byte-identical to release 1.3's and GDS the same but for time stamps; the derivative identical to 5b6e9a2's; 140 minutes (record 025-release-1-4)
+077,2026-12-22,787816b,synthesis,,,,,,26563,4764,B0 netlist (design with ME_SRAM_CLOCK_GATE=1): 9784 registers and 59 clock gates; equivalence job EQUIVALENT; netlists of the design base and derivative equal release 1.4's (record 026-revision-b0)
+078,2026-12-22,4edf06a,final,14.4,0,8.2,8,0,,,B0 with the derivative's tree settings (flow edits before 11ef8bb; hold at FF): routed SRAM leads 14.0 to 126.9 ps with 14 beyond 15 ps of 70 (record 026-revision-b0)
+079,2026-12-22,4edf06a,final,6.4,0,9.0,15,0,,,offsets of row 078: taps moved to leaf nets and the routed registers came 18 ps earlier; leads 28.5 to 59.9 ps with 16 misses (record 026-revision-b0)
+080,2026-12-22,4edf06a,final,-10.4,0,8.2,13,0,,,half a step of the miss: taps back on the upper tree nets; leads 55.0 to 98.4 ps with 13 misses (record 026-revision-b0)
+081,2026-12-22,4edf06a,final,47.7,0,8.9,13,0,,,a BUFx4 tap buffer beside each tree net driver: routed register skew 29.4 ps against 57.5; leads -9.3 to 83.3 ps with 6 misses (record 026-revision-b0)
+082,2026-12-22,4edf06a,final,46.7,0,11.2,18,0,,,reach 300 um for every SRAM: vector store leads -10.9 to 51.3 ps; 8 misses (record 026-revision-b0)
+083,2026-12-22,4edf06a,final,13.1,0,9.2,14,0,,,BUFx12 tap buffers and ICGx4 LVT gates: tree-stage leads 25.1 to 74.3 ps; routed 32.2 to 94.1 ps with 16 misses (record 026-revision-b0)
+084,2026-12-22,4edf06a,final,40.0,0,7.9,10,0,,,offsets of row 083: leads 40.2 to 85.9 ps with 6 misses (record 026-revision-b0)
+085,2026-12-22,4edf06a,final,39.7,0,8.0,10,0,,,half a step of the miss and reach 360 um: leads 55.5 to 84.3 ps with no miss but clock-pin slew 76.3 ps at TT behind a BUFx2 (record 026-revision-b0)
+086,2026-12-22,11ef8bb,final,32.6,0,8.3,13,0,,,B0 as taken: no BUFx2 or RVT BUFx3 at SRAM pins and half a step: leads 51.0 to 83.4 ps (vector store 3 at 51.0 the one miss); clock-pin slew 52.2 ps at TT; 2293 hold cells; SLVT 2.6% (record 026-revision-b0)
+087,2026-12-22,44b8441,signoff,33.2,0,8.0,13,0,36134,6312,B0 whole run --record: SIGNOFF PASS echidna_me_b0 29 passed (power 127.3 mW with SRAMs 102.4 mW and their clock pins 41.0 mW; ir VDD 0.71% and VSS 1.64%; faults 12 of 12); own checks and hand-off check PASS; compare-release of the four released layouts PASS (record 026-revision-b0)
