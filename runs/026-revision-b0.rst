@@ -282,7 +282,7 @@ flow's clock report, with 27.9 ps of register skew. The block has 694 clock buff
 tree, the delay line's cell, 20 SRAM buffers and 20 tap buffers, with 20 SRAM gates, against A1's
 1,319.
 
-Hold cells by input kind (``make hold-buffers LAYOUT=b0``):
+Hold cells by input kind (``make hold-buffers``, A1 on release 1.4's layout of the change):
 
 .. list-table::
    :header-rows: 1
@@ -297,10 +297,10 @@ Hold cells by input kind (``make hold-buffers LAYOUT=b0``):
      - 25
      - 7
    * - SRAM
-     -
+     - 270
      - 159
    * - scan shift, register to register
-     -
+     - 314, 312
      - 100, 99
    * - all hold buffers
      - 2,847

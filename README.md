@@ -190,6 +190,54 @@ Open on the derivative:
   legalization takes out; the floorplan rules pass on the detailed placement.
 - The loop is not measured after a stall, since the cases have no spaced block pairs.
 
+### Revision B0 of the 4K 240 Hz product
+
+The design's RTL with `ME_SRAM_CLOCK_GATE=1` (`design_b0.json`, `signoff/echidna_me_b0.toml`,
+`make layout LAYOUT=b0`; `doc/plan.rst`, Revision B0 of the 4K 240 Hz product), laid out again at
+1.0 GHz on the 1.0 GHz outline, pins, grid and spare plan with the designed tree in LVT, SLVT by
+slack, and the pixel inputs' hold delay beside each register. It is the next base-layer tape-out of
+the 4K 240 Hz product, in place of A0 and A1 (the base and the change above). The whole run with
+`--record` at commit `44b8441` ended
+
+    SIGNOFF PASS echidna_me_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and the project's own checks passed, the gate structure and clock edges among them (record
+`runs/026-revision-b0.rst`, row 087).
+
+| Figure at 1.0 GHz | A1 (release 1.1's change) | B0 |
+|---|---|---|
+| Power on the workload, typical corner | 142.3 mW | 127.3 mW (target at most 130 mW) |
+| SRAMs, with the limits' 54 mW; their clock pins | 116.2 mW; 54.0 mW | 102.4 mW; 41.0 mW |
+| Each window bank; each vector store SRAM (instance table) | 3.05 to 3.41 mW; 2.82 to 2.83 mW | 2.83 to 3.14 mW; 0.27 to 0.32 mW |
+| Cells | 26.1 mW | 24.9 mW |
+| Cells synthesized; placed (taps and fill aside) | 26,482; 37,999 | 26,543 (20 SRAM gates, 26,563 with the SRAMs); 36,134 |
+| Clock buffers; mean insertion at SS (hand-off clock report) | 1,319; 430.7 ps | 694 (tree 653, delay line 1, SRAM buffers 20, tap buffers 20) and 20 SRAM gates; 420.7 ps |
+| SRAM leads at SS, tree stage; routed | set as latencies in the builder's tree (aim 60 ps); 51.8 to 64.6 ps | 47.1 to 90.7 ps; 51.0 to 83.4 ps (aim 70 ps within 15 ps; one miss) |
+| SRAM clock-pin slew at TT, worst | 20.3 ps | 52.2 ps (limit 60 ps) |
+| Hold buffers: pixel, vector, SRAM inputs; all | 1,926, 25, 270; 2,847 (and 1,028 pixel port delay cells) | 1,928, 7, 159; 2,293 (no port delay cells) |
+| Setup (SS), hold (FF) | +22.8 ps, +0.07 ps | +33.2 ps, +8.0 ps |
+| SLVT share | 0% (LVT 14.1%) | 2.6% (LVT 9.6%) |
+| Static IR drop VDD, VSS | 0.74%, 1.67% | 0.71%, 1.64% |
+| Global route, edges over the 15% reserve | 22 (A0; A1 is routed in metal on it) | 13 |
+| Run | release 1.4's whole run of the change (`ced2da4`); `make hold-buffers`, `make handoff-clock`; leads and slew `make clock-report LAYOUT=eco CLOCK_STAGE=final` on the same layout | sign-off of 44b8441 (record 026); `make clock-report`, `make hold-buffers`, `make handoff-clock`, `make check-slvt` |
+
+Each SRAM's tap is chosen for a lead of 70 ps less an offset measured on B0's own routed layouts
+(`flow/sram_lead_offsets_b0.txt`, written by `scripts/lead_offsets.py`). A buffer beside the tree
+net's driver drives each tap wire, so that long taps do not slow the tree, and the SRAM gates are
+sized to `ICGx4` in LVT. Fetch latency is 4 cycles from all 16 banks, the candidate loop 10 cycles
+in all 1,282 pairs, and fetch-path slack 137.5 ps at worst (write data, next-frame bank 7).
+
+Open on B0:
+
+- Vector store SRAM 3 leads by 51.0 ps routed, 4 ps below the band, since no earlier tree net lies
+  within its 360 um reach. The hold repair covers its inputs at FF.
+- The lead offsets hold for this placement and tree. A change upstream of the tree stage needs them
+  measured again, and the stage does not detect that.
+- 159 hold cells sit on SRAM inputs whose lead at FF (24.9 to 51.2 ps) falls short of their 50 ps
+  input hold (A1 270).
+- The worst setup path is a `vin_tvalid` input path with hold cells on it, as in the grade.
+- The edge check's report counts 40-cycle blocks in its per-block columns for B0 too.
+
 ## Release 1.4
 
 Release 1.4 of `echidna_me` is commit `ced2da4`. From a clean checkout of it, with `build/` empty,
