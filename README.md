@@ -5,7 +5,8 @@ of a picture at an interpolated instant it finds one motion vector by three-dime
 search: ten candidates per block, each matched by the sum of absolute differences between the
 previous and the next frame, one block every 20 cycles at 1.0 GHz, or at 1.2 GHz in its faster
 grade. The chip's 4K 120 Hz product carries a derivative of the same RTL that matches 16 pixels a
-cycle in place of 32, one block every 40 cycles at 1.0 GHz. The block is flat, in ASAP7,
+cycle in place of 32, one block every 40 cycles at 1.0 GHz. Revision B0 lays the 1.0 GHz design
+out again, all layers, with a clock gate at every SRAM and a designed clock tree. The block is flat, in ASAP7,
 with 16 search-window SRAM banks behind two crossbars and 4 vector-buffer SRAMs, on an L-shaped
 outline whose northeast notch holds the interpolator.
 
@@ -15,13 +16,20 @@ outline whose northeast notch holds the interpolator.
 
 ![Routed layout, 4K 120 Hz derivative](runs/layout_final_m16.png)
 
-The pictures show the routed designs, the 1.0 GHz change of release 1.2 at the top, the 1.2 GHz
-grade below it and the 4K 120 Hz derivative at the bottom, with fill and taps hidden: the previous-frame banks along the north edge of the west
+![Routed layout, revision B0 of the 4K 240 Hz product](runs/layout_final_b0.png)
+
+The pictures show the routed designs, the 1.0 GHz change of release 1.2 at the top, then the 1.2 GHz
+grade, the 4K 120 Hz derivative and revision B0 at the bottom, with fill and taps hidden: the previous-frame banks along the north edge of the west
 arm, the next-frame banks along its south edge, pin edges facing in pairs around tapped channels,
 the match unit in the middle band, and the vector store along the south edge of the southeast
 arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 
 ## Status
+
+Revision B0 of the 4K 240 Hz product at 1.0 GHz is **signed off** on its own: the whole run with
+`--record` at commit `44b8441` ended `SIGNOFF PASS echidna_me_b0: 29 passed` (below, Revision B0 of
+the 4K 240 Hz product). Release 2.0, which is to take B0 with the four released layouts, has not
+been made yet.
 
 The block serves three products on one outline and one set of pins: 4K at 240 Hz at 1.0 GHz and
 at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three are **signed off** as release 1.4, commit
@@ -189,6 +197,11 @@ Open on the derivative:
 - Global placement leaves 79 cells up to 38 um inside the notch (24 in release 1.3), which
   legalization takes out; the floorplan rules pass on the detailed placement.
 - The loop is not measured after a stall, since the cases have no spaced block pairs.
+- Its placement lets the match unit drift from the middle band into the column where the two arms
+  meet, which is where its 654 edges over the reserve lie. The median of its cells lies at
+  y = 94 um and 203 of them in the column at x = 200 to 220 um, against y = 113 um and 18 cells in
+  the grade's detailed placement (release 1.4's picture against the grade's; record
+  `runs/026-revision-b0.rst`, Placement and routing). B0 keeps it in the band at 32 pixels.
 
 ### Revision B0 of the 4K 240 Hz product
 
