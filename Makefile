@@ -331,13 +331,13 @@ equivalence-ci: $(RESULTS_DIR)/5_scan_stitch.odb
 	$(MAKE) equivalence-placed
 
 # Whole sign-off from a clean checkout
-# The three layouts are built to GDS: the 1.0 GHz base and change, and the 1.2 GHz grade. The hand-off
-# views are made from the change first, because the command's planted faults check them, and from the
-# grade into a folder of its own. Each layout then gets the sign-off command and the project's own
-# checks, which run whether or not the command passes, on its routed netlist (the scan chains are
-# stitched again in clock order at the tree, so the change's report comes from the base). Two runs go
-# side by side and the third when one ends (SIGNOFF_RUNS=1 for one at a time); two together took about
-# 25 GB of the machine's 47.
+# The five layouts are built to GDS: the 1.0 GHz base and change, the 1.2 GHz grade, the derivative and
+# revision B0. The hand-off views are made from the change first, because the command's planted faults
+# check them, and from the other three into folders of their own. Each layout then gets the sign-off
+# command and the project's own checks, which run whether or not the command passes, on its routed
+# netlist (the scan chains are stitched again in clock order at the tree, so the change's report comes
+# from the base). Two runs go side by side and the next when one ends (SIGNOFF_RUNS=1 for one at a
+# time); two together took about 25 GB of the machine's 47.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars.
 BASE_SIGNOFF_CONFIG := signoff/$(TOP)_base.toml
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
