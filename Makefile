@@ -416,7 +416,7 @@ signoff-b0:
 		UTILIZATION_DEF=$(B0_RESULTS_DIR)/6_place_detail.def \
 		SLVT_NETLIST=$(B0_RESULTS_DIR)/final.v SCAN_NETLIST=$(B0_RESULTS_DIR)/final.v \
 		SCAN_REPORT=$(B0_RESULTS_DIR)/reports/scan_chains_cts.txt \
-		EDGES_ACTIVITY=$(BUILD)/signoff/$(TOP)_b0/activity/activity.tcl || status=1; \
+		EDGES_ACTIVITY=$(BUILD)/signoff/$(TOP)_b0/activity/activity.tcl EDGES_BLOCK=20 || status=1; \
 	exit $$status
 
 # The released layouts rebuilt: the base's, the change's, the 1.2 GHz grade's and the derivative's DEF

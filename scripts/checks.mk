@@ -103,6 +103,7 @@ check-spares:
 # power run against the macro's enabled cycles
 GATE_NETLIST ?= $(RESULTS_DIR)/final.v
 EDGES_ACTIVITY ?= $(BUILD)/signoff/$(TOP)_m16/activity/activity.tcl
+EDGES_BLOCK ?= 40
 
 check-sram-clock-gate:
 	@mkdir -p $(CHECKS_DIR)
@@ -111,7 +112,7 @@ check-sram-clock-gate:
 
 check-sram-clock-edges:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_sram_clock_edges.py --report $(CHECKS_DIR)/sram_clock_edges.rpt \
+	python3 scripts/check_sram_clock_edges.py --block $(EDGES_BLOCK) --report $(CHECKS_DIR)/sram_clock_edges.rpt \
 		--result $(CHECKS_DIR)/sram_clock_edges.txt $(EDGES_ACTIVITY)
 
 # Mask layers of the changed layout's GDS against the base's: only metal and vias may differ.
