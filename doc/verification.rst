@@ -306,7 +306,7 @@ The gate checks of the derivative run on B0 too. ``signoff/echidna_me_b0.faults.
 their two faults on B0's routed netlist, and both were caught in the sign-off run (faults 12 of
 12). The edge check passed on the activity of B0's power run: 0.933 edges a cycle at each bank and
 0.053 to 0.070 at the vector store SRAMs, each equal to the duty of its ``ce_in``. Its report's
-per-block columns count 40-cycle blocks.
+per-block columns count 20-cycle blocks for B0 (``EDGES_BLOCK``).
 
 ``scripts/lead_offsets.py`` writes the SRAM lead offsets from a layout's tap report and routed clock
 report. It fails on a missing macro and on a line it cannot read (``tests/test_release_checks.py``).

@@ -517,8 +517,9 @@ Not checked, or left open
   measured again (``scripts/lead_offsets.py``), which the stage does not detect.
 * The tap buffers and the gates' size are layout choices. The gate check accepts any ``ICG`` cell
   as an SRAM's gate, and the equivalence job proves the synthesized netlist, not the routed one.
-* The edge check's per-block columns count 40-cycle blocks, the derivative's, for B0 too. Its
-  per-cycle figures and its result do not depend on them.
+* The edge check's per-block columns counted 40-cycle blocks, the derivative's, for B0 too in the
+  checks of this record. Its per-cycle figures and its result do not depend on them, and since
+  ``1c9f5c6`` B0's report counts its own 20-cycle blocks (``EDGES_BLOCK``).
 * The worst setup path is a ``vin_tvalid`` input path with hold cells on it, as in the grade.
 * DRC on sampled windows, SRAMs as black boxes for DRC and LVS, and typical-only SRAM timing, as
   for the released layouts.

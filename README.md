@@ -249,7 +249,6 @@ Open on B0:
 - 159 hold cells sit on SRAM inputs whose lead at FF (24.9 to 51.2 ps) falls short of their 50 ps
   input hold (A1 270).
 - The worst setup path is a `vin_tvalid` input path with hold cells on it, as in the grade.
-- The edge check's report counts 40-cycle blocks in its per-block columns for B0 too.
 
 ## Release 1.4
 
