@@ -488,9 +488,9 @@ such a work tree with `make layout` for release 1.1's comparison and came out th
 | `tests/faults/` | the faults planted to see each of the project's own checks fail |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review and verification notes |
 | `constraints/` | SDC by mode: `func.sdc`, whose one input is the period, and `shift.sdc` |
-| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk` and `settings_m16.mk` over them for the grade and the derivative), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
+| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk`, `settings_m16.mk` and `settings_b0.mk` over them for the grade, the derivative and revision B0, with B0's SRAM lead offsets), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
 | `scripts/` | stage stamps, floorplan rules, supply sources, the project's own target checks |
-| `signoff/` | the sign-off configurations of the design, the base, the 1.2 GHz grade and the 4K 120 Hz derivative, their shared parts, modes and planted faults, the locked limits and the supply sources |
+| `signoff/` | the sign-off configurations of the design, the base, the 1.2 GHz grade, the 4K 120 Hz derivative and revision B0, their shared parts, modes and planted faults, the locked limits and the supply sources |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, equivalence job, versions |
 | `runs/` | the runs table, a record of each deciding run, sign-off figures and the layout picture |
 
@@ -501,20 +501,21 @@ inputs changes. The main targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `make synth-base`, `make synth-m16` | the synthesized netlist of the design, of the base with release 1.0's table and of the derivative at 16 pixels a cycle, with their cell counts by unit |
+| `make synth`, `make synth-base`, `make synth-m16`, `make synth-b0` | the synthesized netlist of the design, of the base with release 1.0's table, of the derivative at 16 pixels a cycle and of B0 with the SRAM clock gates, with their cell counts by unit |
 | `make place` | floorplan, grid, scan, placement and the placed reports |
 | `make layout` | the base: spare cells, clock tree, routing, the repairs on the extracted routed design, fill, the GDS (`build/echidna_me/final.gds`) and the final timing of each mode and corner |
 | `make layout LAYOUT=eco` | the change in metal on the base's final database, its GDS and final timing (`build/echidna_me_eco/`) |
 | `make layout LAYOUT=1200` | the 1.2 GHz grade from the design's netlist, to GDS and final timing (`build/echidna_me_1200/`) |
 | `make layout LAYOUT=m16` | the 4K 120 Hz derivative from its own netlist, to GDS and final timing (`build/echidna_me_m16/`) |
-| `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`); `LAYOUT=1200` and `LAYOUT=m16` make the grade's and the derivative's in `build/handoff_1200/` and `build/handoff_m16/` |
-| `make fetch-slack LAYOUT=eco` | the per-bank fetch-path slack table (`LAYOUT=1200` for the grade) |
+| `make layout LAYOUT=b0` | revision B0 from its own netlist, to GDS and final timing (`build/echidna_me_b0/`); `scripts/lead_offsets.py` writes its SRAM lead offsets from a routed layout's reports |
+| `make handoff LAYOUT=eco` | abstract LEF with the L outline, timing models at three corners, netlist, SPEF, SDC by mode, GDS, pin table and clock report in `build/handoff/`, checked (`doc/integration.rst`); `LAYOUT=1200`, `LAYOUT=m16` and `LAYOUT=b0` make the grade's, the derivative's and B0's in `build/handoff_1200/`, `build/handoff_m16/` and `build/handoff_b0/` |
+| `make fetch-slack LAYOUT=eco` | setup slack into and out of every SRAM: the banks' fetch stages, write data and gate enables, and the vector store (any `LAYOUT`) |
 | `make check-spares`, `make check-layers`, `make eco-paths LAYOUT=eco` | the spare cells and their use, the mask layers that the change alters, the slack through the changed nets |
 | `make clock-report CLOCK_STAGE=final` | clock arrival, each SRAM's lead and clock-pin slew, and the top of the tree, at the corners of `CLOCK_CORNERS` (slow and fast unless given) |
 | `make hold-buffers` | hold cells by where they sit: SRAM, pixel, vector and scan inputs, scan links, the rest |
-| `make check-sram-clock-gate LAYOUT=m16`, `make check-sram-clock-edges` | each SRAM of the derivative clocked through one buffer by its own gate, enabled by its chip-enable register and opened by `scan_en`, on the routed netlist; each SRAM's clock edges in the sign-off power run against its enabled cycles |
-| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the base's, the change's and the grade's DEF and GDS against another build; the design's and the base's netlists against release 1.2's |
-| `make signoff` | the four layouts, the hand-off views of the change, the grade and the derivative, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
+| `make check-sram-clock-gate LAYOUT=m16` (or `b0`), `make check-sram-clock-edges` | each SRAM of the derivative or B0 clocked through one buffer by its own gate, enabled by its chip-enable register and opened by `scan_en`, on the routed netlist; each SRAM's clock edges in the sign-off power run against its enabled cycles |
+| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the base's, the change's, the grade's and the derivative's DEF and GDS against another build; the design's, the base's and the derivative's netlists against release 1.4's |
+| `make signoff` | the five layouts, the hand-off views of the change, the grade, the derivative and B0, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
 
 The tests are run by
 
@@ -526,8 +527,10 @@ table, takes the base's flow through global placement and scan stitching, proves
 equal to the base's RTL, runs the early sign-off on the placed base, checks the floorplan rules
 and the targets that sign-off does not measure, checks the design files of the base and the grade
 and the GDS comparison, takes the 1.2 GHz grade through global placement and its early
-sign-off, holds the 32-pixel netlists to release 1.2's, and runs the derivative's cases, its bench
-at 16 pixels a cycle, its placement with the floorplan rules and its early sign-off.
+sign-off, holds the netlists of the design, the base and the derivative to release 1.4's, runs the derivative's
+cases, its bench at 16 pixels a cycle, its placement with the floorplan rules and its early sign-off,
+and runs B0's bench with the SRAM clock gates, its equivalence proof, its placement with the
+floorplan rules and its early sign-off.
 
 ## Tools
 
