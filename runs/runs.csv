@@ -86,3 +86,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 085,2026-12-22,4edf06a,final,39.7,0,8.0,10,0,,,half a step of the miss and reach 360 um: leads 55.5 to 84.3 ps with no miss but clock-pin slew 76.3 ps at TT behind a BUFx2 (record 026-revision-b0)
 086,2026-12-22,11ef8bb,final,32.6,0,8.3,13,0,,,B0 as taken: no BUFx2 or RVT BUFx3 at SRAM pins and half a step: leads 51.0 to 83.4 ps (vector store 3 at 51.0 the one miss); clock-pin slew 52.2 ps at TT; 2293 hold cells; SLVT 2.6% (record 026-revision-b0)
 087,2026-12-22,44b8441,signoff,33.2,0,8.0,13,0,36134,6312,B0 whole run --record: SIGNOFF PASS echidna_me_b0 29 passed (power 127.3 mW with SRAMs 102.4 mW and their clock pins 41.0 mW; ir VDD 0.71% and VSS 1.64%; faults 12 of 12); own checks and hand-off check PASS; compare-release of the four released layouts PASS (record 026-revision-b0)
+088,2026-12-22,1c9f5c6,release,8.5,0,0.07,13,0,,,worst setup and hold of the five layouts (B0: setup +33.2 ps and hold +8.0 ps; 127.3 mW); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS A1 (31) A0 (30) 1.2 GHz grade (30) derivative (30) and B0 (30) under the release bars; records 15/15/16/16/16; faults 10/10/10/14/12; own checks and four hand-off checks passed; A0 A1 grade and derivative DEF byte-identical to release 1.4 and GDS the same but for time stamps; B0 identical to 44b8441; 184 minutes (record 027-release-2-0)
