@@ -26,13 +26,28 @@ arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 
 ## Status
 
-Revision B0 of the 4K 240 Hz product at 1.0 GHz is **signed off** on its own: the whole run with
-`--record` at commit `44b8441` ended `SIGNOFF PASS echidna_me_b0: 29 passed` (below, Revision B0 of
-the 4K 240 Hz product). Release 2.0, which is to take B0 with the four released layouts, has not
-been made yet.
+| Product | Layout | Release |
+|---|---|---|
+| 4K 240 Hz at 1.0 GHz, next base-layer tape-out | revision B0 (`echidna_me_b0`) | 2.0 |
+| 4K 240 Hz at 1.0 GHz, current silicon data | A0 base layers with the A1 metal change (`echidna_me_base`, `echidna_me`) | 1.1, rebuilt unchanged |
+| 4K 240 Hz at 1.2 GHz | the 1.2 GHz grade (`echidna_me_1200`) | 1.2, rebuilt unchanged |
+| 4K 120 Hz at 1.0 GHz | the gated derivative (`echidna_me_m16`) | 1.4, rebuilt unchanged |
+
+All five layouts are **signed off** as release 2.0, commit `1c9f5c6`. From a clean checkout of it,
+`make signoff SIGNOFF_ARGS=--release` built them and ran their whole sign-off runs under the release
+bars, with the project's own checks (record `runs/027-release-2-0.rst`):
+
+    SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The sections below, written for release 1.4, describe the four layouts that release 2.0 rebuilds
+byte for byte.
 
 The block serves three products on one outline and one set of pins: 4K at 240 Hz at 1.0 GHz and
-at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three are **signed off** as release 1.4, commit
+at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three were **signed off** as release 1.4, commit
 `ced2da4`. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` built the four layouts
 and ran their whole sign-off runs under the release bars, with the project's own checks (record
 `runs/025-release-1-4.rst`):
@@ -249,6 +264,58 @@ Open on B0:
 - 159 hold cells sit on SRAM inputs whose lead at FF (24.9 to 51.2 ps) falls short of their 50 ps
   input hold (A1 270).
 - The worst setup path is a `vin_tvalid` input path with hold cells on it, as in the grade.
+
+## Release 2.0
+
+Release 2.0 of `echidna_me` is commit `1c9f5c6`. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+synthesized the four netlists, built A0, A1, the 1.2 GHz grade, the gated 4K 120 Hz derivative and
+revision B0 to GDS, made the hand-off views of A1, the grade, the derivative and B0 (four hand-off
+checks PASS), and ran the five sign-off runs under the release bars, two at a time. All five ended
+SIGNOFF PASS (under Status), with record checks of 15, 15, 16, 16 and 16 figures against
+`runs/signoff.csv` and planted faults of 10, 10, 10, 14 and 12. The project's own checks passed on
+all five, and make exited 0 after 184 minutes (record `runs/027-release-2-0.rst`, row 088). A0's,
+A1's, the grade's and the derivative's DEF are byte-identical to those of the release 1.4 build and
+their GDS the same but for time stamps (`make compare-release`). The netlists of the design, the
+base and the derivative equal release 1.4's (`make compare-netlists`). B0's DEF is byte-identical to
+that of `44b8441`, whose figures stand under Revision B0 of the 4K 240 Hz product, with the table of
+A1 beside B0. CI (`make ci`, from a fresh clone with an empty HOME) passed on `1c9f5c6`: 23 passed,
+0 failed, 16 minutes.
+
+Since release 1.4:
+
+- Revision B0 (`design_b0.json`, `flow/settings_b0.mk`, `signoff/echidna_me_b0.toml`): the design's
+  RTL with `ME_SRAM_CLOCK_GATE=1`, laid out again with the designed tree, SLVT by slack and no pixel
+  port delay cells. The specification's section Revision B0 of the 4K 240 Hz product and the review's
+  findings 18 to 20 describe it.
+- The designed tree's script gains three settings that only B0 uses: per-macro lead offsets measured
+  on routed layouts (`SRAM_LEAD_OFFSETS`, `scripts/lead_offsets.py`), a buffer driving each gated
+  tap wire beside the tree net's driver (`SRAM_TAP_BUFFER`), and the SRAM gates' cell
+  (`SRAM_GATE_CELL`). Without them it does what release 1.4's did.
+- The fetch-slack table gains the write data into each SRAM, each SRAM gate's enable check and a
+  table of the vector store's SRAMs, for every layout.
+- `make compare-release` covers the derivative, and `make compare-netlists` holds the derivative's
+  netlist too, by release 1.4's SHA-256. CI runs B0's bench, equivalence proof, placement and early
+  sign-off.
+
+Closed in this release: B0 signed off at 127.3 mW (target at most 130 mW, A1 142.3 mW), hold +8.0 ps
+at FF against A1's +0.07 ps, 694 clock buffers against 1,319, no pixel port delay cells, 13 edges
+over the routing reserve, 19 of 20 SRAM leads within 15 ps of 70 ps routed, and the four released
+layouts rebuilt unchanged. Open: the items under Revision B0 (vector store SRAM 3's lead at 51.0 ps
+among them), under The 4K 120 Hz derivative, and the release 1.4 items carried below.
+
+How earlier releases are rebuilt: release 1.4 is commit `ced2da4`, release 1.3 `8df7789`, release
+1.2 `325484c`, release 1.1 `8d386b7` and release 1.0 `f532723`. Each is rebuilt only from its own
+commit, in a work tree of its own beside the locked files:
+
+    git worktree add ../echidna_me-1.4 ced2da4
+    cd ../echidna_me-1.4
+    make signoff SIGNOFF_ARGS=--release
+
+and `make compare-release RELEASE_BUILD=../echidna_me-1.4/build` here shows the four layouts
+unchanged.
 
 ## Release 1.4
 
