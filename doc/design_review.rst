@@ -322,3 +322,90 @@ by slack well under 35%, as the grade closed 833 ps with 9.8%. Hold of 5 ps at F
 derivative's pixel method. The port budgets, the SRAMs' 50 ps input hold under the lead, the gate
 enable check at about 780 ps and the fetch path's three stages are unchanged. Cells and utilization
 stay near A1's. A release run of five layouts should take 190 to 200 minutes, two at a time.
+
+Review of the derivative's layout revision
+==========================================
+
+The plan's section on the derivative's layout revision was reviewed by reading it against the
+requirements, the rest of the plan, the derivative's and B0's settings, the tree, placement and
+route scripts, the lead-offset script, the latency probe and its check, the release comparison and
+the records of release 1.4's derivative and of B0. The findings continue the numbering above (the
+plan's review numbers them 19 to 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The placement was to be settled before the tree, but global routing runs only after the
+       tree, and the tree's taps move the count. Given the far reach, three banks of release 1.4's
+       derivative moved to upper tree nets 110 to 150 um away and global routing rose from 631 to
+       920 edges. A placement judged without the final tree is judged on the wrong count.
+     - serious
+     - Tree settings first, every placement trial judged by its count at global route with that
+       tree, and the count read again after each offset pass.
+     - the count of each trial and of the final pass in the run record, against the limit of 30
+   * - 22
+     - One offset pass cannot bring the leads in, and the derivative's SRAM buffer list still
+       holds ``BUFx2`` and RVT ``BUFx3``. B0 still had 6 of 20 leads out after its first measured
+       offsets, and its trim picked exactly those two cells, at 76.3 and 61.5 ps of clock-pin slew
+       at TT (limit 60). The derivative's offsets are larger (+6.2 to +33.5 ps).
+     - serious
+     - Offset passes planned for three, each read for leads, slew and the route count, and B0's
+       SRAM buffer list.
+     - the routed lead check and the TT clock report at each pass, and the sign-off's electrical
+       check
+   * - 23
+     - A list of accepted lead misses keyed by SRAM name leaks from B0 to the derivative, because
+       the wrapper keeps every macro's instance name in every layout. Excusing B0's vector store
+       SRAM 3 would excuse the derivative's, its likeliest miss (12.2 ps at the tree stage in
+       release 1.4 without the far reach).
+     - serious
+     - One list per layout, named in its settings file, each row with its figure. The check fails
+       on a lead worse than the listed figure, and the derivative's list starts empty.
+     - the lead check, seen to fail on the derivative with a macro forced out of the band while B0
+       passes
+   * - 24
+     - The loop check on the stall cases would see no stall. The latency probe kept every source
+       valid while it had beats and tied ``vout_tready`` high, the stall cases take their stalls
+       from the testbench and not from their files, and the check counted only back-to-back
+       pairs, so adding the case would pass and close the open item falsely. At 32 the probe's
+       record also ended at slot 4's issue, so a stall-spaced pair would read as a miss whatever
+       the loop does.
+     - serious
+     - The probe drives seeded pauses of valid on the three input streams and of ready on the
+       vector output, records slot-4 readiness at 32 as at 16, and the check fails when no pair
+       spaced by each kind of stall is measured. The bench is unlocked for this.
+     - ``make check-loop-latency`` on the stall cases at 32 and 16, seen to fail with the stalls
+       turned off
+   * - 25
+     - Neither fallback could be built or checked. With the limit back at 30 the route stage stops
+       above 30 edges, so a kept layout above it fails in ``make signoff``, and a comparison that
+       names the derivative as changed on purpose passes any derivative, while B0 was not compared
+       at all.
+     - serious
+     - ``make compare-release`` reads one committed list of same or changed for each of the five
+       layouts, B0 included, and fails on a mismatch either way. A kept layout above 30 sets the
+       route limit to its count with the cause beside it, and a return to release 1.4's layout
+       restores release 2.0's settings and the entry to same.
+     - ``make compare-release`` in the release run, seen to fail with the derivative's entry set
+       wrongly either way
+   * - 26
+     - The derivative's list of tree inputs did not hold the tap buffer and gate cell settings,
+       so changing either left the tree stage's stamp unchanged and the old tree was measured.
+     - minor
+     - Every new tree setting joins the tree stage's list of inputs, as in B0's settings.
+     - a rebuild after changing the gate cell, which reruns the tree stage
+
+The review also checked points that hold. B0's tap buffers, gates and SRAM buffers took 0.51 mW, so
+the derivative stays under 100 mW from 96.8 mW. Bringing next-frame bank 0's lead from about 97 to
+70 ps leaves its read path about 41 ps of slack. SRAM input hold cells rise with the lower leads (B0
+needed 159) and stay far under the cell ceiling. Hold of 5 ps at FF is reachable from +10.7 ps, and
+B0's gate and buffer cells held clock-pin slew to 52.2 ps at TT. The netlist keeps release 1.4's
+SHA-256, since the gate is resized only in the layout, a new offsets file reruns the tree stage, and
+the release run and CI gain only a short probe run.

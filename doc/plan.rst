@@ -1152,6 +1152,128 @@ level-2 tree net, which the netlist's ``ICGx1`` could not drive in time, so the 
 19 SRAMs lead by 59.7 to 83.4 ps routed. Vector store SRAM 3, at the east end of its row, reads
 51.0 ps, since no earlier tree net lies within reach.
 
+Derivative layout revision
+==========================
+
+The gated derivative of release 1.4 signs off, but its layout is the weakest of the five, and it
+has no silicon behind it. Release 2.1 therefore lays it out again in place with B0's methods. The
+RTL, the netlist (release 1.4's SHA-256), the outline, pins, grid, spare plan, level, limits and
+configuration stay as they are, and so do the other four layouts, byte for byte.
+
+Why
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative of release 1.4
+     - Reference
+   * - global route, gcell edges over the 15% reserve
+     - 654, with the flow's limit raised to 700 to let it through
+     - 274 in release 1.3, 6 to 22 in the 1.0 GHz layouts, 13 in B0
+   * - match unit at global placement
+     - median y = 94 um, 203 cells in the junction column (x = 200 to 220 um)
+     - grade y = 113 um and 18 cells, B0 8 cells
+   * - cells inside the notch at global placement
+     - 79, up to 38 um deep
+     - 10 um allowed at global placement
+   * - routed SRAM leads at SS
+     - 76 to 110 ps
+     - 70 ps within 15 ps, B0 51.0 to 83.4 ps
+   * - fetch-path slack
+     - 68.0 ps
+     - 96.2 ps in release 1.3
+   * - pixel hold cells
+     - 2,291, not traced
+     - 1,621 in release 1.3, 1,928 in B0
+
+The junction column matters beyond the count. It is where the west arm meets the southeast arm,
+and a metal-only change there would find no tracks to wire its spares.
+
+What changes
+------------
+
+Every change is a setting in ``flow/settings_m16.mk``, or a script behaviour that only that file
+turns on. The work goes in this order, because global routing runs only after the tree and the
+tree's taps move the count.
+
+1. Tree settings first. Each gated SRAM gets a tap buffer beside its tree net's driver
+   (``SRAM_TAP_BUFFER``), B0's gate cell (``ICGx4`` in LVT) and B0's SRAM buffer list, which has
+   no ``BUFx2`` and no RVT ``BUFx3``. The far reach stays with the vector store, since given to
+   the banks in release 1.4 it took the count from 631 to 920 edges. The derivative has its own
+   offsets file. Every one of these settings is among the tree stage's inputs, so changing any of
+   them rebuilds the tree.
+2. Placement. The cause of the match unit's drift is read first, and the means is chosen from
+   it. Each trial is judged by its count at global route with the final tree settings, and the
+   match unit's median and its cells in the junction column are read at global and at detailed
+   placement against the grade and B0. The soft blockage of release 1.3 moved every cell and cost
+   16 ps of setup, so it is not used.
+3. Routing within the 1.0 GHz flow's limit of 30 edges over reserve. The derivative's limit of 700
+   is removed.
+4. Leads. Once the placement is settled, the offsets are measured on the routed layout and
+   applied from the tree stage, in passes planned for three. Each pass is read for its leads, its
+   clock-pin slew at TT and its count at global route, since a moved tap changes all three.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - global route
+     - at most 30 gcell edges over reserve
+   * - routed SRAM leads at SS
+     - all 20 at 70 ps within 15 ps, with the derivative's list of accepted misses empty
+   * - clock-pin slew at TT
+     - at most 60 ps
+   * - setup at SS, hold at FF by sign-off
+     - not negative, at least 5 ps
+   * - power on the workload at TT
+     - at most 100 mW by the sign-off's figure (release 1.4: 96.8 mW)
+   * - sign-off
+     - SIGNOFF PASS, 40.00 cycles a block, 25.0 M blocks/s
+
+Bringing next-frame bank 0 from a routed lead of about 97 ps to 70 ps gives its read path 27 ps
+less, so the fetch-path slack is expected to fall from 68.0 to about 41 ps there. Any other fall
+is explained in the run record. SRAM input hold cells rise with the lower leads (B0 needed 159).
+B0's tap buffers, gates and SRAM buffers took 0.51 mW, so the derivative stays under 100 mW.
+
+Checks
+------
+
+The routed lead check (``make check-sram-leads``) reads every SRAM's routed lead at SS against the
+band that the layout's settings give (``SRAM_LEAD_BAND``, 15 ps about the 70 ps lead, for B0 and
+the derivative) and reports the other layouts' leads only. Each of the two layouts names its own
+list of accepted misses (``SRAM_LEAD_MISSES``), each row with its figure, and the check fails on a
+lead outside the band that its layout does not list or that is worse than its listed figure. A
+list keyed by instance name cannot be shared, because the wrapper keeps every macro's name in every
+layout. B0's list holds vector store SRAM 3 at 51.0 ps. The derivative's starts empty.
+
+The SRAM gate check accepts only the gate cell that the layout's settings name, ``ICGx4`` in LVT
+for B0 and the derivative and the netlist's ``ICGx1`` in RVT otherwise.
+
+The candidate loop is measured across stalls. The latency probe drives seeded pauses of valid on
+the three input streams and of ready on ``vout``, records the slot-4 readiness register at 32 as it
+does at 16, and ``make check-loop-latency`` fails when no block pair spaced by each kind of stall
+was measured. A pair over 10 cycles is a listed miss with its cause and stays in the count.
+
+``make compare-release`` reads ``flow/release_layouts.txt``, which says for each of the five
+layouts whether it must be the same as the given build or changed on purpose, and fails on a
+mismatch either way. For release 2.1 A0, A1, the grade and B0 are the same as release 2.0's build
+and the derivative is changed.
+
+Fallbacks
+---------
+
+A target that three different, well-founded attempts miss is listed with its best figure and its
+cause. If the count stays above 30 edges, the best layout that signs off within the other targets
+is kept, and the route limit in its settings is set to its count with the cause beside it. If no
+new layout beats release 1.4's on routing, leads and hold together, the derivative's settings
+return to release 2.0's and its entry in the comparison list to same.
+
 Clocking
 ========
 
