@@ -399,7 +399,7 @@ signoff-m16:
 	$(SIGNOFF) run $(M16_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_m16 \
 		|| status=1; \
 	$(MAKE) -j1 LAYOUT=m16 -k check-targets check-floorplan check-scan check-spares fetch-slack \
-		check-sram-clock-gate check-sram-clock-edges \
+		check-sram-clock-gate check-sram-clock-edges check-sram-leads \
 		CHECKS_DIR=$(BUILD)/checks_m16 CHECK_DEFINES=$(M16_DEFINES) \
 		UTILIZATION_DEF=$(M16_RESULTS_DIR)/6_place_detail.def \
 		SLVT_NETLIST=$(M16_RESULTS_DIR)/final.v SCAN_NETLIST=$(M16_RESULTS_DIR)/final.v \
@@ -411,7 +411,7 @@ signoff-b0:
 	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_b0 \
 		|| status=1; \
 	$(MAKE) -j1 LAYOUT=b0 -k check-targets check-floorplan check-scan check-spares fetch-slack \
-		check-sram-clock-gate check-sram-clock-edges \
+		check-sram-clock-gate check-sram-clock-edges check-sram-leads \
 		CHECKS_DIR=$(BUILD)/checks_b0 CHECK_DEFINES=$(B0_DEFINES) \
 		UTILIZATION_DEF=$(B0_RESULTS_DIR)/6_place_detail.def \
 		SLVT_NETLIST=$(B0_RESULTS_DIR)/final.v SCAN_NETLIST=$(B0_RESULTS_DIR)/final.v \
@@ -419,21 +419,17 @@ signoff-b0:
 		EDGES_ACTIVITY=$(BUILD)/signoff/$(TOP)_b0/activity/activity.tcl EDGES_BLOCK=20 || status=1; \
 	exit $$status
 
-# The released layouts rebuilt: the base's, the change's, the 1.2 GHz grade's and the derivative's DEF
-# byte for byte, and their GDS record for record but for the time stamps, against another build folder,
-# such as one made from release 1.4's own commit (make compare-release RELEASE_BUILD=FOLDER)
+# The five layouts against another build folder, such as one made from release 2.0's own commit (make
+# compare-release RELEASE_BUILD=FOLDER). flow/release_layouts.txt says of each whether it is the same,
+# its DEF byte for byte and its GDS record for record but for the time stamps, or changed on purpose,
+# its DEF different.
+RELEASE_LAYOUTS := flow/release_layouts.txt
+
 .PHONY: compare-release
 compare-release:
 	@test -n "$(RELEASE_BUILD)" || { echo "FAIL release no RELEASE_BUILD given"; exit 1; }
-	@status=0; \
-	for layout in $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_1200 $(DESIGN_NAME)_m16; do \
-		cmp $(RELEASE_BUILD)/$$layout/final.def $(BUILD)/$$layout/final.def \
-			&& echo "same: $$layout/final.def" || status=1; \
-		python3 scripts/compare_gds.py $(RELEASE_BUILD)/$$layout/final.gds $(BUILD)/$$layout/final.gds || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "PASS release base, change, 1.2 GHz grade and derivative as released"; \
-	else echo "FAIL release base, change, 1.2 GHz grade or derivative differs"; fi; \
-	exit $$status
+	python3 scripts/compare_release.py --list $(RELEASE_LAYOUTS) --release $(RELEASE_BUILD) --build $(BUILD) \
+		--layouts $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_1200 $(DESIGN_NAME)_m16 $(DESIGN_NAME)_b0
 
 # The netlists of the design, the base and the derivative as released in 1.4: by the SHA-256 recorded
 # from release 1.4's build, or byte for byte against another build folder (RELEASE_BUILD=FOLDER)

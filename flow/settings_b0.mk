@@ -58,6 +58,9 @@ export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 # own routed layout (scripts/lead_offsets.py); empty, every macro is aimed at
 # the lead itself.
 export SRAM_LEAD_OFFSETS = flow/sram_lead_offsets_b0.txt
+# Routed leads at SS within 15 ps of the lead but for B0's own listed misses
+SRAM_LEAD_BAND = 15
+SRAM_LEAD_MISSES = flow/sram_lead_misses_b0.txt
 GRADE_CTS_SETTINGS := CLOCK_INSERTION_TARGET CLOCK_DELAY_CELLS CLOCK_TRIM_CELLS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_NDR \
                       SRAM_TAP_REACH SRAM_TAP_FAR_MASTERS SRAM_TAP_FAR_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS \
                       SRAM_TAP_BUFFER SRAM_GATE_CELL SRAM_LEAD_OFFSETS

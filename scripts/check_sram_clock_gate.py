@@ -321,11 +321,11 @@ def describe(driver):
     return name
 
 
-def check_macro(connectivity, macro, clock_port, scan_port):
+def check_macro(connectivity, macro, clock_port, scan_port, gate_cell=None):
     """Misses of one macro and the names for its report line."""
     instances = connectivity.netlist.instances
     misses = []
-    found = {"gate": "-", "buffer": "-", "enable": "-"}
+    found = {"gate": "-", "cell": "-", "buffer": "-", "enable": "-"}
 
     clock_net = connectivity.net_of(macro, "clk")
     enable_net = connectivity.net_of(macro, "ce_in")
@@ -361,6 +361,9 @@ def check_macro(connectivity, macro, clock_port, scan_port):
             misses.append(f"gate {gate} output net {gate_net} has {len(loads)} loads "
                           f"(also {', '.join(others[:2]) or 'none'}), not the buffer alone")
     found["gate"] = gate
+    found["cell"] = instances[gate][0]
+    if gate_cell and found["cell"] != gate_cell:
+        misses.append(f"gate {gate} is {found['cell']}, not {gate_cell}")
 
     # Enable: the gate's and the macro's trace to the same register pin in the same polarity
     register, macro_inversions = connectivity.trace(enable_net)
@@ -399,6 +402,7 @@ def main():
     parser.add_argument("--lef-dir", help="folder of LEF files for the pin directions")
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--scan-port", default="scan_en")
+    parser.add_argument("--gate-cell", help="the one clock gate cell accepted; without it, any ICG")
     parser.add_argument("--result", help="file for the result line")
     parser.add_argument("--report", help="file for the table of macros")
     arguments = parser.parse_args()
@@ -428,15 +432,16 @@ def main():
     if len(macros) != arguments.macros:
         finish(f"FAIL {NAME} {len(macros)} fakeram instances in {arguments.netlist}, {arguments.macros} expected", 2)
 
-    table = [f"{'macro':<48}  {'gate':<64}  {'buffer':<28}  {'enable register':<48}  result"]
+    table = [f"{'macro':<48}  {'gate':<64}  {'gate cell':<18}  {'buffer':<28}  {'enable register':<48}  result"]
     failed = []
     for macro in macros:
         try:
-            misses, found = check_macro(connectivity, macro, arguments.clock_port, arguments.scan_port)
+            misses, found = check_macro(connectivity, macro, arguments.clock_port, arguments.scan_port,
+                                        arguments.gate_cell)
         except CannotRun as error:
             finish(f"FAIL {NAME} cannot trace {macro}: {error}", 2, table)
-        table.append(f"{macro:<48}  {found['gate']:<64}  {found['buffer']:<28}  {found['enable']:<48}  "
-                     f"{'; '.join(misses) if misses else 'ok'}")
+        table.append(f"{macro:<48}  {found['gate']:<64}  {found['cell']:<18}  {found['buffer']:<28}  "
+                     f"{found['enable']:<48}  {'; '.join(misses) if misses else 'ok'}")
         if misses:
             failed.append((macro, misses[0]))
     for row in table:
@@ -445,9 +450,10 @@ def main():
     if failed:
         finish(f"FAIL {NAME} {len(failed)} of {len(macros)} macros in {arguments.netlist}, "
                f"first {failed[0][0]}: {failed[0][1]}", 1, table)
+    cell = arguments.gate_cell or "any ICG cell"
     finish(f"PASS {NAME} {len(macros)} macros in {arguments.netlist} each clocked by a gate of their own "
-           f"through one buffer, gate enable and ce_in from the same register, SE from {arguments.scan_port}",
-           0, table)
+           f"({cell}) through one buffer, gate enable and ce_in from the same register, SE from "
+           f"{arguments.scan_port}", 0, table)
 
 
 if __name__ == "__main__":

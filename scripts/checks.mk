@@ -36,6 +36,18 @@ $(LATENCY_DIR)/%.log: $(LATENCY_PROBE) $(LATENCY_CASE_DIR)/%/counts.hex
 	timeout 600 $(LATENCY_PROBE) +case=$(LATENCY_CASE_DIR)/$* +log=$@ $(PROBE_FLAGS) > $(LATENCY_DIR)/$*.run.log 2>&1 \
 		|| { tail -20 $(LATENCY_DIR)/$*.run.log; exit 1; }
 
+# The loop check also runs the stall cases with seeded pauses of valid on the three input streams and
+# of ready on vout. LOOP_PAUSE_SEED=0 runs them without pauses, which the check must fail. The seed is
+# in the log's name, so that a log of another seed is never taken.
+LOOP_STALL_CASES ?= stalls
+LOOP_PAUSE_SEED ?= 3
+LOOP_STALL_LOGS := $(foreach case,$(LOOP_STALL_CASES),$(LATENCY_DIR)/$(case).pause$(LOOP_PAUSE_SEED).log)
+
+$(LATENCY_DIR)/%.pause$(LOOP_PAUSE_SEED).log: $(LATENCY_PROBE) $(LATENCY_CASE_DIR)/%/counts.hex
+	rm -f $@
+	timeout 600 $(LATENCY_PROBE) +case=$(LATENCY_CASE_DIR)/$* +log=$@ +pause_seed=$(LOOP_PAUSE_SEED) $(PROBE_FLAGS) \
+		> $(@:.log=.run.log) 2>&1 || { tail -20 $(@:.log=.run.log); exit 1; }
+
 .PHONY: check-fetch-latency check-loop-latency check-slvt check-utilization check-reset-x check-scan-shift \
 	check-scan check-targets check-spares check-layers check-sram-clock-gate check-sram-clock-edges
 
@@ -50,10 +62,10 @@ check-fetch-latency:
 check-loop-latency:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/loop_latency.txt
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_LOGS) \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_LOGS) $(LOOP_STALL_LOGS) \
 		|| { echo "FAIL loop_latency the probe did not run" | tee $(CHECKS_DIR)/loop_latency.txt; exit 1; }
 	python3 scripts/check_loop_latency.py --expect 10 --match-pixels $(CHECK_MATCH_PIXELS) \
-		--result $(CHECKS_DIR)/loop_latency.txt $(LATENCY_LOGS)
+		--result $(CHECKS_DIR)/loop_latency.txt $(LATENCY_LOGS) $(LOOP_STALL_LOGS)
 
 # Vt mix of the latest netlist
 SLVT_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(TOP)/placed.v) $(BUILD)/synth/$(TOP).v)
@@ -105,15 +117,47 @@ GATE_NETLIST ?= $(RESULTS_DIR)/final.v
 EDGES_ACTIVITY ?= $(BUILD)/signoff/$(TOP)_m16/activity/activity.tcl
 EDGES_BLOCK ?= 40
 
+# A layout's own setting, or nothing where only the environment holds it. Settings files export their
+# settings, so a make for one layout that calls make for another would otherwise hand down its gate cell
+# and its list of accepted lead misses, which name the same SRAM instances in every layout.
+layout_setting = $(if $(filter environment%,$(origin $(1))),,$(strip $($(1))))
+
+# The gate cell that the layout's settings name, else the RTL's own (rtl/me_clock_gate.sv)
+GATE_CELL = $(or $(call layout_setting,SRAM_GATE_CELL),ICGx1_ASAP7_75t_R)
+
 check-sram-clock-gate:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_sram_clock_gate.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	python3 scripts/check_sram_clock_gate.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --gate-cell $(GATE_CELL) \
 		--report $(CHECKS_DIR)/sram_clock_gate.rpt --result $(CHECKS_DIR)/sram_clock_gate.txt $(GATE_NETLIST)
 
 check-sram-clock-edges:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_sram_clock_edges.py --block $(EDGES_BLOCK) --report $(CHECKS_DIR)/sram_clock_edges.rpt \
 		--result $(CHECKS_DIR)/sram_clock_edges.txt $(EDGES_ACTIVITY)
+
+# Routed lead of every SRAM at SS against SRAM_CLOCK_LEAD within SRAM_LEAD_BAND, but for the misses in
+# the layout's own SRAM_LEAD_MISSES; a layout without a band has its leads reported alone
+LEADS_REPORT ?= $(REPORTS_DIR)/clock_final_slow.rpt
+LEADS_BAND = $(call layout_setting,SRAM_LEAD_BAND)
+LEADS_MISSES = $(call layout_setting,SRAM_LEAD_MISSES)
+# B0 and the derivative are held to a band, so a settings file that lost it fails rather than reports
+LEADS_BANDED_LAYOUTS := b0 m16
+
+$(REPORTS_DIR)/clock_final_slow.rpt: $(RESULTS_DIR)/final.spef flow/report_clock.tcl flow/common.tcl | $(LOG_DIR)
+	CLOCK_STAGE=final CLOCK_CORNER=slow $(call pnr_run,flow/report_clock.tcl,$(LOG_DIR)/clock_final_slow.log)
+	test -s $@
+
+.PHONY: check-sram-leads
+check-sram-leads:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/sram_leads.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LEADS_REPORT) \
+		|| { echo "FAIL sram_leads layout $(LAYOUT): no clock report $(LEADS_REPORT)" \
+			| tee $(CHECKS_DIR)/sram_leads.txt; exit 1; }
+	python3 scripts/check_sram_leads.py --layout $(LAYOUT) --aim $(SRAM_CLOCK_LEAD) \
+		$(if $(LEADS_BAND),--band $(LEADS_BAND)) $(if $(LEADS_MISSES),--misses $(LEADS_MISSES)) \
+		$(if $(filter $(LAYOUT),$(LEADS_BANDED_LAYOUTS)),--require-band) \
+		--table $(CHECKS_DIR)/sram_leads.rpt --result $(CHECKS_DIR)/sram_leads.txt $(LEADS_REPORT)
 
 # Mask layers of the changed layout's GDS against the base's: only metal and vias may differ.
 # Both files are read as they stand.

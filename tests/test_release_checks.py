@@ -3,11 +3,14 @@
 Run with pytest from the project's root (CI does).
 """
 import json
+import os
 import shutil
 import struct
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -346,3 +349,329 @@ def test_lead_offsets_unparsed_line(tmp_path):
     result = lead_offsets(tmp_path, tap_report(tree), routed)
     assert result.returncode == 1
     assert "cannot read" in result.stdout
+
+
+# Clock gate cell named by the layout's settings
+def test_sram_clock_gate_named_cell(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(), "--gate-cell", "ICGx1_ASAP7_75t_R")
+    assert result.returncode == 0, result.stdout
+    assert "(ICGx1_ASAP7_75t_R) through one buffer" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_clock_gate_other_cell(tmp_path):
+    text = gated_netlist().replace("ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_L", 1)
+    result = check_gate(tmp_path, text, "--gate-cell", "ICGx1_ASAP7_75t_R")
+    assert result.returncode == 1
+    assert "1 of 2 macros" in (tmp_path / "result.txt").read_text()
+    assert "u_clock_gate.u_icg is ICGx4_ASAP7_75t_L, not ICGx1_ASAP7_75t_R" in result.stdout
+
+
+def test_sram_clock_gate_netlist_cell_against_b0(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(), "--gate-cell", "ICGx4_ASAP7_75t_L")
+    assert result.returncode == 1
+    assert "2 of 2 macros" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_clock_gate_fault_with_named_cell(tmp_path):
+    result = check_gate(tmp_path, gated_netlist(share=1), "--gate-cell", "ICGx1_ASAP7_75t_R")
+    assert result.returncode == 1
+    assert "has 2 loads" in result.stdout
+
+
+def layout_settings(layout, environment=None):
+    """The gate cell, lead band and list of misses that make takes for a layout."""
+    show = 'show-settings: ; @echo "$(GATE_CELL)|$(LEADS_BAND)|$(LEADS_MISSES)"'
+    result = subprocess.run(["make", "--no-print-directory", f"LAYOUT={layout}", "--eval", show, "show-settings"],
+                            cwd=ROOT, capture_output=True, text=True, env={**os.environ, **(environment or {})})
+    assert result.returncode == 0, result.stderr
+    return result.stdout.strip().split("|")
+
+
+def test_layout_settings_of_b0_and_derivative():
+    assert layout_settings("b0") == ["ICGx4_ASAP7_75t_L", "15", "flow/sram_lead_misses_b0.txt"]
+    assert layout_settings("m16")[0] == "ICGx1_ASAP7_75t_R"
+
+
+def test_b0_settings_do_not_leak_to_derivative():
+    # A make for B0 exports its settings to any make that it calls for another layout
+    leaked = {"SRAM_GATE_CELL": "ICGx4_ASAP7_75t_L", "SRAM_LEAD_BAND": "15",
+              "SRAM_LEAD_MISSES": "flow/sram_lead_misses_b0.txt"}
+    gate_cell, _, misses = layout_settings("m16", leaked)
+    assert gate_cell == "ICGx1_ASAP7_75t_R"
+    assert misses != "flow/sram_lead_misses_b0.txt"
+
+
+# Routed SRAM leads at SS against the band and the layout's accepted misses
+LEAD_REPORTS = ROOT / "tests/reports"
+
+
+def with_leads(text, change):
+    """A clock report with some macros' leads changed; change maps a macro and its lead to the new lead."""
+    lines = []
+    section = False
+    for line in text.splitlines():
+        fields = line.split()
+        if fields == ["macro", "clock", "drivers", "lead", "slew"]:
+            section = True
+        elif section and not fields:
+            section = False
+        elif section:
+            lead = change(fields[0], float(fields[3]))
+            if lead is None:
+                continue
+            drivers = float(fields[2])
+            line = f"{fields[0]:<48} {drivers - lead:8.1f} {drivers:10.1f} {lead:8.1f} {float(fields[4]):8.1f}"
+        lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
+def check_leads(tmp_path, text, layout, *options, band=15.0):
+    report = tmp_path / "clock_final_slow.rpt"
+    report.write_text(text)
+    command = [sys.executable, str(ROOT / "scripts/check_sram_leads.py"), str(report), "--layout", layout,
+               "--aim", "70", "--result", str(tmp_path / "result.txt"), "--table", str(tmp_path / "leads.rpt")]
+    if band is not None:
+        command += ["--band", str(band), "--misses", str(ROOT / f"flow/sram_lead_misses_{layout}.txt")]
+    return subprocess.run(command + list(options), capture_output=True, text=True)
+
+
+def b0_report():
+    return (LEAD_REPORTS / "clock_final_slow_b0.rpt").read_text()
+
+
+def m16_report():
+    return (LEAD_REPORTS / "clock_final_slow_m16.rpt").read_text()
+
+
+VECTOR_STORE_3 = "u_vector_store.g_macro[3].u_sram.u_macro"
+
+
+def test_sram_leads_b0_passes(tmp_path):
+    result = check_leads(tmp_path, b0_report(), "b0")
+    assert result.returncode == 0, result.stdout
+    assert "1 accepted miss as listed" in (tmp_path / "result.txt").read_text()
+    assert f"{VECTOR_STORE_3}" in (tmp_path / "leads.rpt").read_text()
+
+
+def test_sram_leads_b0_report_with_derivative_list(tmp_path):
+    result = check_leads(tmp_path, b0_report(), "m16")
+    assert result.returncode == 1
+    assert f"1 of 20 macros outside 70 ps within 15 ps, worst {VECTOR_STORE_3} at 51.0 ps" in result.stdout
+
+
+def test_sram_leads_b0_list_refused_for_derivative(tmp_path):
+    result = check_leads(tmp_path, b0_report(), "m16", "--misses", str(ROOT / "flow/sram_lead_misses_b0.txt"))
+    assert result.returncode == 2
+    assert "is the list of layout b0, not of m16" in (tmp_path / "result.txt").read_text()
+
+
+@pytest.mark.parametrize("macro, lead", [(VECTOR_STORE_3, 51.0), ("u_window_next.g_bank[2].u_bank.u_macro", 85.1)])
+def test_sram_leads_forced_out_on_derivative(tmp_path, macro, lead):
+    assert check_leads(tmp_path, m16_report(), "m16").returncode == 0
+    forced = with_leads(m16_report(), lambda name, old: lead if name == macro else old)
+    result = check_leads(tmp_path, forced, "m16")
+    assert result.returncode == 1
+    assert f"worst {macro} at {lead:.1f} ps, outside the band and not listed" in result.stdout
+    assert check_leads(tmp_path, b0_report(), "b0").returncode == 0
+
+
+@pytest.mark.parametrize("lead, status", [(49.5, 1), (52.0, 0), (89.5, 1), (88.0, 0)])
+def test_sram_leads_against_listed_figure(tmp_path, lead, status):
+    report = with_leads(b0_report(), lambda name, old: lead if name == VECTOR_STORE_3 else old)
+    result = check_leads(tmp_path, report, "b0")
+    assert result.returncode == status, result.stdout
+    if status:
+        assert "further from 70 ps than its listed 51.0" in result.stdout
+
+
+def test_sram_leads_listed_back_in_band(tmp_path):
+    report = with_leads(b0_report(), lambda name, old: 60.0 if name == VECTOR_STORE_3 else old)
+    result = check_leads(tmp_path, report, "b0")
+    assert result.returncode == 0, result.stdout
+    assert "1 listed now inside the band" in (tmp_path / "result.txt").read_text()
+    assert "listed but now inside the band" in (tmp_path / "leads.rpt").read_text()
+
+
+def test_sram_leads_stale_offsets(tmp_path):
+    result = check_leads(tmp_path, with_leads(b0_report(), lambda name, old: old + 25.0), "b0")
+    assert result.returncode == 1
+    assert ("FAIL sram_leads layout b0: 18 of 20 macros outside 70 ps within 15 ps, "
+            "worst u_window_next.g_bank[2].u_bank.u_macro at 108.4 ps") in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_leads_report_only(tmp_path):
+    result = check_leads(tmp_path, with_leads(b0_report(), lambda name, old: old + 25.0), "base", band=None)
+    assert result.returncode == 0, result.stdout
+    assert "reported only" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_leads_band_required(tmp_path):
+    result = check_leads(tmp_path, m16_report(), "m16", "--require-band", band=None)
+    assert result.returncode == 2
+    assert "no band is given" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_leads_band_without_list(tmp_path):
+    report = tmp_path / "clock_final_slow.rpt"
+    report.write_text(m16_report())
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/check_sram_leads.py"), str(report),
+                             "--layout", "m16", "--aim", "70", "--band", "15"], capture_output=True, text=True)
+    assert result.returncode == 2
+    assert "without the layout's list of accepted misses" in result.stdout
+
+
+def test_sram_leads_missing_report(tmp_path):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/check_sram_leads.py"), str(tmp_path / "none.rpt"),
+                             "--layout", "b0", "--aim", "70", "--result", str(tmp_path / "result.txt")],
+                            capture_output=True, text=True)
+    assert result.returncode == 2
+    assert (tmp_path / "result.txt").read_text().startswith("FAIL sram_leads")
+
+
+def test_sram_leads_missing_section(tmp_path):
+    text = b0_report().replace("macro                                               clock    drivers     lead     slew",
+                               "")
+    result = check_leads(tmp_path, text, "b0")
+    assert result.returncode == 2
+    assert "no table headed" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_leads_unparsed_line(tmp_path):
+    text = b0_report().replace(" 33.1\n", " 33.1 extra\n", 1)
+    result = check_leads(tmp_path, text, "b0")
+    assert result.returncode == 2
+    assert "cannot read" in (tmp_path / "result.txt").read_text()
+
+
+def test_sram_leads_19_macros(tmp_path):
+    text = with_leads(b0_report(), lambda name, old: None if name.startswith("u_window_prev.g_bank[7]") else old)
+    result = check_leads(tmp_path, text, "b0")
+    assert result.returncode == 2
+    assert "19 macros" in (tmp_path / "result.txt").read_text()
+
+
+# Five layouts against a release's build, as the committed list says
+RELEASE_LAYOUT_NAMES = ["echidna_me", "echidna_me_eco", "echidna_me_1200", "echidna_me_m16", "echidna_me_b0"]
+
+
+def fake_builds(tmp_path, differ=(), missing=()):
+    """A release's build and a rebuilt one with a tiny DEF and GDS per layout; the GDS dates differ."""
+    for folder, stamp in (("release", 1), ("build", 2)):
+        for layout in RELEASE_LAYOUT_NAMES:
+            (tmp_path / folder / layout).mkdir(parents=True)
+            changed = folder == "build" and layout in differ
+            (tmp_path / folder / layout / "final.def").write_text(f"DESIGN {layout} ;\n{'COMPONENTS 1 ;' if changed else ''}\n")
+            (tmp_path / folder / layout / "final.gds").write_bytes(gds(stamp, xy=(0, 1) if changed else (0, 0)))
+    for folder, layout, name in missing:
+        (tmp_path / folder / layout / name).unlink()
+
+
+def compare_release(tmp_path, states):
+    listing = tmp_path / "release_layouts.txt"
+    listing.write_text("# against a release\n" + "".join(f"{layout} {state}\n" for layout, state in states.items()))
+    return subprocess.run([sys.executable, str(ROOT / "scripts/compare_release.py"), "--list", str(listing),
+                           "--release", str(tmp_path / "release"), "--build", str(tmp_path / "build"),
+                           "--layouts", *RELEASE_LAYOUT_NAMES], capture_output=True, text=True)
+
+
+def all_same():
+    return {layout: "same" for layout in RELEASE_LAYOUT_NAMES}
+
+
+def test_release_committed_list():
+    listing = (ROOT / "flow/release_layouts.txt").read_text().splitlines()
+    entries = [line.split() for line in listing if line.strip() and not line.startswith("#")]
+    assert sorted(name for name, _ in entries) == sorted(RELEASE_LAYOUT_NAMES)
+
+
+def test_release_same(tmp_path):
+    fake_builds(tmp_path)
+    result = compare_release(tmp_path, all_same())
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1].startswith("PASS release 5 layouts")
+
+
+def test_release_changed_as_listed(tmp_path):
+    fake_builds(tmp_path, differ=["echidna_me_m16"])
+    result = compare_release(tmp_path, {**all_same(), "echidna_me_m16": "changed"})
+    assert result.returncode == 0, result.stdout
+
+
+def test_release_changed_but_identical(tmp_path):
+    fake_builds(tmp_path)
+    result = compare_release(tmp_path, {**all_same(), "echidna_me_m16": "changed"})
+    assert result.returncode == 1
+    assert "DEF byte-identical although listed as changed" in result.stdout
+    assert result.stdout.splitlines()[-1].startswith("FAIL release 1 of 5")
+
+
+def test_release_same_but_different(tmp_path):
+    fake_builds(tmp_path, differ=["echidna_me_m16"])
+    result = compare_release(tmp_path, all_same())
+    assert result.returncode == 1
+    assert "MISS echidna_me_m16" in result.stdout
+
+
+def test_release_same_but_gds_different(tmp_path):
+    fake_builds(tmp_path)
+    (tmp_path / "build/echidna_me_b0/final.gds").write_bytes(gds(2, xy=(0, 1)))
+    result = compare_release(tmp_path, all_same())
+    assert result.returncode == 1
+    assert "DEF same, GDS differs" in result.stdout
+
+
+@pytest.mark.parametrize("folder, name", [("release", "final.def"), ("build", "final.gds")])
+def test_release_missing_file(tmp_path, folder, name):
+    fake_builds(tmp_path, missing=[(folder, "echidna_me_b0", name)])
+    result = compare_release(tmp_path, all_same())
+    assert result.returncode == 1
+    assert "missing" in result.stdout
+
+
+def test_release_list_without_b0(tmp_path):
+    fake_builds(tmp_path)
+    states = all_same()
+    del states["echidna_me_b0"]
+    result = compare_release(tmp_path, states)
+    assert result.returncode == 1
+    assert "echidna_me_b0 missing" in result.stdout
+
+
+def test_release_list_unknown_state(tmp_path):
+    fake_builds(tmp_path)
+    result = compare_release(tmp_path, {**all_same(), "echidna_me_eco": "new"})
+    assert result.returncode == 1
+    assert "cannot read" in result.stdout
+
+
+# Candidate loop across stalls: the probe runs the stall case with seeded pauses, and the check must
+# fail when the pauses are off. Each size builds its own probe (about ten seconds).
+LOOP_STALL_KINDS = ("valid pause on pix_prev", "valid pause on pix_next", "valid pause on vin",
+                    "ready pause on vout")
+
+
+def loop_latency(tmp_path, *settings):
+    return subprocess.run(["make", "--no-print-directory", "check-loop-latency", f"BUILD={tmp_path}",
+                           f"CHECKS_DIR={tmp_path}/checks", "CHECK_JOBS=4", *settings],
+                          cwd=ROOT, capture_output=True, text=True, timeout=900)
+
+
+def check_loop_across_pauses(tmp_path, *settings):
+    paused = loop_latency(tmp_path, *settings)
+    assert paused.returncode == 0, paused.stdout[-4000:] + paused.stderr[-2000:]
+    assert "PASS loop_latency 10 cycles" in paused.stdout
+    for kind in LOOP_STALL_KINDS:
+        assert f"no block pair held by a {kind} measured" not in paused.stdout
+    unpaused = loop_latency(tmp_path, "LOOP_PAUSE_SEED=0", *settings)
+    assert unpaused.returncode != 0
+    assert "FAIL loop_latency 4 misses" in unpaused.stdout
+    for kind in LOOP_STALL_KINDS:
+        assert f"no block pair held by a {kind} measured" in unpaused.stdout
+
+
+def test_loop_latency_across_pauses(tmp_path):
+    check_loop_across_pauses(tmp_path)
+
+
+def test_loop_latency_across_pauses_m16(tmp_path):
+    check_loop_across_pauses(tmp_path, "CHECK_DEFINES=ME_MATCH_PIXELS=16")

@@ -1,4 +1,5 @@
 // Fetch and candidate loop latencies, measured on a bench case with all streams always valid and ready
+// or, with +pause_seed=N, with seeded pauses of the sources' valid and of the sink's ready
 `timescale 1ns/1ps
 
 `ifndef ME_MATCH_PIXELS
@@ -48,9 +49,19 @@ module latency_probe;
   logic [519:0] next_beat;
   logic [67:0]  vin_beat;
 
-  assign prev_valid = rst_n && (prev_index < int'(counts[0]));
-  assign next_valid = rst_n && (next_index < int'(counts[1]));
-  assign vin_valid  = rst_n && (vin_index < int'(counts[2]));
+  // Pauses of pix_prev, pix_next, vin and vout, in that order
+  localparam int PAUSE_STREAMS = 4;
+  localparam int VOUT_STREAM   = 3;
+  localparam string PAUSE_NAMES [PAUSE_STREAMS] = '{"pix_prev", "pix_next", "vin", "vout"};
+
+  logic [PAUSE_STREAMS-1:0] paused = '0;
+  logic                     vout_ready;
+
+  assign vout_ready = !paused[VOUT_STREAM];
+
+  assign prev_valid = rst_n && (prev_index < int'(counts[0])) && !paused[0];
+  assign next_valid = rst_n && (next_index < int'(counts[1])) && !paused[1];
+  assign vin_valid  = rst_n && (vin_index < int'(counts[2])) && !paused[2];
   assign prev_beat  = prev_beats[prev_index % PIXEL_DEPTH];
   assign next_beat  = next_beats[next_index % PIXEL_DEPTH];
   assign vin_beat   = vin_beats[vin_index % VECTOR_DEPTH];
@@ -77,7 +88,7 @@ module latency_probe;
     .vout_tvalid     (vout_tvalid),
     .vout_tlast      (vout_tlast),
     .vout_tuser      (vout_tuser),
-    .vout_tready     (1'b1),
+    .vout_tready     (vout_ready),
     .scan_en         (1'b0),
     .scan_in         (16'd0),
     .scan_out        (scan_out)
@@ -99,8 +110,74 @@ module latency_probe;
       next_index <= next_index + 1;
     if (vin_valid && vin_tready)
       vin_index <= vin_index + 1;
-    if (vout_tvalid)
+    if (vout_tvalid && vout_ready)
       vout_beats <= vout_beats + 1;
+  end
+
+  // Seeded pauses
+  // Each stream runs for 5 to 44 block periods and then pauses for 3 to 52, counted in blocks so that
+  // both sizes see the same pauses. vin pauses for 30 to 79, since the vector input runs up to a row
+  // of blocks ahead. A source starts a pause only between beats, so a beat once offered stays valid
+  // until it is taken.
+  localparam int BLOCK_CYCLES   = 640 / MATCH_PIXELS;
+  localparam int VIN_STREAM     = 2;
+  localparam int RUN_MIN        = 5 * BLOCK_CYCLES;
+  localparam int RUN_SPAN       = 40 * BLOCK_CYCLES;
+  localparam int PAUSE_MIN      = 3 * BLOCK_CYCLES;
+  localparam int PAUSE_SPAN     = 50 * BLOCK_CYCLES;
+  localparam int VIN_PAUSE_MIN  = 30 * BLOCK_CYCLES;
+  localparam int VIN_PAUSE_SPAN = 50 * BLOCK_CYCLES;
+
+  int unsigned pause_seed = 0;
+  int unsigned pause_random [PAUSE_STREAMS];
+  int          run_left [PAUSE_STREAMS];
+  int          pause_left [PAUSE_STREAMS];
+  int          pause_count [PAUSE_STREAMS];
+  longint      pause_cycles [PAUSE_STREAMS];
+  logic [2:0]  source_busy;
+
+  function automatic int unsigned next_random(int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  assign source_busy = {vin_valid && !vin_tready, next_valid && !pix_next_tready, prev_valid && !pix_prev_tready};
+
+  initial begin
+    if (!$value$plusargs("pause_seed=%d", pause_seed))
+      pause_seed = 0;
+    for (int s = 0; s < PAUSE_STREAMS; s++) begin
+      pause_random[s] = next_random((32'h9E37_79B9 * (pause_seed + 1)) ^ (32'h7F4A_7C15 * (s + 1)) | 1);
+      run_left[s] = RUN_MIN + pause_random[s] % RUN_SPAN;
+      pause_left[s] = 0;
+      pause_count[s] = 0;
+      pause_cycles[s] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && pause_seed != 0)
+      for (int s = 0; s < PAUSE_STREAMS; s++) begin
+        if (paused[s]) begin
+          pause_cycles[s]++;
+          pause_left[s]--;
+          if (pause_left[s] == 0) begin
+            paused[s] <= 1'b0;
+            pause_random[s] = next_random(pause_random[s]);
+            run_left[s] = RUN_MIN + pause_random[s] % RUN_SPAN;
+          end
+        end else if (run_left[s] > 0) begin
+          run_left[s]--;
+        end else if (s == VOUT_STREAM || !source_busy[s]) begin
+          pause_random[s] = next_random(pause_random[s]);
+          pause_left[s] = s == VIN_STREAM ? VIN_PAUSE_MIN + pause_random[s] % VIN_PAUSE_SPAN
+                                          : PAUSE_MIN + pause_random[s] % PAUSE_SPAN;
+          pause_count[s]++;
+          paused[s] <= 1'b1;
+        end
+      end
   end
 
   // Candidate loads
@@ -262,6 +339,64 @@ module latency_probe;
     end
   end
 
+  // Left-candidate register
+  // It takes each block's winner one edge after the winner register, and a block issued late takes
+  // its slot-4 vector from it. Indexed by winner, in search order.
+  int          left_count = 0;
+  bit          left_loaded = 1'b0;
+  longint      left_edge [BLOCK_DEPTH];
+  logic [14:0] left_value [BLOCK_DEPTH];
+
+  always @(negedge clk) begin
+    if (left_loaded) begin
+      if (left_count < BLOCK_DEPTH) begin
+        left_edge[left_count] = edge_count;
+        left_value[left_count] = dut.u_candidate.left_vector;
+      end
+      left_count++;
+      left_loaded = 1'b0;
+    end
+    if (rst_n && dut.u_candidate.win_valid)
+      left_loaded = 1'b1;
+  end
+
+  // Issue hold-ups
+  // A cycle in which the sequencer could issue the next block but does not is counted against the
+  // block that issues next. It is also counted against a stream when that stream is paused while
+  // the sequencer waits on what the stream supplies: previous-field rows to commit the block (vin),
+  // window strips (pix_prev, pix_next) or an output credit (vout).
+  int issue_count = 0;
+  int hold_cycles = 0;
+  int hold_by [PAUSE_STREAMS] = '{default: 0};
+  int block_hold [BLOCK_DEPTH];
+  int block_hold_by [BLOCK_DEPTH][PAUSE_STREAMS];
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.u_sequencer.issue_now) begin
+        if (issue_count < BLOCK_DEPTH) begin
+          block_hold[issue_count] = hold_cycles;
+          block_hold_by[issue_count] = hold_by;
+        end
+        issue_count++;
+        hold_cycles = 0;
+        hold_by = '{default: 0};
+      end else if (!dut.u_sequencer.searching || dut.u_sequencer.block_cycle[BLOCK_CYCLES - 1]) begin
+        hold_cycles++;
+        if (paused[0] && dut.u_sequencer.next_pending
+            && !(dut.u_sequencer.prev_strips_written > dut.u_sequencer.next_need))
+          hold_by[0]++;
+        if (paused[1] && dut.u_sequencer.next_pending
+            && !(dut.u_sequencer.next_strips_written > dut.u_sequencer.next_need))
+          hold_by[1]++;
+        if (paused[2] && !dut.u_sequencer.next_pending && !dut.u_sequencer.rows_ready)
+          hold_by[2]++;
+        if (paused[VOUT_STREAM] && dut.u_sequencer.credits == 3'd0)
+          hold_by[VOUT_STREAM]++;
+      end
+    end
+  end
+
   // Run
   initial begin
     if (MATCH_PIXELS != 16 && MATCH_PIXELS != 32) begin
@@ -326,6 +461,15 @@ module latency_probe;
                 slot4_address[block], vector_address[block], ready_from_last[block]);
       $fdisplay(log_file);
     end
+    $fdisplay(log_file, "pause_seed %0d", pause_seed);
+    for (int s = 0; s < PAUSE_STREAMS; s++)
+      $fdisplay(log_file, "pauses %s %0d cycles %0d", PAUSE_NAMES[s], pause_count[s], pause_cycles[s]);
+    for (int block = 0; block < issue_count && block < BLOCK_DEPTH; block++)
+      $fdisplay(log_file, "hold %0d cycles %0d pix_prev %0d pix_next %0d vin %0d vout %0d", block, block_hold[block],
+                block_hold_by[block][0], block_hold_by[block][1], block_hold_by[block][2], block_hold_by[block][3]);
+    for (int winner = 0; winner < left_count && winner < BLOCK_DEPTH; winner++)
+      $fdisplay(log_file, "left %0d edge %0d vector %h", winner, left_edge[winner], left_value[winner]);
+    $fdisplay(log_file, "issues %0d lefts %0d", issue_count, left_count);
     $fdisplay(log_file, "blocks %0d winners %0d", block_count, winner_count);
     $fclose(log_file);
     $display("latency_probe: %0d blocks, log in %s", block_count, log_name);
