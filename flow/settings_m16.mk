@@ -7,6 +7,17 @@
 # RVT and LVT, as in the 1.0 GHz layouts; SLVT only where slack needs it.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* SDFL*
 
+# Placement
+# At the shared density of 0.62 the next-frame crossbar spilled some 750
+# cells into the pocket east of bank 7, and their read data crossed the bank
+# on M6, the one horizontal layer over the macros, so global routing read 654
+# to 850 edges over reserve in the column where the arms meet. The match unit,
+# with half the read data of the 32-pixel design pulling it into the band,
+# followed its links to the candidate unit into that column. At 0.75 the
+# crossbar stays at the bank rows' channel mouths and the match unit in the
+# band (runs.csv rows 089 to 094).
+export PLACE_DENSITY = 0.75
+
 # Clock tree (Echidna-ME specification, The 4K 120 Hz derivative, Clock tree and closure)
 # The 1.2 GHz grade's designed tree and its script, in LVT at 1.0 GHz: built
 # once from these and kept, a delay line at the root to a fixed mean
@@ -32,19 +43,31 @@ export CLOCK_TRIM_CELLS = BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R 
                           BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 70
 export SRAM_TAP_REACH = 60
-# Behind its gate a vector store SRAM needs a tap about 40 ps earlier than
-# before, and the one at the east end of the row has no early enough tree net
-# within twice the reach (12 ps of lead at the tree stage). A vector store tap
-# more than 20 ps off may come from up to 160 um. The banks keep twice the
-# reach: given it too, three of them moved to upper tree nets 110 to 150 um
-# away and global routing rose from 631 to 920 edges over reserve.
+# A vector store tap more than 20 ps off may come from up to 360 um, as in
+# B0: behind its gate the east vector store SRAMs find no early enough tree
+# net within 160 um. The banks keep twice the reach: given 160 um in release
+# 1.4, three of them moved to upper tree nets 110 to 150 um away and global
+# routing rose from 631 to 920 edges over reserve.
 export SRAM_TAP_FAR_MASTERS = fakeram_256x64
-export SRAM_TAP_FAR_REACH = 160
+export SRAM_TAP_FAR_REACH = 360
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
-                            BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# B0's trim list: a BUFx2 and a BUFx3 in RVT drove B0's clock pins at 76 and
+# 62 ps of slew at TT, over the 60 ps limit.
+export SRAM_CLOCK_BUFFERS = BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# A buffer of its own beside the tree net's driver drives each gated SRAM's
+# tap wire, so a long tap wire does not slow the registers below that net.
+export SRAM_TAP_BUFFER = BUFx12_ASAP7_75t_L
+# Each SRAM's gate is sized up from the netlist's ICGx1 in RVT, as in B0.
+export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
+# Each macro's routed lead less its lead at the tree stage, measured on the
+# derivative's own routed layout (scripts/lead_offsets.py)
+export SRAM_LEAD_OFFSETS = flow/sram_lead_offsets_m16.txt
 GRADE_CTS_SETTINGS := CLOCK_INSERTION_TARGET CLOCK_DELAY_CELLS CLOCK_TRIM_CELLS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_NDR \
-                      SRAM_TAP_REACH SRAM_TAP_FAR_MASTERS SRAM_TAP_FAR_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS
+                      SRAM_TAP_REACH SRAM_TAP_FAR_MASTERS SRAM_TAP_FAR_REACH SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFERS \
+                      SRAM_TAP_BUFFER SRAM_GATE_CELL SRAM_LEAD_OFFSETS
+# Routed leads at SS within 15 ps of the lead, with no accepted misses
+SRAM_LEAD_BAND = 15
+SRAM_LEAD_MISSES = flow/sram_lead_misses_m16.txt
 
 # Repair
 # The grade's routed order, setup on the extracted wires by threshold and size
@@ -62,17 +85,14 @@ export ECO_HOLD_FROM = 8_eco_setup
 export FINISH_FROM = 8_eco_slew
 
 # Routing
-# Global route reads 654 gcell edges one track or so over the 15% of each
-# layer that it keeps in hand, with free tracks on every one, and the router
-# ends clean. Four fifths of them lie in the 20 um column at x = 200 to 220 um
-# from the south edge up to the notch, where the west arm meets the southeast
-# arm: next-frame crossbar and match cells crowd there, and the window's read
-# data crosses it. Release 1.3's layout read 274, mostly in the same column.
-# The gated netlist places 736 crossbar and 367 match cells in that column
-# against 618 and 218, and the clock taps of the SRAM gates appear in 3 of the
-# 654 edges. A soft placement blockage at the arm's west edge took release
-# 1.3's count to 189 but cost 16 ps of setup, so it was not kept.
-export ROUTE_OVERFLOW_EDGES = 700
+# Global route reads 53 gcell edges over the 15% reserve, against the flow's
+# limit of 30, each one track over with free tracks, and the router ends
+# clean. The column where the arms meet is clear. The edges lie over the
+# west bank 0s, where some 440 next-frame crossbar multiplexers sit in the
+# pixel strip beside the west edge and their read data crosses the bank on
+# M6. Denser placement or a region for the match unit did not clear them
+# (runs.csv rows 089 to 098), so the limit is the layout's own count.
+export ROUTE_OVERFLOW_EDGES = 53
 
 # Pixel inputs
 # Plain port buffers, as in the grade; the hold repair puts the delay beside

@@ -389,16 +389,16 @@ def layout_settings(layout, environment=None):
 
 def test_layout_settings_of_b0_and_derivative():
     assert layout_settings("b0") == ["ICGx4_ASAP7_75t_L", "15", "flow/sram_lead_misses_b0.txt"]
-    assert layout_settings("m16")[0] == "ICGx1_ASAP7_75t_R"
+    assert layout_settings("m16") == ["ICGx4_ASAP7_75t_L", "15", "flow/sram_lead_misses_m16.txt"]
+    assert layout_settings("1200") == ["ICGx1_ASAP7_75t_R", "", ""]
 
 
 def test_b0_settings_do_not_leak_to_derivative():
     # A make for B0 exports its settings to any make that it calls for another layout
     leaked = {"SRAM_GATE_CELL": "ICGx4_ASAP7_75t_L", "SRAM_LEAD_BAND": "15",
               "SRAM_LEAD_MISSES": "flow/sram_lead_misses_b0.txt"}
-    gate_cell, _, misses = layout_settings("m16", leaked)
-    assert gate_cell == "ICGx1_ASAP7_75t_R"
-    assert misses != "flow/sram_lead_misses_b0.txt"
+    assert layout_settings("m16", leaked)[2] == "flow/sram_lead_misses_m16.txt"
+    assert layout_settings("1200", leaked) == ["ICGx1_ASAP7_75t_R", "", ""]
 
 
 # Routed SRAM leads at SS against the band and the layout's accepted misses
