@@ -432,13 +432,14 @@ compare-release:
 		--layouts $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_1200 $(DESIGN_NAME)_m16 $(DESIGN_NAME)_b0
 
 # The netlists of the design, the base and the derivative as released in 1.4: by the SHA-256 recorded
-# from release 1.4's build, or byte for byte against another build folder (RELEASE_BUILD=FOLDER)
+# from release 1.4's build, or byte for byte against another build folder (RELEASE_BUILD=FOLDER), B0's
+# netlist then too
 NETLIST_RECORD ?= runs/release-1-4-netlists.sha256
 .PHONY: compare-netlists
-compare-netlists: $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST)
+compare-netlists: $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST) $(if $(RELEASE_BUILD),$(B0_SYNTH_NETLIST))
 	@status=0; \
 	if [ -n "$(RELEASE_BUILD)" ]; then \
-		for netlist in $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST); do \
+		for netlist in $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST) $(B0_SYNTH_NETLIST); do \
 			cmp $(RELEASE_BUILD)/$${netlist#$(BUILD)/} $$netlist && echo "same: $$netlist" || status=1; \
 		done; \
 	else \
@@ -446,8 +447,9 @@ compare-netlists: $(SYNTH_NETLIST) $(BASE_SYNTH_NETLIST) $(M16_SYNTH_NETLIST)
 		grep -v '^#' $(NETLIST_RECORD) | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - || status=1; \
 		test $$(grep -vc '^#' $(NETLIST_RECORD)) -eq 3 || { echo "the record names $$(grep -vc '^#' $(NETLIST_RECORD)) netlists, not 3"; status=1; }; \
 	fi; \
-	if [ $$status -eq 0 ]; then echo "PASS netlists of the design, the base and the derivative as released in 1.4"; \
-	else echo "FAIL netlists differ from release 1.4's"; fi; \
+	if [ -n "$(RELEASE_BUILD)" ]; then released="in $(RELEASE_BUILD)"; else released="as released in 1.4"; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS netlists of the design, the base, the derivative$(if $(RELEASE_BUILD), and B0) $$released"; \
+	else echo "FAIL netlists differ from those $$released"; fi; \
 	exit $$status
 
 # Checks run on every landing

@@ -819,10 +819,17 @@ What the chip changes is its side of the streams and its timing:
 * Each SRAM is clocked through its own clock gate, opened by ``scan_en``, so the block's clock
   load and power follow the workload. Nothing changes at the ports.
 
-Insertion delay, from ``make handoff-clock LAYOUT=m16`` on the layout of ``5b6e9a2`` (one session a
-corner, extracted parasitics, functional constraints without port drivers):
+Release 2.1 lays the derivative out again with B0's tree methods, on the same netlist, outline,
+pins and grid (Echidna-ME specification, Derivative layout revision). Its hand-off check passes on
+the layout of ``3efbfcd``, and its abstract's outline and 1,205 pins still equal release
+1.0's. Its timing models and insertion delays are new, so the chip's side of each interface is
+balanced to these figures.
 
-.. list-table:: Clock arrival in ps, 4K 120 Hz derivative
+Insertion delay, from ``make handoff-clock LAYOUT=m16`` on that layout (one session a corner,
+extracted parasitics, functional constraints without port drivers), with release 1.4's in
+parentheses:
+
+.. list-table:: Clock arrival in ps, 4K 120 Hz derivative (release 1.4)
    :header-rows: 1
 
    * - Corner
@@ -831,33 +838,36 @@ corner, extracted parasitics, functional constraints without port drivers):
      - Registers, latest
      - SRAM clock pins, mean
    * - slow
-     - 355.5
-     - 437.1
-     - 453.0
-     - 343.2
+     - 341.5 (355.5)
+     - 423.2 (437.1)
+     - 438.6 (453.0)
+     - 356.6 (343.2)
    * - typical
-     - 261.7
-     - 320.2
-     - 335.2
-     - 248.5
+     - 251.5 (261.7)
+     - 308.9 (320.2)
+     - 321.3 (335.2)
+     - 257.7 (248.5)
    * - fast
-     - 207.2
-     - 254.4
-     - 268.9
-     - 194.6
+     - 200.0 (207.2)
+     - 244.6 (254.4)
+     - 255.1 (268.9)
+     - 201.8 (194.6)
 
-The models' clock-to-output and minimum period read 731.5 and 979.3 ps at the slow corner, 517.3
-and 750.9 ps at the typical one and 394.4 and 649.9 ps at the fast one (hand-off check).
-Fetch-path setup slack at the slow corner is 68.0 ps at worst (next-frame bank 0, SRAM data to the
-bank select; ``make fetch-slack LAYOUT=m16``, table in ``build/echidna_me_m16/reports``).
+The models' clock-to-output and minimum period read 738.5 and 969.9 ps at the slow corner, 523.3
+and 722.7 ps at the typical one and 393.0 and 630.9 ps at the fast one (hand-off check), against
+release 1.4's 731.5 and 979.3, 517.3 and 750.9, and 394.4 and 649.9 ps. Fetch-path setup slack at
+the slow corner is 124.1 ps at worst (next-frame bank 2, SRAM read data to the crossbar; release
+1.4: 68.0 ps at next-frame bank 0), and 143.6 ps on the SRAMs' write data (``make fetch-slack
+LAYOUT=m16``).
 
-The derivative draws 96.8 mW on the sustained workload at the typical corner (sign-off power on
-the layout of ``5b6e9a2``), of which the SRAMs 79.4 mW, against 142.3 mW (SRAMs 116.2 mW) for the
-1.0 GHz grade. Release 1.3's derivative drew 132.3 mW, 114.6 mW of it in the SRAMs. The SRAMs'
-clock pins now take 20.8 mW in place of 54.0 mW, because each macro sees an edge only in a cycle in
-which it is enabled, 18.8 of 40 for a bank and about 1.25 of 40 for a vector store macro. The
-cells take 17.4 mW, and 54 mW of the SRAMs' figure is the fixed figure per macro taken for the
-analysis. Its static drop reads 0.54% on VDD and 1.13% on VSS with the bumps assumed above.
+The derivative draws 96.1 mW on the sustained workload at the typical corner (sign-off power on
+that layout), against release 1.4's 96.8 mW and the 1.0 GHz grade's 142.3 mW. The SRAMs take
+78.9 mW (release 1.4: 79.4 mW), their clock pins 20.8 mW of it as before, because each macro sees
+an edge only in a cycle in which it is enabled, 18.8 of 40 for a bank and about 1.25 of 40 for a
+vector store macro. Each bank's clock pin reads 1.28 mW and each vector store macro's 0.07 to
+0.10 mW, as in release 1.4. The cells take 17.2 mW (release 1.4: 17.4 mW), and 54 mW of the SRAMs'
+figure is the fixed figure per macro taken for the analysis. The static drop reads 0.53% on VDD
+and 1.18% on VSS with the bumps assumed above (release 1.4: 0.54% and 1.13%).
 
 Revision B0 of the 4K 240 Hz product
 ====================================

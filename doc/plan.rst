@@ -1274,6 +1274,30 @@ is kept, and the route limit in its settings is set to its count with the cause 
 new layout beats release 1.4's on routing, leads and hold together, the derivative's settings
 return to release 2.0's and its entry in the comparison list to same.
 
+Measured
+--------
+
+The derivative's layout of release 2.1 signs off with setup +30.2 ps at SS, hold +11.5 ps at FF
+and 96.1 mW on the workload, the SRAMs 78.9 mW and their clock pins 20.8 mW (record The 4K 120 Hz
+derivative laid out again, commit ``3efbfcd``). All 20 routed leads lie between 58.2 and
+76.5 ps at SS, and clock-pin slew is at most 52.6 ps at TT. The fetch-path slack is 124.1 ps at
+worst.
+
+The match unit's drift had its cause in the next-frame crossbar, not in the unit itself. At the
+shared placement density of 0.62 the crossbar spilled some 750 cells into the pocket east of
+next-frame bank 7, and its read data crossed the bank on M6, the one horizontal layer over the
+macros. The match unit, whose read data halves at 16 while its links to the candidate unit do not,
+followed into the column. A region for the match unit held it in the band, but the candidate unit
+then followed it and the count rose. The derivative's placement density is therefore 0.75, at which
+the crossbar stays in the band and the match unit sits at (163.3, 105.6) um with 10 cells in the
+column.
+
+Global routing reads 53 edges over reserve against the limit of 30. They lie over the west bank
+0s, where the crossbars' first multiplexers for banks 0 to 2 sit in the pixel strip and their read
+data crosses the bank. A partial placement blockage over the strip moved the overflow into the
+strip's north end, so the derivative's route limit is its own count of 53, with that cause in its
+settings.
+
 Clocking
 ========
 

@@ -87,7 +87,8 @@ hand-off check before the sign-off command and the others after it).
      - a probe on three bench cases measures the edges from the fetch address register to the
        match-unit input for every bank read
    * - candidate loop, 10 cycles
-     - the same probe measures slot 9 of one block to slot 4 of the next for every block pair
+     - the same probe measures slot 9 of one block to slot 4 of the next for every block pair, and
+       on the stall case with seeded pauses of the three input streams and of ``vout_tready``
    * - SLVT share, at most 35%
      - counts cell masters in a netlist
    * - utilization over the L core
@@ -248,8 +249,55 @@ design's and the base's synthesized netlists to the SHA-256 of release 1.2's
 (``runs/release-1-2-netlists.sha256``), in CI. A copy of the design's netlist with one flop's size
 changed made it fail (``FAIL netlists differ from release 1.2's``).
 
-What is not covered at 16: the gap resets use one delay each; the probe's cases have no block pair
-with a gap between the blocks, so the loop is not measured after a stall.
+What is not covered at 16: the gap resets use one delay each.
+
+The loop across stalls
+----------------------
+
+The probe's own cases keep every source valid and ``vout_tready`` high, so their block pairs are
+all back to back. The loop check therefore also runs the ``stalls`` case with seeded pauses
+(``LOOP_PAUSE_SEED``, 3 by default). Each input stream runs for 5 to 44 block periods and then
+pauses ``tvalid`` for 3 to 52, ``vin`` for 30 to 79 because it runs up to a row ahead, and
+``vout_tready`` pauses the same way. A source pauses only between beats. For each block the probe
+counts the cycles in which the sequencer could have issued it but did not, and which paused stream
+it waited on at the time. A pair whose second block was held is measured from the winner's own
+registers, the left-candidate register at 32 and the winner register at 16, which load whatever
+the next block does. Every pair over 10 cycles is a miss with its cause and stays in the count.
+The check fails when no held pair was measured for any one of the four kinds of pause.
+
+.. list-table:: Loop check on the stall case, seed 3, RTL of release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - 32 pixels
+     - 16 pixels
+   * - back-to-back pairs, all at 10 cycles
+     - 1,660
+     - 1,796
+   * - held pairs, all at 10 cycles
+     - 43
+     - 34
+   * - held by a pause of ``pix_prev``, ``pix_next``, ``vin``, ``vout``
+     - 14, 12, 3, 20
+     - 6, 5, 4, 16
+   * - holds in held pairs (cycles)
+     - 10 to 963
+     - 10 to 2,177
+
+A pair can count under more than one kind. With the pauses off (``LOOP_PAUSE_SEED=0``) the check
+fails at both sizes with ``FAIL loop_latency 4 misses against 10 cycles, first: no block pair held
+by a valid pause on pix_prev measured``, which ``tests/test_release_checks.py`` requires. The
+design's planted loop faults still fail it with the pauses on, at 32 and at 16. The probe's valid
+drivers and its ``vout_tready`` connection gained a pause term, and the twelve bench runs are
+unchanged.
+
+The check has known limits. At 16 the addresses computed ahead load at the held block's own cycle
+7, so a held pair is read at the winner register, and a fault that delays only those addresses is
+seen in the back-to-back pairs alone. The shortest hold reached is 10 cycles at both sizes, so the
+1- and 2-cycle holds, which at 16 take slot 9's remembered compare, are not exercised by the probe
+(a planted fault that never remembers it passes the check at 16). Only 3 and 4 pairs are held by
+``vin``, which can hold only the first block of a block row. A hold that starts just after its pause
+ended is counted under no kind.
 
 SRAM clock gates of the derivative
 ----------------------------------

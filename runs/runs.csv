@@ -87,3 +87,15 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 086,2026-12-22,11ef8bb,final,32.6,0,8.3,13,0,,,B0 as taken: no BUFx2 or RVT BUFx3 at SRAM pins and half a step: leads 51.0 to 83.4 ps (vector store 3 at 51.0 the one miss); clock-pin slew 52.2 ps at TT; 2293 hold cells; SLVT 2.6% (record 026-revision-b0)
 087,2026-12-22,44b8441,signoff,33.2,0,8.0,13,0,36134,6312,B0 whole run --record: SIGNOFF PASS echidna_me_b0 29 passed (power 127.3 mW with SRAMs 102.4 mW and their clock pins 41.0 mW; ir VDD 0.71% and VSS 1.64%; faults 12 of 12); own checks and hand-off check PASS; compare-release of the four released layouts PASS (record 026-revision-b0)
 088,2026-12-22,1c9f5c6,release,8.5,0,0.07,13,0,,,worst setup and hold of the five layouts (B0: setup +33.2 ps and hold +8.0 ps; 127.3 mW); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS A1 (31) A0 (30) 1.2 GHz grade (30) derivative (30) and B0 (30) under the release bars; records 15/15/16/16/16; faults 10/10/10/14/12; own checks and four hand-off checks passed; A0 A1 grade and derivative DEF byte-identical to release 1.4 and GDS the same but for time stamps; B0 identical to 44b8441; 184 minutes (record 027-release-2-0)
+089,2026-12-22,2c8d29a,route_global,,,,850,,,,"derivative with B0's tree settings (tap buffers, ICGx4 LVT gates, B0's SRAM buffers, vector store reach 360 um) on release 1.4's placement settings, settings on the command line over 2c8d29a: global route 850 edges over reserve (release 1.4: 654), the route stage stopped at the limit of 700; match unit median (190.4, 94.5) um with 203 cells in the junction column at detailed placement (record 028-derivative-layout-revision)"
+090,2026-12-22,2c8d29a,route_global,,,,1057,,,,"match unit held in a region of 30 x 40 um at the band's east end (x 170 to 200, y 100 to 140) sized from its padded cell area, for global placement alone (script change not kept): match median (182.8, 118.8) with none in the column, but the candidate unit followed it into the column (139 cells); 1057 edges (record 028-derivative-layout-revision)"
+091,2026-12-22,2c8d29a,final,14.7,0,10.9,351,0,,,"match unit region further west (x 150 to 180, y 105 to 145): match median (164.3, 122.0), none in the column; 351 edges, mostly in the column over next-frame bank 7 (record 028-derivative-layout-revision)"
+092,2026-12-22,2c8d29a,final,33.9,0,12.0,230,0,,,"placement density 0.70 in place of the shared 0.62: the next-frame crossbar stays at the bank rows' channel mouths and the match unit in the band (median (168.2, 107.2), 11 cells in the column); 230 edges (record 028-derivative-layout-revision)"
+093,2026-12-22,2c8d29a,final,43.7,0,10.6,61,0,,,"placement density 0.75, no lead offsets: column clear, 61 edges over the west bank 0s and the pixel strip; match median (163.3, 105.6) with 10 cells in the column; routed leads 53.8 to 119.9 ps with 13 beyond 15 ps of 70 (record 028-derivative-layout-revision)"
+094,2026-12-22,2c8d29a,final,52.4,0,10.5,79,0,,,"placement density 0.80: 79 edges (0.78: 174 and 0.85: 138, all but a few at the west edge); densities 0.70 and 0.75 with the match region of row 091 read 246 and 290 (record 028-derivative-layout-revision)"
+095,2026-12-22,2c8d29a,final,53.2,0,10.1,116,0,,,"density 0.75 with the offsets of row 093 (routed lead less tree-stage lead, -14.1 to +25.4 ps): routed leads 57.2 to 78.2 ps, all 20 within 15 ps of 70; clock-pin slew at most 52.5 ps at TT; 116 edges, all at the west edge (record 028-derivative-layout-revision)"
+096,2026-12-22,2c8d29a,final,41.3,0,9.1,52,0,,,"row 095 with global placement options: a timing-driven net weight of at most 1.3 read 52 edges, routability-driven placement 116 (no change); neither kept (record 028-derivative-layout-revision)"
+097,2026-12-22,2c8d29a,final,30.1,0,11.5,53,0,33565,5875,"second offset pass (row 095's offsets plus half of each routed miss): routed leads 58.2 to 76.5 ps, all 20 within 15 ps of 70; clock-pin slew at most 52.6 ps at TT; 53 edges at the west edge; taken (record 028-derivative-layout-revision)"
+098,2026-12-22,2c8d29a,final,49.6,0,9.6,75,0,,,"third offset pass: leads 58.5 to 81.7 ps, 75 edges; not taken (record 028-derivative-layout-revision)"
+099,2026-12-22,2c8d29a,final,43.6,0,9.0,64,0,,,row 097's settings with a partial placement blockage of 50% over the pixel strip (x 0 to 17 um) for global placement: nets across the west bank 0s fell from 1603 to 1100 but the overflow moved into the strip's north end; 64 edges; not kept (record 028-derivative-layout-revision)
+100,2026-12-22,3efbfcd,signoff,30.2,0,11.5,53,0,33565,5875,"derivative laid out again whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +30.2 ps SS; hold +11.5 ps FF; power 96.1 mW with SRAMs 78.9 mW and their clock pins 20.8 mW; ir VDD 0.53% and VSS 1.18%; faults 14 of 14); own checks passed (routed leads 58.2 to 76.5 ps; loop across stalls); hand-off check PASS; pins equal release 1.0's; compare-release against release 2.0's build PASS with the derivative changed (record 028-derivative-layout-revision)"

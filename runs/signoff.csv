@@ -54,16 +54,16 @@ echidna_me_base,synth_cells,27159
 echidna_me_base,timed_endpoints,44346
 echidna_me_base,wire_length_um,888500
 echidna_me_m16,bench_cycles_per_block,40
-echidna_me_m16,cell_area_um2,5901.31
+echidna_me_m16,cell_area_um2,5874.97
 echidna_me_m16,core_area_um2,85014.2
 echidna_me_m16,die_area_um2,86400
 echidna_me_m16,excepted_endpoints,0
 echidna_me_m16,exceptions,2
-echidna_me_m16,hold_slack_ns,0.010705
+echidna_me_m16,hold_slack_ns,0.011499
 echidna_me_m16,mblocks_per_s,25
 echidna_me_m16,period_ns,1
-echidna_me_m16,power_mw,96.832
-echidna_me_m16,setup_slack_ns,0.017149
+echidna_me_m16,power_mw,96.0997
+echidna_me_m16,setup_slack_ns,0.030185
 echidna_me_m16,synth_cells,22985
 echidna_me_m16,timed_endpoints,41986
-echidna_me_m16,wire_length_um,993499
+echidna_me_m16,wire_length_um,937388

@@ -5,7 +5,7 @@ of a picture at an interpolated instant it finds one motion vector by three-dime
 search: ten candidates per block, each matched by the sum of absolute differences between the
 previous and the next frame, one block every 20 cycles at 1.0 GHz, or at 1.2 GHz in its faster
 grade. The chip's 4K 120 Hz product carries a derivative of the same RTL that matches 16 pixels a
-cycle in place of 32, one block every 40 cycles at 1.0 GHz. Revision B0 lays the 1.0 GHz design
+cycle in place of 32, one block every 40 cycles at 1.0 GHz, laid out again in release 2.1. Revision B0 lays the 1.0 GHz design
 out again, all layers, with a clock gate at every SRAM and a designed clock tree. The block is flat, in ASAP7,
 with 16 search-window SRAM banks behind two crossbars and 4 vector-buffer SRAMs, on an L-shaped
 outline whose northeast notch holds the interpolator.
@@ -28,14 +28,145 @@ arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 
 | Product | Layout | Release |
 |---|---|---|
-| 4K 240 Hz at 1.0 GHz, next base-layer tape-out | revision B0 (`echidna_me_b0`) | 2.0 |
+| 4K 240 Hz at 1.0 GHz, next base-layer tape-out | revision B0 (`echidna_me_b0`) | 2.0, rebuilt unchanged in 2.1 |
 | 4K 240 Hz at 1.0 GHz, current silicon data | A0 base layers with the A1 metal change (`echidna_me_base`, `echidna_me`) | 1.1, rebuilt unchanged |
 | 4K 240 Hz at 1.2 GHz | the 1.2 GHz grade (`echidna_me_1200`) | 1.2, rebuilt unchanged |
-| 4K 120 Hz at 1.0 GHz | the gated derivative (`echidna_me_m16`) | 1.4, rebuilt unchanged |
+| 4K 120 Hz at 1.0 GHz | the derivative (`echidna_me_m16`), laid out again | 2.1 |
 
-All five layouts are **signed off** as release 2.0, commit `1c9f5c6`. From a clean checkout of it,
-`make signoff SIGNOFF_ARGS=--release` built them and ran their whole sign-off runs under the release
-bars, with the project's own checks (record `runs/027-release-2-0.rst`):
+All five layouts are **signed off** as release 2.0, commit `1c9f5c6` (under Release 2.0). The
+derivative's new layout of release 2.1 is **signed off** by its own whole run on `3efbfcd` (under
+Release 2.1). The release 2.1 run, which rebuilds and signs off all five from a clean checkout, is
+not yet done. The table gives each layout's signed-off figures.
+
+| Layout | Setup (SS) | Hold (FF) | Power on the workload | IR drop VDD, VSS | Global route, edges over reserve | Routed SRAM leads at SS | SLVT share | Run |
+|---|---|---|---|---|---|---|---|---|
+| A0, base layers | +22.3 ps | +0.18 ps | 142.3 mW | 0.74%, 1.67% | 22 | 51.9 to 64.6 ps | 0% | release 2.0 run of `1c9f5c6` (layout of `dec0fd2`) |
+| A1, metal change | +22.8 ps | +0.07 ps | 142.3 mW | 0.74%, 1.67% | routed in metal on A0 | 51.8 to 64.6 ps | 0% | as A0 |
+| 1.2 GHz grade | +8.5 ps | +7.1 ps | 169.0 mW | 0.86%, 1.78% | 6 | 46.7 to 114.3 ps | 9.8% | release 2.0 run of `1c9f5c6` (layout of `e2d9c28`) |
+| 4K 120 Hz derivative | +30.2 ps | +11.5 ps | 96.1 mW | 0.53%, 1.18% | 53 (limit 30, a listed miss) | 58.2 to 76.5 ps | 0% | whole run of `3efbfcd` (record 028, row 100) |
+| B0 | +33.2 ps | +8.0 ps | 127.3 mW | 0.71%, 1.64% | 13 | 51.0 to 83.4 ps | 2.6% | release 2.0 run of `1c9f5c6` (layout of `44b8441`) |
+
+The leads are each SRAM's clock arrival ahead of the mean of the registers that drive it, from the
+final clock report at SS (`make check-sram-leads`, which holds B0 and the derivative to 70 ps
+within 15 ps and reports the others). A0, A1 and the grade keep the builder's tree or the grade's
+tree, whose leads were set before this check existed. Power is the sign-off's figure at the typical
+corner. Each layout's own figures and open items stand under the release that made it: the
+derivative under Release 2.1, B0 under Release 2.0, and A0, A1 and the grade under Release 1.4.
+
+Open across the layouts:
+
+- The derivative reads 53 edges over the routing reserve against the flow's limit of 30, over the
+  west bank 0s (Release 2.1). Its router ends clean.
+- B0's vector store SRAM 3 leads by 51.0 ps routed, 4 ps below the band, and the worst setup path
+  of B0 and the grade is a `vin_tvalid` input path with hold cells on it.
+- A0 and A1 keep the builder's tree with 0.18 and 0.07 ps of hold at FF. They are release 1.1's
+  tape-out data and are not laid out again.
+- The SRAMs are black boxes for DRC and LVS and have a typical timing view only, DRC samples 173 of
+  864 windows, and four mutants survive (Release 1.4).
+
+## Release 2.1
+
+Release 2.1 lays the 4K 120 Hz derivative out again and keeps the other four layouts byte for
+byte. Its release run from a clean checkout is not yet done, so the figures below are those of the
+derivative's own whole run.
+
+The derivative is laid out again in place, with release 1.4's RTL, netlist (SHA-256 unchanged),
+outline, pins, grid and spare plan, with B0's tree methods (`doc/plan.rst`, Derivative layout
+revision; the review's findings 21 to 26, which the plan's review numbers 19 to 24). Its sign-off
+run with `--record` on the layout of `3efbfcd` ended
+
+    SIGNOFF PASS echidna_me_m16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and the project's own checks passed on it: fetch latency, the loop across stalls, reset, scan
+shift, utilization, floorplan rules, spares, gate structure, clock edges and routed leads (record
+`runs/028-derivative-layout-revision.rst`, rows 089 to 100). `make handoff LAYOUT=m16` passes its
+check, and `make compare-pins` finds the abstract's 1,205 pins and outline equal release 1.0's.
+
+| Figure | Derivative of release 1.4 | Derivative of release 2.1 |
+|---|---|---|
+| Global route, edges over the 15% reserve | 654 (route limit raised to 700) | 53 (limit 30 missed; route limit 53 with its cause) |
+| Match unit at detailed placement: median; cells in the junction column (x = 200 to 220 um) | (190.5, 94.5) um; 203 | (163.3, 105.6) um; 10 |
+| Cells inside the notch at global placement | 79, up to 37.6 um | 72, up to 18.7 um |
+| SRAM leads at SS, tree stage; routed | 64.5 to 76.8 ps; 76 to 110 ps | 42.9 to 88.9 ps; 58.2 to 76.5 ps (all 20 within 15 ps of 70) |
+| SRAM clock-pin slew at TT, worst | 52.5 ps | 52.6 ps (limit 60 ps) |
+| Setup (SS), hold (FF), sign-off | +17.1 ps, +10.7 ps | +30.2 ps, +11.5 ps |
+| Hold cells: pixel, vector, SRAM, scan shift, register to register; all | 2,291, 14, 0, 149, 159; 2,613 | 2,276, 5, 128, 147, 122; 2,678 |
+| Fetch-path slack at SS, worst | 68.0 ps (next-frame bank 0) | 124.1 ps (next-frame bank 2) |
+| Power on the workload; SRAMs; their clock pins; cells | 96.8; 79.4; 20.8; 17.4 mW | 96.1; 78.9; 20.8; 17.2 mW (target at most 100 mW) |
+| Static IR drop VDD, VSS | 0.54%, 1.13% | 0.53%, 1.18% |
+| Clock buffers; mean insertion at SS (hand-off report) | 677 with 20 SRAM gates; 437.1 ps | 706 (642 tree, 1 delay line, 20 tap, 20 SRAM, 23 tap-wire repeaters) with 20 SRAM gates; 423.2 ps |
+| Utilization over the L core; LVT share | 49.1%; 17.3% | 49.1%; 15.2% |
+| Run | release 2.0 run (`1c9f5c6`); `make hold-buffers`, `make fetch-slack`, `make clock-report` on its layout | sign-off of `3efbfcd` (record 028, row 100); `make hold-buffers`, `make fetch-slack`, `make clock-report`, `make handoff-clock` |
+
+The drift had its cause in the next-frame crossbar. At the shared placement density of 0.62 it
+spilled some 750 cells into the pocket east of next-frame bank 7, its read data crossed the bank on
+M6, and the match unit, whose read data halves at 16 while its links to the candidate unit do not,
+followed into the column. A region held the match unit in the band but drew the candidate unit in
+after it (1,057 edges). At a density of 0.75 for the derivative the crossbar stays in the band and
+the match unit with it. The lead offsets come from two passes on the derivative's own routed layout
+(`flow/sram_lead_offsets_m16.txt`); a third pass read worse. The fetch slack rose because the
+crossbar's registers moved from the junction into the band, nearer the west banks.
+
+Since release 2.0:
+
+- `flow/settings_m16.mk` takes B0's tap buffers, gate cell and SRAM buffer list, the vector store's
+  360 um reach, its own offsets file, a placement density of 0.75 and a route limit of 53 edges with
+  its cause. Every tree setting is among the tree stage's inputs, so changing one rebuilds the tree.
+- `make check-sram-leads` holds every SRAM's routed lead at SS to the band that the layout's settings
+  give, 70 ps within 15 ps for B0 and the derivative, with a list of accepted misses per layout
+  (`flow/sram_lead_misses_b0.txt` holds vector store SRAM 3 at 51.0 ps; the derivative's is empty).
+  It runs in both sign-off targets, and it fails on stale offsets, so B0's open item that nothing
+  detects them is closed.
+- `make check-sram-clock-gate` accepts only the gate cell that the layout's settings name.
+- `make check-loop-latency` measures the loop on the stall case with seeded pauses of the three
+  input streams and of `vout_tready`, at 32 and at 16, and fails when no pair held by each kind of
+  pause was measured. This closes the open item that the loop was not measured after a stall, on
+  every product (`doc/verification.rst`, The loop across stalls, which also lists its limits).
+- `make compare-release` reads `flow/release_layouts.txt`, one entry of same or changed for each of
+  the five layouts, B0 included, and fails on a mismatch either way.
+- B0's item that the equivalence job proves the synthesized netlist and not the routed one is
+  restated: the project's job (`make equivalence-synth-b0`) proves the synthesized netlist against
+  the RTL, and every whole sign-off run's equiv and rtl checks prove the final routed netlist, the
+  resized gates included. Nothing remains open there.
+
+Closed in this release: the match unit back in the band, the junction column clear, all 20 routed
+SRAM leads within 15 ps of 70 ps with clock-pin slew at most 52.6 ps at TT, hold +11.5 ps at FF,
+96.1 mW, and the checks above. Open on the derivative:
+
+- Global routing reads 53 edges over the reserve against the limit of 30. They lie over the west
+  bank 0s, where the crossbars' first multiplexers for banks 0 to 2 sit in the pixel strip and their
+  read data crosses the bank on M6. A region for the match unit, placement densities from 0.70 to
+  0.85 and a partial placement blockage over the pixel strip did not clear them. Every edge has free
+  tracks and the router ends clean.
+- The pixel inputs take 2,276 hold cells against B0's 1,928. The delay per register is the same;
+  the repair shares fewer cells before the fork to the two staging registers (1.39 register paths a
+  cell against B0's 1.69), and why was not traced. Release 1.3's build was not rebuilt.
+- Global placement leaves 72 cells up to 18.7 um inside the notch; the floorplan rules pass on the
+  detailed placement.
+- The placement density of 0.75 is the lowest count seen among 0.70 to 0.85, which scatter by some
+  tens of edges, not a trend.
+
+How earlier releases are rebuilt: release 2.0 is commit `1c9f5c6` and release 1.4 `ced2da4`, each
+rebuilt only from its own commit in a work tree of its own beside the locked files:
+
+    git worktree add ../echidna_me-2.0 1c9f5c6
+    cd ../echidna_me-2.0
+    make signoff SIGNOFF_ARGS=--release
+
+and likewise for `ced2da4`. `make compare-release RELEASE_BUILD=../echidna_me-2.0/build` here then
+shows A0, A1, the grade and B0 unchanged and the derivative changed, as `flow/release_layouts.txt`
+lists them. Against release 1.4's build the list's B0 entry does not apply, since release 1.4 has no
+B0.
+
+## Release 2.0
+
+Release 2.0 of `echidna_me` is commit `1c9f5c6`. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+synthesized the four netlists, built A0, A1, the 1.2 GHz grade, the gated 4K 120 Hz derivative and
+revision B0 to GDS, made the hand-off views of A1, the grade, the derivative and B0 (four hand-off
+checks PASS), and ran the five sign-off runs under the release bars, two at a time:
 
     SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
@@ -43,8 +174,165 @@ bars, with the project's own checks (record `runs/027-release-2-0.rst`):
     SIGNOFF PASS echidna_me_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS echidna_me_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The sections below, written for release 1.4, describe the four layouts that release 2.0 rebuilds
-byte for byte.
+The record checks read 15, 15, 16, 16 and 16 figures against `runs/signoff.csv`, and the planted
+faults 10, 10, 10, 14 and 12. The project's own checks passed on
+all five, and make exited 0 after 184 minutes (record `runs/027-release-2-0.rst`, row 088). A0's,
+A1's, the grade's and the derivative's DEF are byte-identical to those of the release 1.4 build and
+their GDS the same but for time stamps (`make compare-release`). The netlists of the design, the
+base and the derivative equal release 1.4's (`make compare-netlists`). B0's DEF is byte-identical to
+that of `44b8441`, whose figures stand under Revision B0 of the 4K 240 Hz product, with the table of
+A1 beside B0. CI (`make ci`, from a fresh clone with an empty HOME) passed on `1c9f5c6`: 23 passed,
+0 failed, 16 minutes.
+
+Since release 1.4:
+
+- Revision B0 (`design_b0.json`, `flow/settings_b0.mk`, `signoff/echidna_me_b0.toml`): the design's
+  RTL with `ME_SRAM_CLOCK_GATE=1`, laid out again with the designed tree, SLVT by slack and no pixel
+  port delay cells. The specification's section Revision B0 of the 4K 240 Hz product and the review's
+  findings 18 to 20 describe it.
+- The designed tree's script gains three settings that only B0 uses: per-macro lead offsets measured
+  on routed layouts (`SRAM_LEAD_OFFSETS`, `scripts/lead_offsets.py`), a buffer driving each gated
+  tap wire beside the tree net's driver (`SRAM_TAP_BUFFER`), and the SRAM gates' cell
+  (`SRAM_GATE_CELL`). Without them it does what release 1.4's did.
+- The fetch-slack table gains the write data into each SRAM, each SRAM gate's enable check and a
+  table of the vector store's SRAMs, for every layout.
+- `make compare-release` covers the derivative, and `make compare-netlists` holds the derivative's
+  netlist too, by release 1.4's SHA-256. CI runs B0's bench, equivalence proof, placement and early
+  sign-off.
+
+Closed in this release: B0 signed off at 127.3 mW (target at most 130 mW, A1 142.3 mW), hold +8.0 ps
+at FF against A1's +0.07 ps, 694 clock buffers against 1,319, no pixel port delay cells, 13 edges
+over the routing reserve, 19 of 20 SRAM leads within 15 ps of 70 ps routed, and the four released
+layouts rebuilt unchanged. Open: the items under Revision B0 (vector store SRAM 3's lead at 51.0 ps
+among them), under The 4K 120 Hz derivative, and the release 1.4 items carried below.
+
+How earlier releases are rebuilt: release 1.4 is commit `ced2da4`, release 1.3 `8df7789`, release
+1.2 `325484c`, release 1.1 `8d386b7` and release 1.0 `f532723`. Each is rebuilt only from its own
+commit, in a work tree of its own beside the locked files:
+
+    git worktree add ../echidna_me-1.4 ced2da4
+    cd ../echidna_me-1.4
+    make signoff SIGNOFF_ARGS=--release
+
+and `make compare-release RELEASE_BUILD=../echidna_me-1.4/build` here shows the four layouts
+unchanged.
+
+### Revision B0 of the 4K 240 Hz product
+
+The design's RTL with `ME_SRAM_CLOCK_GATE=1` (`design_b0.json`, `signoff/echidna_me_b0.toml`,
+`make layout LAYOUT=b0`; `doc/plan.rst`, Revision B0 of the 4K 240 Hz product), laid out again at
+1.0 GHz on the 1.0 GHz outline, pins, grid and spare plan with the designed tree in LVT, SLVT by
+slack, and the pixel inputs' hold delay beside each register. It is the next base-layer tape-out of
+the 4K 240 Hz product, in place of A0 and A1 (the base and the change above). The whole run with
+`--record` at commit `44b8441` ended
+
+    SIGNOFF PASS echidna_me_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and the project's own checks passed, the gate structure and clock edges among them (record
+`runs/026-revision-b0.rst`, row 087).
+
+| Figure at 1.0 GHz | A1 (release 1.1's change) | B0 |
+|---|---|---|
+| Power on the workload, typical corner | 142.3 mW | 127.3 mW (target at most 130 mW) |
+| SRAMs, with the limits' 54 mW; their clock pins | 116.2 mW; 54.0 mW | 102.4 mW; 41.0 mW |
+| Each window bank; each vector store SRAM (instance table) | 3.05 to 3.41 mW; 2.82 to 2.83 mW | 2.83 to 3.14 mW; 0.27 to 0.32 mW |
+| Cells | 26.1 mW | 24.9 mW |
+| Cells synthesized; placed (taps and fill aside) | 26,482; 37,999 | 26,543 (20 SRAM gates, 26,563 with the SRAMs); 36,134 |
+| Clock buffers; mean insertion at SS (hand-off clock report) | 1,319; 430.7 ps | 694 (tree 653, delay line 1, SRAM buffers 20, tap buffers 20) and 20 SRAM gates; 420.7 ps |
+| SRAM leads at SS, tree stage; routed | set as latencies in the builder's tree (aim 60 ps); 51.8 to 64.6 ps | 47.1 to 90.7 ps; 51.0 to 83.4 ps (aim 70 ps within 15 ps; one miss) |
+| SRAM clock-pin slew at TT, worst | 20.3 ps | 52.2 ps (limit 60 ps) |
+| Hold buffers: pixel, vector, SRAM inputs; all | 1,926, 25, 270; 2,847 (and 1,028 pixel port delay cells) | 1,928, 7, 159; 2,293 (no port delay cells) |
+| Setup (SS), hold (FF) | +22.8 ps, +0.07 ps | +33.2 ps, +8.0 ps |
+| SLVT share | 0% (LVT 14.1%) | 2.6% (LVT 9.6%) |
+| Static IR drop VDD, VSS | 0.74%, 1.67% | 0.71%, 1.64% |
+| Global route, edges over the 15% reserve | 22 (A0; A1 is routed in metal on it) | 13 |
+| Run | release 1.4's whole run of the change (`ced2da4`); `make hold-buffers`, `make handoff-clock`; leads and slew `make clock-report LAYOUT=eco CLOCK_STAGE=final` on the same layout | sign-off of 44b8441 (record 026); `make clock-report`, `make hold-buffers`, `make handoff-clock`, `make check-slvt` |
+
+Each SRAM's tap is chosen for a lead of 70 ps less an offset measured on B0's own routed layouts
+(`flow/sram_lead_offsets_b0.txt`, written by `scripts/lead_offsets.py`). A buffer beside the tree
+net's driver drives each tap wire, so that long taps do not slow the tree, and the SRAM gates are
+sized to `ICGx4` in LVT. Fetch latency is 4 cycles from all 16 banks, the candidate loop 10 cycles
+in all 1,282 pairs, and fetch-path slack 137.5 ps at worst (write data, next-frame bank 7).
+
+Open on B0:
+
+- Vector store SRAM 3 leads by 51.0 ps routed, 4 ps below the band, since no earlier tree net lies
+  within its 360 um reach. The hold repair covers its inputs at FF.
+- The lead offsets hold for this placement and tree. A change upstream of the tree stage needs them
+  measured again, and the stage does not detect that.
+- 159 hold cells sit on SRAM inputs whose lead at FF (24.9 to 51.2 ps) falls short of their 50 ps
+  input hold (A1 270).
+- The worst setup path is a `vin_tvalid` input path with hold cells on it, as in the grade.
+
+## Release 1.4
+
+Release 1.4 of `echidna_me` is commit `ced2da4`. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+synthesized the three netlists, built the base, the change, the 1.2 GHz grade and the gated 4K
+120 Hz derivative to GDS, made the hand-off views of the change, the grade and the derivative
+(three hand-off checks PASS), and ran the four sign-off runs under the release bars, two at a time.
+All four ended SIGNOFF PASS (below, Figures of release 1.4), with record checks of 15, 15, 16 and 16 figures against
+`runs/signoff.csv` and planted faults of 10, 10, 10 and 14. The project's own checks passed on all
+four, and make exited 0 after 140 minutes (record `runs/025-release-1-4.rst`, row 076). The base's,
+the change's and the grade's DEF are byte-identical to those of the release 1.3 build and their GDS
+the same but for time stamps (`make compare-release`). The design's and the base's netlists equal
+release 1.2's (`make compare-netlists`). The derivative's layout is byte-identical to that of
+`5b6e9a2`, whose figures stand below. CI (`make ci`, from a fresh clone with an empty HOME) passed
+on `ced2da4`: 19 passed, 0 failed, 14 minutes.
+
+| The 4K 120 Hz derivative | Release 1.3 (`8df7789`, layout of `a9a4fbd`) | Release 1.4 (`ced2da4`, layout of `5b6e9a2`) |
+|---|---|---|
+| Power on the workload, typical corner | 132.3 mW | 96.8 mW (target at most 105 mW) |
+| SRAMs, with the limits' 54 mW; their clock pins | 114.6 mW; 54.0 mW | 79.4 mW; 20.8 mW |
+| Each window bank; each vector store macro (instance table) | 2.96 to 3.24 mW; 2.82 mW | 1.48 to 1.64 mW; 0.20 to 0.23 mW |
+| Cells synthesized; placed (taps and fill aside) | 23,044; 33,828 | 22,985 (20 SRAM clock gates); 33,962 |
+| Clock buffers; mean insertion at SS (hand-off clock report) | 721; 419.3 ps | 667 and 20 SRAM gates; 437.1 ps |
+| SRAM leads at SS, tree stage; routed | 5 to 80 ps; 41 to 102 ps | 64.5 to 76.8 ps; 76 to 110 ps (aim 70 ps) |
+| SRAM clock-pin slew at TT, worst | not reported | 52.5 ps (limit 60 ps) |
+| Hold buffers: pixel, vector inputs; all | 1,621, 18; 2,413 | 2,291, 14; 2,613 |
+| Setup (SS), hold (FF) | +27.3 ps, +9.3 ps | +17.1 ps, +10.7 ps |
+| Static IR drop VDD, VSS | 0.71%, 1.46% | 0.54%, 1.13% |
+| Global route, edges over the 15% reserve (router clean) | 274 | 654 |
+| Run | sign-off of a9a4fbd (record 022) | sign-off of 5b6e9a2 (record 024); `make clock-report`, `make hold-buffers`, `make handoff-clock` |
+
+Since release 1.3:
+
+- `ME_SRAM_CLOCK_GATE` (0 or 1, 0 unless given) puts a clock gate inside each SRAM wrapper, enabled
+  by the registered chip enable and opened by `scan_en`; `design_m16.json` sets it. At 0 the
+  netlists are byte-identical to release 1.2's. The specification's section Power recovery of the
+  4K 120 Hz derivative and the review's findings 15 to 17 (`doc/design_review.rst`) describe it.
+- The designed tree's script takes a gate's clock pin off the tree where a gate drives an SRAM
+  clock, taps it for the SRAM's lead at the macro pin, and holds gate and buffer. The vector store's
+  taps may reach 160 um. The grade, which runs the same script, rebuilds byte for byte.
+- Own checks of the gates on the routed netlist (`make check-sram-clock-gate`) and of each SRAM's
+  clock edges against its enabled cycles (`make check-sram-clock-edges`), with planted faults and
+  tests. The clock report gives each SRAM's clock-pin slew. The scan shift check takes the kit's
+  model for an `ICGx1` of another Vt.
+- The derivative's routing limit is 700 edges over the reserve, with the congestion's cause in
+  `flow/settings_m16.mk`.
+
+Closed in this release: the derivative's SRAMs clocked only when enabled, 35.5 mW saved and the
+105 mW target met, every SRAM's lead within 7 ps of 70 ps at the tree stage and its clock-pin slew
+within the limit, the vector store's inputs without delay cells, and the three released layouts
+rebuilt unchanged. Open: the items under Figures of release 1.4 and under The 4K 120 Hz derivative of release 1.4. A 32-pixel
+trial with the gates measured 13.9 mW less in the SRAMs (record 024), and no 32-pixel layout
+changes until a full-layer revision.
+
+How earlier releases are rebuilt: release 1.3 is commit `8df7789`, release 1.2 `325484c`, release
+1.1 `8d386b7` and release 1.0 `f532723`. Release 1.3's derivative, without the gates, is rebuilt
+only from its own commit, in a work tree of its own, so that this checkout's `build/` stays apart:
+
+    git worktree add ../echidna_me-1.3 8df7789
+    cd ../echidna_me-1.3
+    make signoff SIGNOFF_ARGS=--release
+
+and likewise for the others. This release's own `make signoff` rebuilds release 1.3's base, change
+and grade too, and `make compare-release RELEASE_BUILD=../echidna_me-1.3/build` shows them
+unchanged.
+
+### Figures of release 1.4
 
 The block serves three products on one outline and one set of pins: 4K at 240 Hz at 1.0 GHz and
 at 1.2 GHz, and 4K at 120 Hz at 1.0 GHz. All three were **signed off** as release 1.4, commit
@@ -59,7 +347,7 @@ and ran their whole sign-off runs under the release bars, with the project's own
 
 The first three layouts are release 1.2's, rebuilt byte for byte. The 4K 120 Hz derivative now
 clocks each SRAM through a gate of its own and draws 96.8 mW in place of 132.3 mW (below, The 4K
-120 Hz derivative, and Release 1.4). The 32-pixel design comes in two grades:
+120 Hz derivative). The 32-pixel design comes in two grades:
 
 - 1.0 GHz, in two steps: the base layers, built with release 1.0's update table and 32 groups of
   spare cells, and the change of the update table to vertical steps of 3, made in metal alone on
@@ -164,7 +452,7 @@ Open, or seen and left alone:
 - The layer comparison and the outline comparison are the project's own checks. The sign-off
   command's frozen check holds the base layers, pins and outline on its own.
 
-### The 4K 120 Hz derivative
+### The 4K 120 Hz derivative of release 1.4
 
 The same RTL with `ME_MATCH_PIXELS=16` and `ME_SRAM_CLOCK_GATE=1` (`design_m16.json`,
 `signoff/echidna_me_m16.toml`, `make layout LAYOUT=m16`; `doc/plan.rst`, The 4K 120 Hz derivative
@@ -192,7 +480,7 @@ the two stand side by side under Release 1.4.
 | Hold buffers: pixel, vector, scan inputs; all | 2,291, 14, 0; 2,613 | 1,926, 25, 0; 2,847 (and 1,028 port delay cells) |
 | Static IR drop VDD, VSS | 0.54%, 1.13% | 0.74%, 1.67% |
 | Utilization over the L core | 49.1% | 50.0% |
-| Run | sign-off, 5b6e9a2 (record 024); `make hold-buffers`, `make handoff-clock`, `make check-slvt`, `make check-utilization` | as under Status |
+| Run | sign-off, 5b6e9a2 (record 024); `make hold-buffers`, `make handoff-clock`, `make check-slvt`, `make check-utilization` | as under Figures of release 1.4 |
 
 Every SRAM leads its drivers by 64.5 to 76.8 ps at the tree stage against the 70 ps aim, and by
 76 to 110 ps routed; its clock-pin slew at TT is 52.5 ps at worst against the 60 ps limit. Fetch
@@ -217,173 +505,6 @@ Open on the derivative:
   y = 94 um and 203 of them in the column at x = 200 to 220 um, against y = 113 um and 18 cells in
   the grade's detailed placement (release 1.4's picture against the grade's; record
   `runs/026-revision-b0.rst`, Placement and routing). B0 keeps it in the band at 32 pixels.
-
-### Revision B0 of the 4K 240 Hz product
-
-The design's RTL with `ME_SRAM_CLOCK_GATE=1` (`design_b0.json`, `signoff/echidna_me_b0.toml`,
-`make layout LAYOUT=b0`; `doc/plan.rst`, Revision B0 of the 4K 240 Hz product), laid out again at
-1.0 GHz on the 1.0 GHz outline, pins, grid and spare plan with the designed tree in LVT, SLVT by
-slack, and the pixel inputs' hold delay beside each register. It is the next base-layer tape-out of
-the 4K 240 Hz product, in place of A0 and A1 (the base and the change above). The whole run with
-`--record` at commit `44b8441` ended
-
-    SIGNOFF PASS echidna_me_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-
-and the project's own checks passed, the gate structure and clock edges among them (record
-`runs/026-revision-b0.rst`, row 087).
-
-| Figure at 1.0 GHz | A1 (release 1.1's change) | B0 |
-|---|---|---|
-| Power on the workload, typical corner | 142.3 mW | 127.3 mW (target at most 130 mW) |
-| SRAMs, with the limits' 54 mW; their clock pins | 116.2 mW; 54.0 mW | 102.4 mW; 41.0 mW |
-| Each window bank; each vector store SRAM (instance table) | 3.05 to 3.41 mW; 2.82 to 2.83 mW | 2.83 to 3.14 mW; 0.27 to 0.32 mW |
-| Cells | 26.1 mW | 24.9 mW |
-| Cells synthesized; placed (taps and fill aside) | 26,482; 37,999 | 26,543 (20 SRAM gates, 26,563 with the SRAMs); 36,134 |
-| Clock buffers; mean insertion at SS (hand-off clock report) | 1,319; 430.7 ps | 694 (tree 653, delay line 1, SRAM buffers 20, tap buffers 20) and 20 SRAM gates; 420.7 ps |
-| SRAM leads at SS, tree stage; routed | set as latencies in the builder's tree (aim 60 ps); 51.8 to 64.6 ps | 47.1 to 90.7 ps; 51.0 to 83.4 ps (aim 70 ps within 15 ps; one miss) |
-| SRAM clock-pin slew at TT, worst | 20.3 ps | 52.2 ps (limit 60 ps) |
-| Hold buffers: pixel, vector, SRAM inputs; all | 1,926, 25, 270; 2,847 (and 1,028 pixel port delay cells) | 1,928, 7, 159; 2,293 (no port delay cells) |
-| Setup (SS), hold (FF) | +22.8 ps, +0.07 ps | +33.2 ps, +8.0 ps |
-| SLVT share | 0% (LVT 14.1%) | 2.6% (LVT 9.6%) |
-| Static IR drop VDD, VSS | 0.74%, 1.67% | 0.71%, 1.64% |
-| Global route, edges over the 15% reserve | 22 (A0; A1 is routed in metal on it) | 13 |
-| Run | release 1.4's whole run of the change (`ced2da4`); `make hold-buffers`, `make handoff-clock`; leads and slew `make clock-report LAYOUT=eco CLOCK_STAGE=final` on the same layout | sign-off of 44b8441 (record 026); `make clock-report`, `make hold-buffers`, `make handoff-clock`, `make check-slvt` |
-
-Each SRAM's tap is chosen for a lead of 70 ps less an offset measured on B0's own routed layouts
-(`flow/sram_lead_offsets_b0.txt`, written by `scripts/lead_offsets.py`). A buffer beside the tree
-net's driver drives each tap wire, so that long taps do not slow the tree, and the SRAM gates are
-sized to `ICGx4` in LVT. Fetch latency is 4 cycles from all 16 banks, the candidate loop 10 cycles
-in all 1,282 pairs, and fetch-path slack 137.5 ps at worst (write data, next-frame bank 7).
-
-Open on B0:
-
-- Vector store SRAM 3 leads by 51.0 ps routed, 4 ps below the band, since no earlier tree net lies
-  within its 360 um reach. The hold repair covers its inputs at FF.
-- The lead offsets hold for this placement and tree. A change upstream of the tree stage needs them
-  measured again, and the stage does not detect that.
-- 159 hold cells sit on SRAM inputs whose lead at FF (24.9 to 51.2 ps) falls short of their 50 ps
-  input hold (A1 270).
-- The worst setup path is a `vin_tvalid` input path with hold cells on it, as in the grade.
-
-## Release 2.0
-
-Release 2.0 of `echidna_me` is commit `1c9f5c6`. From a clean checkout of it, with `build/` empty,
-
-    make signoff SIGNOFF_ARGS=--release
-
-synthesized the four netlists, built A0, A1, the 1.2 GHz grade, the gated 4K 120 Hz derivative and
-revision B0 to GDS, made the hand-off views of A1, the grade, the derivative and B0 (four hand-off
-checks PASS), and ran the five sign-off runs under the release bars, two at a time. All five ended
-SIGNOFF PASS (under Status), with record checks of 15, 15, 16, 16 and 16 figures against
-`runs/signoff.csv` and planted faults of 10, 10, 10, 14 and 12. The project's own checks passed on
-all five, and make exited 0 after 184 minutes (record `runs/027-release-2-0.rst`, row 088). A0's,
-A1's, the grade's and the derivative's DEF are byte-identical to those of the release 1.4 build and
-their GDS the same but for time stamps (`make compare-release`). The netlists of the design, the
-base and the derivative equal release 1.4's (`make compare-netlists`). B0's DEF is byte-identical to
-that of `44b8441`, whose figures stand under Revision B0 of the 4K 240 Hz product, with the table of
-A1 beside B0. CI (`make ci`, from a fresh clone with an empty HOME) passed on `1c9f5c6`: 23 passed,
-0 failed, 16 minutes.
-
-Since release 1.4:
-
-- Revision B0 (`design_b0.json`, `flow/settings_b0.mk`, `signoff/echidna_me_b0.toml`): the design's
-  RTL with `ME_SRAM_CLOCK_GATE=1`, laid out again with the designed tree, SLVT by slack and no pixel
-  port delay cells. The specification's section Revision B0 of the 4K 240 Hz product and the review's
-  findings 18 to 20 describe it.
-- The designed tree's script gains three settings that only B0 uses: per-macro lead offsets measured
-  on routed layouts (`SRAM_LEAD_OFFSETS`, `scripts/lead_offsets.py`), a buffer driving each gated
-  tap wire beside the tree net's driver (`SRAM_TAP_BUFFER`), and the SRAM gates' cell
-  (`SRAM_GATE_CELL`). Without them it does what release 1.4's did.
-- The fetch-slack table gains the write data into each SRAM, each SRAM gate's enable check and a
-  table of the vector store's SRAMs, for every layout.
-- `make compare-release` covers the derivative, and `make compare-netlists` holds the derivative's
-  netlist too, by release 1.4's SHA-256. CI runs B0's bench, equivalence proof, placement and early
-  sign-off.
-
-Closed in this release: B0 signed off at 127.3 mW (target at most 130 mW, A1 142.3 mW), hold +8.0 ps
-at FF against A1's +0.07 ps, 694 clock buffers against 1,319, no pixel port delay cells, 13 edges
-over the routing reserve, 19 of 20 SRAM leads within 15 ps of 70 ps routed, and the four released
-layouts rebuilt unchanged. Open: the items under Revision B0 (vector store SRAM 3's lead at 51.0 ps
-among them), under The 4K 120 Hz derivative, and the release 1.4 items carried below.
-
-How earlier releases are rebuilt: release 1.4 is commit `ced2da4`, release 1.3 `8df7789`, release
-1.2 `325484c`, release 1.1 `8d386b7` and release 1.0 `f532723`. Each is rebuilt only from its own
-commit, in a work tree of its own beside the locked files:
-
-    git worktree add ../echidna_me-1.4 ced2da4
-    cd ../echidna_me-1.4
-    make signoff SIGNOFF_ARGS=--release
-
-and `make compare-release RELEASE_BUILD=../echidna_me-1.4/build` here shows the four layouts
-unchanged.
-
-## Release 1.4
-
-Release 1.4 of `echidna_me` is commit `ced2da4`. From a clean checkout of it, with `build/` empty,
-
-    make signoff SIGNOFF_ARGS=--release
-
-synthesized the three netlists, built the base, the change, the 1.2 GHz grade and the gated 4K
-120 Hz derivative to GDS, made the hand-off views of the change, the grade and the derivative
-(three hand-off checks PASS), and ran the four sign-off runs under the release bars, two at a time.
-All four ended SIGNOFF PASS (under Status), with record checks of 15, 15, 16 and 16 figures against
-`runs/signoff.csv` and planted faults of 10, 10, 10 and 14. The project's own checks passed on all
-four, and make exited 0 after 140 minutes (record `runs/025-release-1-4.rst`, row 076). The base's,
-the change's and the grade's DEF are byte-identical to those of the release 1.3 build and their GDS
-the same but for time stamps (`make compare-release`). The design's and the base's netlists equal
-release 1.2's (`make compare-netlists`). The derivative's layout is byte-identical to that of
-`5b6e9a2`, whose figures stand below. CI (`make ci`, from a fresh clone with an empty HOME) passed
-on `ced2da4`: 19 passed, 0 failed, 14 minutes.
-
-| The 4K 120 Hz derivative | Release 1.3 (`8df7789`, layout of `a9a4fbd`) | Release 1.4 (`ced2da4`, layout of `5b6e9a2`) |
-|---|---|---|
-| Power on the workload, typical corner | 132.3 mW | 96.8 mW (target at most 105 mW) |
-| SRAMs, with the limits' 54 mW; their clock pins | 114.6 mW; 54.0 mW | 79.4 mW; 20.8 mW |
-| Each window bank; each vector store macro (instance table) | 2.96 to 3.24 mW; 2.82 mW | 1.48 to 1.64 mW; 0.20 to 0.23 mW |
-| Cells synthesized; placed (taps and fill aside) | 23,044; 33,828 | 22,985 (20 SRAM clock gates); 33,962 |
-| Clock buffers; mean insertion at SS (hand-off clock report) | 721; 419.3 ps | 667 and 20 SRAM gates; 437.1 ps |
-| SRAM leads at SS, tree stage; routed | 5 to 80 ps; 41 to 102 ps | 64.5 to 76.8 ps; 76 to 110 ps (aim 70 ps) |
-| SRAM clock-pin slew at TT, worst | not reported | 52.5 ps (limit 60 ps) |
-| Hold buffers: pixel, vector inputs; all | 1,621, 18; 2,413 | 2,291, 14; 2,613 |
-| Setup (SS), hold (FF) | +27.3 ps, +9.3 ps | +17.1 ps, +10.7 ps |
-| Static IR drop VDD, VSS | 0.71%, 1.46% | 0.54%, 1.13% |
-| Global route, edges over the 15% reserve (router clean) | 274 | 654 |
-| Run | sign-off of a9a4fbd (record 022) | sign-off of 5b6e9a2 (record 024); `make clock-report`, `make hold-buffers`, `make handoff-clock` |
-
-Since release 1.3:
-
-- `ME_SRAM_CLOCK_GATE` (0 or 1, 0 unless given) puts a clock gate inside each SRAM wrapper, enabled
-  by the registered chip enable and opened by `scan_en`; `design_m16.json` sets it. At 0 the
-  netlists are byte-identical to release 1.2's. The specification's section Power recovery of the
-  4K 120 Hz derivative and the review's findings 15 to 17 (`doc/design_review.rst`) describe it.
-- The designed tree's script takes a gate's clock pin off the tree where a gate drives an SRAM
-  clock, taps it for the SRAM's lead at the macro pin, and holds gate and buffer. The vector store's
-  taps may reach 160 um. The grade, which runs the same script, rebuilds byte for byte.
-- Own checks of the gates on the routed netlist (`make check-sram-clock-gate`) and of each SRAM's
-  clock edges against its enabled cycles (`make check-sram-clock-edges`), with planted faults and
-  tests. The clock report gives each SRAM's clock-pin slew. The scan shift check takes the kit's
-  model for an `ICGx1` of another Vt.
-- The derivative's routing limit is 700 edges over the reserve, with the congestion's cause in
-  `flow/settings_m16.mk`.
-
-Closed in this release: the derivative's SRAMs clocked only when enabled, 35.5 mW saved and the
-105 mW target met, every SRAM's lead within 7 ps of 70 ps at the tree stage and its clock-pin slew
-within the limit, the vector store's inputs without delay cells, and the three released layouts
-rebuilt unchanged. Open: the items under Status and under The 4K 120 Hz derivative. A 32-pixel
-trial with the gates measured 13.9 mW less in the SRAMs (record 024), and no 32-pixel layout
-changes until a full-layer revision.
-
-How earlier releases are rebuilt: release 1.3 is commit `8df7789`, release 1.2 `325484c`, release
-1.1 `8d386b7` and release 1.0 `f532723`. Release 1.3's derivative, without the gates, is rebuilt
-only from its own commit, in a work tree of its own, so that this checkout's `build/` stays apart:
-
-    git worktree add ../echidna_me-1.3 8df7789
-    cd ../echidna_me-1.3
-    make signoff SIGNOFF_ARGS=--release
-
-and likewise for the others. This release's own `make signoff` rebuilds release 1.3's base, change
-and grade too, and `make compare-release RELEASE_BUILD=../echidna_me-1.3/build` shows them
-unchanged.
 
 ## Release 1.3
 
@@ -580,8 +701,11 @@ inputs changes. The main targets:
 | `make check-spares`, `make check-layers`, `make eco-paths LAYOUT=eco` | the spare cells and their use, the mask layers that the change alters, the slack through the changed nets |
 | `make clock-report CLOCK_STAGE=final` | clock arrival, each SRAM's lead and clock-pin slew, and the top of the tree, at the corners of `CLOCK_CORNERS` (slow and fast unless given) |
 | `make hold-buffers` | hold cells by where they sit: SRAM, pixel, vector and scan inputs, scan links, the rest |
-| `make check-sram-clock-gate LAYOUT=m16` (or `b0`), `make check-sram-clock-edges` | each SRAM of the derivative or B0 clocked through one buffer by its own gate, enabled by its chip-enable register and opened by `scan_en`, on the routed netlist; each SRAM's clock edges in the sign-off power run against its enabled cycles |
-| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the base's, the change's, the grade's and the derivative's DEF and GDS against another build; the design's, the base's and the derivative's netlists against release 1.4's |
+| `make check-sram-clock-gate LAYOUT=m16` (or `b0`), `make check-sram-clock-edges` | each SRAM of the derivative or B0 clocked through one buffer by its own gate of the cell that the layout's settings name (`SRAM_GATE_CELL`), enabled by its chip-enable register and opened by `scan_en`, on the routed netlist; each SRAM's clock edges in the sign-off power run against its enabled cycles |
+| `make check-sram-leads LAYOUT=m16` (or any layout) | every SRAM's routed lead at SS against 70 ps within `SRAM_LEAD_BAND`, but for the layout's own list of accepted misses (`SRAM_LEAD_MISSES`); layouts without a band are reported only |
+| `make check-loop-latency` | the candidate loop on the probe's cases and on the stall case with seeded pauses of the input streams and of `vout_tready` (`LOOP_PAUSE_SEED`; `CHECK_DEFINES=ME_MATCH_PIXELS=16` for the derivative) |
+| `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the five layouts' DEF and GDS against another build, each as `flow/release_layouts.txt` lists it, same or changed; the design's, the base's and the derivative's netlists against release 1.4's, or all four netlists, B0's too, against another build (`RELEASE_BUILD=FOLDER`) |
+| `python3 scripts/unit_placement.py DEF` | each unit's cell count, median, cells in the junction column (x = 200 to 220 um) and cells inside the notch, from a placed DEF |
 | `make signoff` | the five layouts, the hand-off views of the change, the grade, the derivative and B0, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
 
 The tests are run by
