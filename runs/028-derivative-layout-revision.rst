@@ -165,8 +165,15 @@ layout of row 097:
     PASS sram_leads layout m16: 20 of 20 macros at SS within 15 ps of 70 ps, 0 accepted misses as
     listed; leads 58.2 to 76.5 ps
 
-The same check fails on the layout of row 093, whose offsets are missing (13 of 20 outside the
-band), and on release 1.4's derivative, whose routed leads run from 76 to 110 ps.
+The same check fails on the layout of row 093, whose offsets are missing, and on release 1.4's
+derivative, as stale offsets would leave it:
+
+::
+
+    FAIL sram_leads layout m16: 13 of 20 macros outside 70 ps within 15 ps, worst
+      u_window_next.g_bank[5].u_bank.u_macro at 119.9 ps, outside the band and not listed
+    FAIL sram_leads layout m16: 18 of 20 macros outside 70 ps within 15 ps, worst
+      u_window_prev.g_bank[0].u_bank.u_macro at 110.3 ps, outside the band and not listed
 
 Clock tree, hold and timing (row 097)
 -------------------------------------

@@ -33,18 +33,26 @@ arm. `runs/spares_base.png` marks the 32 groups of spare cells.
 | 4K 240 Hz at 1.2 GHz | the 1.2 GHz grade (`echidna_me_1200`) | 1.2, rebuilt unchanged |
 | 4K 120 Hz at 1.0 GHz | the derivative (`echidna_me_m16`), laid out again | 2.1 |
 
-All five layouts are **signed off** as release 2.0, commit `1c9f5c6` (under Release 2.0). The
-derivative's new layout of release 2.1 is **signed off** by its own whole run on `3efbfcd` (under
-Release 2.1). The release 2.1 run, which rebuilds and signs off all five from a clean checkout, is
-not yet done. The table gives each layout's signed-off figures.
+All five layouts are **signed off** as release 2.1, commit `f1876e2`. From a clean checkout of it,
+`make signoff SIGNOFF_ARGS=--release` built them and ran their whole sign-off runs under the release
+bars, with the project's own checks (record `runs/029-release-2-1.rst`):
+
+    SIGNOFF PASS echidna_me_base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echidna_me_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The table gives each layout's signed-off figures. The release run's record checks held each
+layout's recorded figures, power, setup and hold among them, to `runs/signoff.csv` within 2%.
 
 | Layout | Setup (SS) | Hold (FF) | Power on the workload | IR drop VDD, VSS | Global route, edges over reserve | Routed SRAM leads at SS | SLVT share | Run |
 |---|---|---|---|---|---|---|---|---|
-| A0, base layers | +22.3 ps | +0.18 ps | 142.3 mW | 0.74%, 1.67% | 22 | 51.9 to 64.6 ps | 0% | release 2.0 run of `1c9f5c6` (layout of `dec0fd2`) |
+| A0, base layers | +22.3 ps | +0.18 ps | 142.3 mW | 0.74%, 1.67% | 22 | 51.9 to 64.6 ps | 0% | release 2.1 run of `f1876e2` (layout of `dec0fd2`) |
 | A1, metal change | +22.8 ps | +0.07 ps | 142.3 mW | 0.74%, 1.67% | routed in metal on A0 | 51.8 to 64.6 ps | 0% | as A0 |
-| 1.2 GHz grade | +8.5 ps | +7.1 ps | 169.0 mW | 0.86%, 1.78% | 6 | 46.7 to 114.3 ps | 9.8% | release 2.0 run of `1c9f5c6` (layout of `e2d9c28`) |
-| 4K 120 Hz derivative | +30.2 ps | +11.5 ps | 96.1 mW | 0.53%, 1.18% | 53 (limit 30, a listed miss) | 58.2 to 76.5 ps | 0% | whole run of `3efbfcd` (record 028, row 100) |
-| B0 | +33.2 ps | +8.0 ps | 127.3 mW | 0.71%, 1.64% | 13 | 51.0 to 83.4 ps | 2.6% | release 2.0 run of `1c9f5c6` (layout of `44b8441`) |
+| 1.2 GHz grade | +8.5 ps | +7.1 ps | 169.0 mW | 0.86%, 1.78% | 6 | 46.7 to 114.3 ps | 9.8% | release 2.1 run of `f1876e2` (layout of `e2d9c28`) |
+| 4K 120 Hz derivative | +30.2 ps | +11.5 ps | 96.1 mW | 0.53%, 1.18% | 53 (limit 30, a listed miss) | 58.2 to 76.5 ps | 0% | release 2.1 run of `f1876e2` (layout of `3efbfcd`, record 028) |
+| B0 | +33.2 ps | +8.0 ps | 127.3 mW | 0.71%, 1.64% | 13 | 51.0 to 83.4 ps | 2.6% | release 2.1 run of `f1876e2` (layout of `44b8441`) |
 
 The leads are each SRAM's clock arrival ahead of the mean of the registers that drive it, from the
 final clock report at SS (`make check-sram-leads`, which holds B0 and the derivative to 70 ps
@@ -66,9 +74,21 @@ Open across the layouts:
 
 ## Release 2.1
 
-Release 2.1 lays the 4K 120 Hz derivative out again and keeps the other four layouts byte for
-byte. Its release run from a clean checkout is not yet done, so the figures below are those of the
-derivative's own whole run.
+Release 2.1 of `echidna_me` is commit `f1876e2`. It lays the 4K 120 Hz derivative out again and
+keeps the other four layouts byte for byte. From a clean checkout of it, with `build/` empty,
+
+    make signoff SIGNOFF_ARGS=--release
+
+synthesized the four netlists, built the five layouts to GDS, made the hand-off views of A1, the
+grade, the derivative and B0 (four hand-off checks PASS), and ran the five sign-off runs under the
+release bars, two at a time. All five ended SIGNOFF PASS (under Status), with record checks of 15,
+15, 16, 16 and 16 figures and planted faults of 10, 10, 10, 14 and 12. The project's own checks
+passed on all five, and make exited 0 after 84 minutes (record `runs/029-release-2-1.rst`, row
+101). Against a build of release 2.0, `make compare-release` found A0, A1, the grade and B0
+byte-identical (GDS the same but for time stamps) and the derivative changed, as
+`flow/release_layouts.txt` lists them, and `make compare-netlists` found all four netlists equal.
+CI (`make ci`, from a fresh clone with an empty HOME) passed on `f1876e2`: 23 passed, 0 failed, in
+8 minutes.
 
 The derivative is laid out again in place, with release 1.4's RTL, netlist (SHA-256 unchanged),
 outline, pins, grid and spare plan, with B0's tree methods (`doc/plan.rst`, Derivative layout
@@ -674,9 +694,10 @@ such a work tree with `make layout` for release 1.1's comparison and came out th
 | `model/` | the Python reference model, its self-test and the generator of the bench cases |
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py`; the derivative's in `tests/cases/m16/` |
 | `tests/faults/` | the faults planted to see each of the project's own checks fail |
+| `tests/reports/` | small clock reports, made up in the flow's format, on which the routed lead check is seen to pass and fail |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review and verification notes |
 | `constraints/` | SDC by mode: `func.sdc`, whose one input is the period, and `shift.sdc` |
-| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk`, `settings_m16.mk` and `settings_b0.mk` over them for the grade, the derivative and revision B0, with B0's SRAM lead offsets), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
+| `flow/` | the layout flow, one Tcl script per stage, its settings by stage (`settings_1200.mk`, `settings_m16.mk` and `settings_b0.mk` over them for the grade, the derivative and revision B0, with the SRAM lead offsets and lists of accepted lead misses of B0 and the derivative), the list of which layouts a release keeps or changes (`release_layouts.txt`), the hand-off views, and the change list of the metal-only change (`flow/eco/`) |
 | `scripts/` | stage stamps, floorplan rules, supply sources, the project's own target checks |
 | `signoff/` | the sign-off configurations of the design, the base, the 1.2 GHz grade, the 4K 120 Hz derivative and revision B0, their shared parts, modes and planted faults, the locked limits and the supply sources |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, equivalence job, versions |
