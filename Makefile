@@ -371,7 +371,7 @@ signoff-base:
 	$(SIGNOFF) run $(BASE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_base \
 		|| status=1; \
 	$(MAKE) -j1 LAYOUT=base -k check-targets check-floorplan check-scan check-spares \
-		CHECKS_DIR=$(BUILD)/checks_base CHECK_DEFINES=$(BASE_DEFINES) \
+		CHECKS_DIR=$(BUILD)/checks_base "CHECK_DEFINES=$(BASE_DEFINES)" \
 		SLVT_NETLIST=$(BASE_RESULTS_DIR)/final.v SCAN_NETLIST=$(BASE_RESULTS_DIR)/final.v \
 		SCAN_REPORT=$(SCAN_CHAIN_REPORT) || status=1; \
 	exit $$status
@@ -400,7 +400,7 @@ signoff-m16:
 		|| status=1; \
 	$(MAKE) -j1 LAYOUT=m16 -k check-targets check-floorplan check-scan check-spares fetch-slack \
 		check-sram-clock-gate check-sram-clock-edges check-sram-leads \
-		CHECKS_DIR=$(BUILD)/checks_m16 CHECK_DEFINES=$(M16_DEFINES) \
+		CHECKS_DIR=$(BUILD)/checks_m16 "CHECK_DEFINES=$(M16_DEFINES)" \
 		UTILIZATION_DEF=$(M16_RESULTS_DIR)/6_place_detail.def \
 		SLVT_NETLIST=$(M16_RESULTS_DIR)/final.v SCAN_NETLIST=$(M16_RESULTS_DIR)/final.v \
 		SCAN_REPORT=$(M16_RESULTS_DIR)/reports/scan_chains_cts.txt || status=1; \
@@ -412,7 +412,7 @@ signoff-b0:
 		|| status=1; \
 	$(MAKE) -j1 LAYOUT=b0 -k check-targets check-floorplan check-scan check-spares fetch-slack \
 		check-sram-clock-gate check-sram-clock-edges check-sram-leads \
-		CHECKS_DIR=$(BUILD)/checks_b0 CHECK_DEFINES=$(B0_DEFINES) \
+		CHECKS_DIR=$(BUILD)/checks_b0 "CHECK_DEFINES=$(B0_DEFINES)" \
 		UTILIZATION_DEF=$(B0_RESULTS_DIR)/6_place_detail.def \
 		SLVT_NETLIST=$(B0_RESULTS_DIR)/final.v SCAN_NETLIST=$(B0_RESULTS_DIR)/final.v \
 		SCAN_REPORT=$(B0_RESULTS_DIR)/reports/scan_chains_cts.txt \

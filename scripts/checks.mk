@@ -8,7 +8,8 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECK_JOBS ?= 3
 VERILATOR ?= verilator
 # Macros for the RTL, such as the base's update step (CHECK_DEFINES=ME_VERTICAL_UPDATE_STEP=2) or the
-# derivative's size (CHECK_DEFINES=ME_MATCH_PIXELS=16)
+# derivative's size and SRAM clock gates ("CHECK_DEFINES=ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1"), a
+# list that is passed as one word
 CHECK_DEFINES ?=
 CHECK_MATCH_PIXELS := $(or $(patsubst ME_MATCH_PIXELS=%,%,$(filter ME_MATCH_PIXELS=%,$(CHECK_DEFINES))),32)
 
@@ -24,7 +25,12 @@ LATENCY_DIR := $(CHECKS_DIR)/latency$(if $(filter-out 32,$(CHECK_MATCH_PIXELS)),
 LATENCY_PROBE := $(LATENCY_DIR)/obj/latency_probe
 LATENCY_LOGS := $(foreach case,$(LATENCY_CASES),$(LATENCY_DIR)/$(case).log)
 
-$(LATENCY_PROBE): $(CHECK_RTL) $(CHECK_MODELS) tb/checks/latency_probe.sv
+# The probe is built again when the macros change, not only its sources
+$(LATENCY_DIR)/defines.sum: FORCE
+	@mkdir -p $(LATENCY_DIR)
+	@scripts/stage_stamp.sh $@ 'CHECK_DEFINES=$(strip $(CHECK_DEFINES))'
+
+$(LATENCY_PROBE): $(CHECK_RTL) $(CHECK_MODELS) tb/checks/latency_probe.sv $(LATENCY_DIR)/defines.sum
 	mkdir -p $(LATENCY_DIR)
 	$(VERILATOR) --binary --timing -j $(CHECK_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 		--top-module latency_probe -Mdir $(LATENCY_DIR)/obj -o latency_probe $(addprefix -D,$(CHECK_DEFINES)) \

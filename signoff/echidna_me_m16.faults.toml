@@ -1,16 +1,16 @@
-# Planted faults of the derivative's own checks, at 16 pixels a cycle
+# Planted faults of the derivative's own checks, at 16 pixels a cycle with the SRAM clock gates
 # Each command passes on a clean copy and fails on its fault with the line given.
 
 [[fault]]
 name = "fetch_extra_stage_m16"
 patch = "tests/faults/fetch_extra_stage.patch"
-command = "make check-fetch-latency CHECK_DEFINES=ME_MATCH_PIXELS=16 PROBE_FLAGS=+verilator+error+limit+1000000000"
+command = "make check-fetch-latency 'CHECK_DEFINES=ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1' PROBE_FLAGS=+verilator+error+limit+1000000000"
 says = "FAIL fetch_latency 32 misses against 4 cycles"
 
 [[fault]]
 name = "loop_ahead_late"
 patch = "tests/faults/loop_ahead_late.patch"
-command = "make check-loop-latency CHECK_DEFINES=ME_MATCH_PIXELS=16"
+command = "make check-loop-latency 'CHECK_DEFINES=ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1'"
 says = "ready 11 cycles after the slot 9 before it"
 
 [[fault]]

@@ -674,4 +674,4 @@ def test_loop_latency_across_pauses(tmp_path):
 
 
 def test_loop_latency_across_pauses_m16(tmp_path):
-    check_loop_across_pauses(tmp_path, "CHECK_DEFINES=ME_MATCH_PIXELS=16")
+    check_loop_across_pauses(tmp_path, "CHECK_DEFINES=ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1")
