@@ -10,8 +10,10 @@ beat. A beat transfers at a rising edge of ``clk`` at which its ``tvalid`` and `
 high. The design and its reasons are in the Echidna-ME specification. This document gives what is
 seen at the ports, fully enough to build a testbench and a reference model.
 
-Except across a reset, the output is a function of the contents of the three input streams alone.
-Stalls on any stream, in any pattern, change only the timing of ``vout``.
+Except across a reset, and while the picture numbers in play meet the condition in section Picture
+numbers, the output is a function of the contents of the three input streams alone, and stalls on
+any stream, in any pattern, change only the timing of ``vout``. Where they do not, which pictures
+start can depend on the timing of the streams.
 
 Ports
 =====
@@ -169,9 +171,15 @@ picture is one pass at one phase. It takes, on each stream:
      - results, two blocks per beat, rows 0 to H-1
 
 A picture starts when its configuration has been accepted and both pixel streams hold their first
-beat of the same picture (section Picture numbers). The three input streams then run. With all
-streams always valid and ready, the block produces one block every 20 cycles, so ``vout`` carries
-one beat every 40 cycles. The sustained run on a 512x128 picture (512 beats) reports
+beat of the same picture (section Picture numbers). The three input streams then run. ``vin`` takes
+a picture's row packets only after the picture has started: until then its first row header waits on
+the port with ``vin_tready`` low. A pixel stream can be held at its ``tuser`` beat while the other
+discards a whole picture (sections Picture numbers and Reset), and ``vin`` waits for both, so each
+source must keep offering its stream while another stream is held. A source that waits for a
+transfer on one stream before it offers another, such as a DMA that sends a picture's vector field
+before it starts the pixel streams, can stall the block for ever. With all streams always valid and
+ready, the block produces one block every 20 cycles, so ``vout`` carries one beat every 40 cycles.
+The sustained run on a 512x128 picture (512 beats) reports
 
 ``cycles_per_block = (cycle of last vout beat - cycle of first vout beat) / (2 x (beats - 1))``
 
@@ -270,7 +278,9 @@ Vector row packet
 =================
 
 A row packet is a header beat and W/2 data beats, with ``tlast`` on the last data beat. The row
-packets that follow an accepted configuration are rows 0 to H-1 of the previous field, in order.
+packets that follow an accepted configuration are rows 0 to H-1 of the previous field, in order. A
+row is complete at its W/2-th data beat, whether or not ``tlast`` comes with it, so a picture whose
+last row has no ``tlast`` still finishes.
 
 .. list-table:: Header (``tuser`` = 0)
    :header-rows: 1
@@ -329,6 +339,10 @@ Result word and output beat
      - 1 on the first beat of each picture
 
 In pass 1, vx and vy of every output word are negated. They are in range, so they never wrap.
+
+``vout`` carries no picture number. A picture that does not start (its configuration rejected or
+dropped, its pixel picture skipped, or the picture lost to a reset before it started) gives no
+output, so the consumer can receive fewer pictures than configurations.
 
 Result computation
 ==================
@@ -435,9 +449,18 @@ d = (n - m) mod 256:
        beat) and the next accepted configuration is compared
 
 A difference of exactly 128 counts as behind, as the sign of the 8-bit difference m - n gives it. When both pixel streams are in step, the picture
-starts. Both held beats are accepted as beat 0 and the three streams run. The order in which the
-block takes the discard and drop steps is free, because the picture that finally starts is the
-same.
+starts. Both held beats are accepted as beat 0 and the three streams run.
+
+The block decides for each stream as soon as that stream holds a ``tuser`` beat, so the order of the
+discard and drop steps follows the timing of the streams, and it is free. The picture that starts
+does not depend on that order when the numbers that each stream carries, from its current picture up
+to the first number that all three streams carry, rise, and all of them lie within 128 consecutive
+values (modulo 256). The picture that starts is then that first common number. Where the numbers in
+play span 128 or more, the outcome can depend on the order. For example, ``vin`` carries
+configurations 10 and 138, ``pix_prev`` pictures 12 and 138, and ``pix_next`` pictures 9, 10, 12 and
+138. If ``pix_next``'s 9 is held first, picture 138 starts. If ``pix_prev``'s 12 is held first, or
+both beats at once, configuration 10 is dropped while ``pix_next`` still holds 9, which is then
+ahead of configuration 138 (d = 129), so 138 is dropped too and nothing is output.
 
 The rule runs at every picture. In normal operation all three numbers agree at once. After a
 rejected configuration, the pixel streams still hold that picture, are behind the next
@@ -492,6 +515,11 @@ Pixel streams.
    * - ``tlast`` anywhere
      - ignored, never checked
 
+A short picture is completed by the next ``tuser`` beat on its stream: missing rows of ``vin`` are
+written as zero words only when ``vin`` offers its next ``tuser`` beat, and missing pixel beats only
+when that pixel stream offers its next ``tuser`` beat. Until then the picture's last results wait.
+The source must offer that beat without waiting for ``vout``.
+
 Shared resources and ordering
 =============================
 
@@ -518,15 +546,20 @@ through timing, and they are listed so that a model needs no timing at all.
    * - previous-field rows against the search
      - a row is written only into a store that no remaining block reads (row y+2 while row y is
        searched). ``vin_tready`` stays low until then. A block waits until previous-field row y,
-       and row y+1 when y+1 < H, are complete, by packet or zero fill.
+       and row y+1 when y+1 < H, are complete, at their W/2-th data beat or by zero fill. Rows are
+       taken only after the picture has started (section Normal operation).
    * - row-above read against write
      - block (x, y) always sees the winner of (x+1, y-1) of this picture, also when W = 2 and that
        block was searched just before it. Row y's winners replace row y-1's only after their last
        read.
    * - configuration hand-over
-     - a configuration header is held until the previous picture's last ``vout`` beat has
-       transferred, so penalties and the pass bit never change under a running picture. After a
-       reset, or when no picture has started since, the header is taken at once.
+     - from the acceptance of a configuration until that configuration is dropped or its
+       picture's last ``vout`` beat has transferred, a configuration header is held on the port, so
+       penalties and the pass bit never change under a running picture and a header never replaces
+       a configuration whose picture has not started. At any other time, such as after a reset or
+       a rejected configuration, it is taken at once: ``vin_tready`` rises one edge after the
+       header is offered, so the header transfers at the second edge at which it is offered, and
+       beat 1 two edges after it when offered at once.
    * - back-pressure on ``vout``
      - while ``vout_tready`` is low, ``vout_tvalid``, ``vout_tdata``, ``vout_tlast`` and
        ``vout_tuser`` hold. The search stalls when the output buffer is full, the input streams
@@ -550,7 +583,7 @@ again (k >= 1).
      - Inputs (``pix_prev``, ``pix_next``, ``vin``)
      - ``vout``
    * - E0
-     - ``tready`` falls. A beat that transfers at E0 is lost, the one beat a reset can lose.
+     - ``tready`` falls. A beat that transfers at E0 is lost, at most one on each input stream.
      - a beat may still transfer
    * - E1 to Ek
      - no beat transfers (``tready`` low)

@@ -27,8 +27,14 @@ the block delivers 50 M blocks/s.
 
 Per picture and pass the search takes 129,600 x 20 = 2,592,000 cycles, in a slot of 1/360 s, which
 is 2,777,778 cycles. The remaining 185,778 cycles (6.7% of the slot) cover stalls and the gap
-between pictures. The gap is a few hundred cycles, because a new picture waits for the last output
-beat of the previous one and then for its first seven window strips.
+between pictures. The gap is about a thousand cycles. A new picture's configuration is taken only
+after the last output beat of the previous picture, and its first block then waits for
+previous-field rows 0 and 1, which ``vin`` takes only after the picture has started, at one beat
+every two cycles and W/2 + 1 beats a row, besides its first seven window strips. With all streams
+always valid and ready, one 4K-wide picture (480 blocks) after another gives its first output beat
+1,027 cycles after the previous picture's last, and a 512-block-wide picture after a 480-wide one
+1,091 (run record Gap between pictures). A 4K picture therefore takes 2,592,987 cycles from first
+output beat to first output beat, within the slot.
 
 The sizing parameter ``MATCH_PIXELS`` (pixels matched per cycle) is 32, so each candidate takes two
 cycles and a block takes 20. At 16 a block takes 40 cycles, which serves 4K at 120 Hz. The chip's
@@ -774,6 +780,10 @@ Throughput
 blocks/s. At 40 cycles per block and 1.0 GHz the block delivers 25.0 M blocks/s. Per picture and
 pass the search takes 129,600 x 40 = 5,184,000 cycles in a slot of 1/180 s, which is 5,555,556
 cycles. The remaining 371,556 cycles (6.7% of the slot) cover stalls and the gap between pictures.
+The gap has the same causes as at 32 (Throughput above) and is 40 cycles longer: 1,067 cycles for
+one 4K-wide picture after another and 1,131 for a 512-block-wide picture after a 480-wide one (run
+record Gap between pictures), so a 4K picture takes 5,184,987 cycles from first output beat to
+first output beat.
 
 On the sustained 512x128 run an ideal build gives 80 x 511 / (2 x 511) = 40.00 for
 ``FIGURE cycles_per_block``, and any stall gives more.
