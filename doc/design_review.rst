@@ -154,9 +154,10 @@ otherwise.
        candidate unit computes the next block's slot-4 addresses ahead for both possible winners
        (the best of slots 0 to 8, known at T+6, and slot 9's vector), and slot 9's compare selects
        between them, so they are ready at T+10.
-     - ``make check-loop-latency CHECK_DEFINES=ME_MATCH_PIXELS=16``, measuring address readiness
-       from T in every back-to-back block pair of the derivative's ``phases``, ``workload`` and
-       ``smallest`` cases (10 cycles in all 1,409); the derivative's ``phases`` case, whose fourth
+     - ``make check-loop-latency`` with the derivative's macros (``M16_DEFINES``), measuring
+       address readiness from T in every back-to-back block pair of the derivative's ``phases``,
+       ``workload`` and ``smallest`` cases (10 cycles in all 1,409 on the RTL of ``6f5d44b``, before
+       the SRAM clock gates); the derivative's ``phases`` case, whose fourth
        picture has slot 9 win about a quarter of its blocks (39 left candidates from slot 9 and
        279 from slots 0 to 8 in the run), checked against the model; an RTL assertion that slot
        4's addresses equal those of the winner's vector in every run

@@ -198,8 +198,9 @@ searched. After that reset ``pix_prev`` skips to 0x55, the configuration of 0x54
 ``pix_next`` skips 0x54, so the streams restart on 0x55. Both restart pictures are compared in full
 with the model.
 
-The latency checks take the size from ``CHECK_DEFINES`` (``make check-fetch-latency
-check-loop-latency CHECK_DEFINES=ME_MATCH_PIXELS=16``), probe the derivative's ``phases``,
+The latency checks take the size from ``CHECK_DEFINES``, a list of macros given as one word
+(``make check-fetch-latency check-loop-latency "CHECK_DEFINES=ME_MATCH_PIXELS=16
+ME_SRAM_CLOCK_GATE=1"`` for the derivative as laid out), probe the derivative's ``phases``,
 ``workload`` and ``smallest`` cases and keep their logs apart (``latency_m16`` in the checks
 folder). At either size the fetch is measured for every bank in each part of a candidate, the
 halves at 32 and the quarters at 16. At 16 the loop ends at the edge at which the slot-4 addresses
@@ -234,15 +235,17 @@ change, and the reasons in Mutants hold for them. The two points not reached are
 picture whose first beat came early (``me_refill``) and a one-beat configuration header in place of
 a configuration's second beat (``me_vector_in``).
 
-The four-state reset check takes the size from ``CHECK_DEFINES`` as the probe does, and passes on
-the RTL at 16. The scan shift check reads a stitched netlist and its chain report, which carry the
-size already.
+The four-state reset check takes the macros from ``CHECK_DEFINES`` as the probe does, and passes on
+the RTL at 16 with the SRAM clock gates (record The derivative's own checks with its SRAM clock
+gates). The scan shift check reads a stitched netlist and its chain report, which carry the size
+and the gates already.
 
 The planted faults of the derivative's own checks (``signoff/echidna_me_m16.faults.toml``) are the
 crossbar's extra stage at 16 for the fetch check and, for the loop check, the slot-4 addresses
-computed ahead loading one edge late, which reads 11 cycles in every back-to-back pair. Both failed
-their checks in the derivative's whole sign-off run (faults 12 of 12, record The 4K 120 Hz
-derivative). On its routed netlist the reset check and the scan shift check passed as well.
+computed ahead loading one edge late, which reads 11 cycles in every back-to-back pair. Both fail
+their checks with the derivative's two macros on the compile line (faults 14 of 14, record The
+derivative's own checks with its SRAM clock gates). In that run the reset check passed on the RTL
+and the scan shift check on the routed netlist.
 
 At 32 the parameterized RTL must give the released netlists. ``make compare-netlists`` holds the
 design's and the base's synthesized netlists to the SHA-256 of release 1.2's
@@ -284,12 +287,13 @@ The check fails when no held pair was measured for any one of the four kinds of 
      - 10 to 963
      - 10 to 2,177
 
-A pair can count under more than one kind. With the pauses off (``LOOP_PAUSE_SEED=0``) the check
-fails at both sizes with ``FAIL loop_latency 4 misses against 10 cycles, first: no block pair held
-by a valid pause on pix_prev measured``, which ``tests/test_release_checks.py`` requires. The
-design's planted loop faults still fail it with the pauses on, at 32 and at 16. The probe's valid
-drivers and its ``vout_tready`` connection gained a pause term, and the twelve bench runs are
-unchanged.
+The 16-pixel counts of pairs and kinds read the same with the SRAM clock gates (record The
+derivative's own checks with its SRAM clock gates). A pair can count under more than one kind. With
+the pauses off (``LOOP_PAUSE_SEED=0``) the check fails at both sizes with ``FAIL loop_latency 4
+misses against 10 cycles, first: no block pair held by a valid pause on pix_prev measured``, which
+``tests/test_release_checks.py`` requires. The design's planted loop faults still fail it with the
+pauses on, at 32 and at 16. The probe's valid drivers and its ``vout_tready`` connection gained a
+pause term, and the twelve bench runs are unchanged.
 
 The check has known limits. At 16 the addresses computed ahead load at the held block's own cycle
 7, so a held pair is read at the winner register, and a fault that delays only those addresses is

@@ -294,6 +294,10 @@ Power against release 1.3's whole run, from the instance tables (mW):
      - 1.28
      - 1.54
 
+The derivative's fetch latency, loop and reset checks in this run were built without its SRAM clock
+gates, because the sign-off target split the derivative's list of macros (record The derivative's
+own checks with its SRAM clock gates).
+
 The 96.8 mW meets the 105 mW target and beats the 99.5 mW estimate, because a bank is enabled
 18.8 cycles a block on the workload and a vector store macro 1.06 to 1.41. The own checks passed
 on the routed netlist, among them the two new ones:

@@ -25,6 +25,10 @@ each report marked ``"release": true``, with record checks of 15, 15, 16 and 16 
 four, the derivative's gate structure and clock edges among them, no line of the log reads FAIL,
 and make exited 0 after 140 minutes.
 
+The derivative's fetch latency, loop and reset checks in this run were built without its SRAM clock
+gates, because the sign-off target split the derivative's list of macros (record The derivative's
+own checks with its SRAM clock gates).
+
 Released layouts rebuilt
 ------------------------
 

@@ -26,6 +26,10 @@ of 10, 10, 10, 14 and 12. The project's own checks passed on all five, the gate 
 edges of the derivative and of B0 among them, no line of the log reads FAIL, and make exited 0
 after 184 minutes.
 
+The derivative's fetch latency, loop and reset checks in this run were built without its SRAM clock
+gates, because the sign-off target split the derivative's list of macros (record The derivative's
+own checks with its SRAM clock gates).
+
 Released layouts rebuilt
 ------------------------
 

@@ -314,6 +314,10 @@ spares, gate structure, clock edges (one edge per enabled cycle) and the routed 
 because the working build had no hand-off views of A1, which a fault's clean copy checks. With them
 made (``make handoff LAYOUT=eco``) the second run passed.
 
+The derivative's fetch latency, loop and reset checks in this run were built without its SRAM clock
+gates, because the sign-off target split the derivative's list of macros (record The derivative's
+own checks with its SRAM clock gates).
+
 .. list-table::
    :header-rows: 1
 

@@ -21,6 +21,10 @@ the release bars, two at a time, each followed by the project's own checks. The 
    SIGNOFF PASS echidna_me_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS echidna_me_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+The derivative's fetch latency, loop and reset checks in this run were built without its SRAM clock
+gates, because the sign-off target split the derivative's list of macros (record The derivative's
+own checks with its SRAM clock gates).
+
 with record checks of 15, 15, 16, 16 and 16 figures against ``runs/signoff.csv`` and planted faults
 of 10, 10, 10, 14 and 12. The project's own checks passed on all five, the loop across stalls on
 every layout and the routed lead checks of the derivative and B0 among them:

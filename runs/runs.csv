@@ -101,3 +101,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,a
 100,2026-12-22,3efbfcd,signoff,30.2,0,11.5,53,0,33565,5875,"derivative laid out again whole run --record: SIGNOFF PASS echidna_me_m16 29 passed (setup +30.2 ps SS; hold +11.5 ps FF; power 96.1 mW with SRAMs 78.9 mW and their clock pins 20.8 mW; ir VDD 0.53% and VSS 1.18%; faults 14 of 14); own checks passed (routed leads 58.2 to 76.5 ps; loop across stalls); hand-off check PASS; pins equal release 1.0's; compare-release against release 2.0's build PASS with the derivative changed (record 028-derivative-layout-revision)"
 101,2026-12-22,f1876e2,release,8.5,0,0.07,53,0,,,"worst setup and hold of the five layouts (derivative: setup +30.2 ps and hold +11.5 ps; 96.1 mW); make signoff SIGNOFF_ARGS=--release from a clean checkout: SIGNOFF PASS A0 (30) A1 (31) 1.2 GHz grade (30) derivative (30) and B0 (30) under the release bars; records 15/15/16/16/16; faults 10/10/10/14/12; own checks and four hand-off checks passed; 84 minutes; compare-release against release 2.0 PASS with A0 A1 grade and B0 the same and the derivative changed; netlists equal release 2.0's (record 029-release-2-1)"
 102,2026-12-23,5023d3c,simulation,,,,,,,,"gap between pictures with all streams valid and ready: 480 wide after 480 wide 1027 cycles (1067 at 16 pixels), 512 after 480 1091 (1131); a 4K picture 2592987 cycles first beat to first beat (record 030-picture-gap)"
+103,2026-12-23,5023d3c,signoff,30.2,0,11.5,53,0,33565,5875,"derivative own checks with both macros (ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1) on release 2.1 layout rebuilt from committed files: make signoff-m16 SIGNOFF PASS echidna_me_m16 30 passed (faults 14 of 14; record 16 of 16; 96.1 mW); fetch latency, loop across stalls and reset PASS with the figures of row 100 (record 031-derivative-checks-gated)"

@@ -72,6 +72,23 @@ Open across the layouts:
 - The SRAMs are black boxes for DRC and LVS and have a typical timing view only, DRC samples 173 of
   864 windows, and four mutants survive (Release 1.4).
 
+On main since release 2.1 (last figures from `5023d3c`), with no layout, netlist or sign-off figure
+changed:
+
+- The derivative's fetch latency, loop and four-state reset checks are built with both of its
+  macros, `ME_MATCH_PIXELS=16` and `ME_SRAM_CLOCK_GATE=1`. In the runs of releases 1.4 to 2.1 the
+  sign-off target split the list, so these three checks ran at 16 pixels without the SRAM clock
+  gates. With both, on release 2.1's derivative layout rebuilt from committed files, `make
+  signoff-m16` ended `SIGNOFF PASS echidna_me_m16: 30 passed` (faults 14 of 14, record 16 of 16),
+  and all the own checks passed, the three with the figures they read before (record
+  `runs/031-derivative-checks-gated.rst`, row 103).
+- The interface specification states the limits that a source and a consumer must know: when the
+  picture-number outcome depends on timing, the configuration hand-over and its timing, that `vin`
+  takes rows only after the start and that sources must serve their streams independently, how a
+  short picture ends, when a row is complete, the beats a reset can lose, and that `vout` carries no
+  picture number. The plan gives the gap between pictures as simulated: 1,027 cycles for a 4K-wide
+  picture after another, 1,067 at 16 pixels (record `runs/030-picture-gap.rst`, row 102).
+
 ## Release 2.1
 
 Release 2.1 of `echidna_me` is commit `f1876e2`. It lays the 4K 120 Hz derivative out again and
@@ -97,8 +114,9 @@ run with `--record` on the layout of `3efbfcd` ended
 
     SIGNOFF PASS echidna_me_m16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-and the project's own checks passed on it: fetch latency, the loop across stalls, reset, scan
-shift, utilization, floorplan rules, spares, gate structure, clock edges and routed leads (record
+and the project's own checks passed on it: fetch latency, the loop across stalls and reset (these
+three without the SRAM clock gates, as under Status), scan shift, utilization, floorplan rules,
+spares, gate structure, clock edges and routed leads (record
 `runs/028-derivative-layout-revision.rst`, rows 089 to 100). `make handoff LAYOUT=m16` passes its
 check, and `make compare-pins` finds the abstract's 1,205 pins and outline equal release 1.0's.
 
@@ -724,7 +742,7 @@ inputs changes. The main targets:
 | `make hold-buffers` | hold cells by where they sit: SRAM, pixel, vector and scan inputs, scan links, the rest |
 | `make check-sram-clock-gate LAYOUT=m16` (or `b0`), `make check-sram-clock-edges` | each SRAM of the derivative or B0 clocked through one buffer by its own gate of the cell that the layout's settings name (`SRAM_GATE_CELL`), enabled by its chip-enable register and opened by `scan_en`, on the routed netlist; each SRAM's clock edges in the sign-off power run against its enabled cycles |
 | `make check-sram-leads LAYOUT=m16` (or any layout) | every SRAM's routed lead at SS against 70 ps within `SRAM_LEAD_BAND`, but for the layout's own list of accepted misses (`SRAM_LEAD_MISSES`); layouts without a band are reported only |
-| `make check-loop-latency` | the candidate loop on the probe's cases and on the stall case with seeded pauses of the input streams and of `vout_tready` (`LOOP_PAUSE_SEED`; `CHECK_DEFINES=ME_MATCH_PIXELS=16` for the derivative) |
+| `make check-loop-latency` | the candidate loop on the probe's cases and on the stall case with seeded pauses of the input streams and of `vout_tready` (`LOOP_PAUSE_SEED`; for the derivative `"CHECK_DEFINES=ME_MATCH_PIXELS=16 ME_SRAM_CLOCK_GATE=1"`, both macros as one word, as `make signoff-m16` passes them) |
 | `make compare-pins PINS_REFERENCE=FILE`, `make compare-release RELEASE_BUILD=FOLDER`, `make compare-netlists` | outline and pins against another build or abstract; the five layouts' DEF and GDS against another build, each as `flow/release_layouts.txt` lists it, same or changed; the design's, the base's and the derivative's netlists against release 1.4's, or all four netlists, B0's too, against another build (`RELEASE_BUILD=FOLDER`) |
 | `python3 scripts/unit_placement.py DEF` | each unit's cell count, median, cells in the junction column (x = 200 to 220 um) and cells inside the notch, from a placed DEF |
 | `make signoff` | the five layouts, the hand-off views of the change, the grade, the derivative and B0, and for each layout the whole sign-off run and the project's own checks, two runs at a time |
